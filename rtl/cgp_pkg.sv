@@ -3,6 +3,8 @@
 // Shared sizes, types, key hash and register map
 // ----------------------------------------------------------------------
 
+// Some constants serve only the testbench and the register map.
+// verilator lint_off UNUSEDPARAM
 package cgp_pkg;
 
   // ----------------------------------------------------------------------
@@ -143,3 +145,4 @@ package cgp_pkg;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0013;
 
 endpackage
+// verilator lint_on UNUSEDPARAM
