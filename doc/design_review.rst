@@ -1,0 +1,244 @@
+=========================
+Roseg-CGP design review
+=========================
+
+1 Findings
+==========
+
+The design was reviewed against its requirements by working concrete cases
+through it, from ordinary operation, from limits, errors and mode changes, and
+from its budgets. The table lists each fault found, with its failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+testbench run or layout check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Threads 0 and 1 both call F from site S and the key misses. Both
+       lookups miss before either context ends, each picks a victim, and the
+       key is written into two ways. A later lookup matches two ways and the
+       way mux merges two delta fields into lines that nobody missed on. A
+       lookup that overtakes the queued update of its own key does the same.
+     - High
+     - A lookup compares its bank, set and tag with the pending updates and
+       with the open contexts of other threads, and takes the matching way.
+       Among the table's ways the lowest match wins.
+     - ``+test=contexts`` (two threads in one context in overlapping windows,
+       a lookup behind a queued update of its key, check that no set holds a
+       tag twice), ``+test=random``
+   * - 2
+     - A return is accepted at edge 0 and a call at edge 2, so the return's
+       context ends at edge 3, before its lookup result arrives at edge 4.
+       Its update is written with the previous context's way into another
+       context's entry. Contexts begun during the reset sweep have no lookup
+       at all.
+     - High
+     - Lookups carry a 2-bit context number, and the collector takes only a
+       result whose number matches. A context that ends without its result,
+       or that began in the sweep, writes no update and is counted.
+     - ``+test=spacing`` (call and return on one thread at every spacing from
+       1 to 6 cycles, calls during the sweep, drops and counter checked
+       against the model)
+   * - 3
+     - A wrong path calls G and a flush restores F as the current function.
+       The collector still holds G's context, so later misses in F are
+       written into G's entry.
+     - Medium-high
+     - A flush ends the context without an update, clears the collector and
+       advances the context number. The thread collects nothing until its next
+       call or return.
+     - ``+test=flush`` (flush after a wrong-path call and after a wrong-path
+       return, the next update goes to the right key or to none)
+   * - 4
+     - The tracker holds a tag from the output buffer load to its completion.
+       With completions 16 cycles after acceptance, 16 tags give at most 16/17
+       requests per cycle, so one request per cycle fails by construction.
+     - Medium-high
+     - A slot is freed at the edge that samples its completion and can be
+       reused at that edge. One request per cycle needs completions driven
+       within 14 cycles after acceptance, and the saturated window uses that.
+     - ``+test=workload`` (prints ``l2_requests_per_cycle``),
+       ``+test=slow_completion`` (16-cycle completions give 16/18 as
+       predicted)
+   * - 5
+     - A hit reaches the burst generator while an earlier hit is still being
+       expanded. With no queue, the second hit was lost silently or stalled
+       the table and ``ev_ready``.
+     - Medium
+     - A four-entry hit queue. A hit that finds it full is dropped and
+       counted, and ``ev_ready`` never falls for a prefetch backlog.
+     - ``+test=hitqueue`` (hits on consecutive events of eight threads, drop
+       counter checked against the model)
+   * - 6
+     - The fabric cannot see a core reset. A read during a long core reset
+       holds ``hreadyout`` low for the whole reset and then answers OKAY with
+       reset values. A core reset just after the core raised its acknowledge
+       returns zero as OKAY. After a short fabric reset the reset
+       acknowledge synchronizer reads low while the core still holds the old
+       acknowledge high.
+     - High
+     - The core's reset state crosses to ``hclk``, and while it is set the
+       register block drops its request and answers ERROR. The core side's
+       read data register has no reset. The request and acknowledge
+       synchronizers have no reset. Each reset's minimum length is derived.
+     - ``+test=core_reset``, ``+test=fabric_reset`` (each reset alone at its
+       minimum length in every cycle of a read and a write handshake, both
+       together from a random state, an access in the first cycle after each
+       reset)
+   * - 7
+     - With 16 requests outstanding, a core reset empties the tracker while
+       the L2 still holds the old tags. New requests reuse tags, an old
+       completion frees a new slot, and 24 requests are outstanding against
+       16. Completions that arrive during the reset reach logic in reset.
+     - High
+     - The L2 shares ``rst_n``. A core reset drops every outstanding request
+       and the L2 returns no completion for them. Completions are ignored
+       while the core reset is high.
+     - ``+test=core_reset`` (testbench L2 resets with ``rst_n``, core reset in
+       mid-traffic with the tracker full, tags stay unique and at most 16 are
+       outstanding)
+   * - 8
+     - ``miss_ready`` depended on ``l2_ready`` (435 ps input delay) through the
+       arbiter, which left 59 ps for a gate, a buffer and the wire from the
+       west edge to the north edge against the 350 ps budget.
+     - High
+     - Skid buffers on the event and miss ports and a two-entry L2 output
+       buffer, so every ready output comes from a flip-flop and ``l2_ready``
+       drives only local logic.
+     - Sign-off ``sdc`` and ``slack`` on the routed layout for the port paths,
+       placed timing report of the first flow run
+   * - 9
+     - Leading lines screened by the filter delayed the first request by a
+       cycle each. With an 8-cycle pipeline, two screened lines gave 10 cycles
+       without contention.
+     - Medium
+     - Stages merged to a nominal 6 cycles (key straight to the macros, filter
+       compare together with arbitration). The filter probes up to four lines
+       a cycle, one per macro. Contention includes two leading lines of one
+       burst in one filter macro.
+     - ``+test=latency`` (0 to 3 leading lines screened in distinct macros,
+       worst ``event_to_request_cycles``) on the RTL and on the final netlist
+   * - 10
+     - The output budgets were computed with about 300 ps of clock insertion at
+       the L2 and event port registers, giving -43 ps, and an early clock
+       branch was proposed.
+     - Not a fault
+     - None. Port budgets count from the mean clock arrival, so insertion
+       cancels, and sign-off holds port registers near that mean, which an
+       early branch would break. The port registers stay on the balanced tree.
+     - Skew script and sign-off ``clocks`` on the routed layout
+   * - 11
+     - A fabric reset arrives during an AHB write. The request's address,
+       write flag and write data were cleared by ``hresetn`` while the core's
+       synchronizer already showed the request, so the core wrote a wrong
+       register or a wrong value.
+     - High
+     - The request's address, write flag and write data are held in registers
+       without reset, loaded only when a new request starts.
+     - ``+test=fabric_reset`` (fabric reset in every cycle of a write
+       handshake, the register holds the old or the new value and never
+       another)
+   * - 12
+     - A lookup matches an open allocation of another thread or a queued
+       update. Unless the outcome is defined, the lookup can return another
+       key's deltas or count a hit that the table does not hold.
+     - Medium
+     - A pending update match is a hit with that update's way and entry. An
+       open-context match only selects the way for the later update and is a
+       miss for the burst generator.
+     - ``+test=contexts``
+   * - 13
+     - A call carries ``ev_ckpt_save``. Whether the saved state includes this
+       call's push was undefined, so a flush to that slot could restore the
+       stack one entry off.
+     - Medium
+     - The checkpoint holds the state after the event's push or pop. A
+       mispredicted indirect call is corrected by a flush to a checkpoint
+       saved before the call and a repeat of the call with the right target.
+     - ``+test=stack``, ``+test=flush``
+   * - 14
+     - Key K missed in an empty set and took way 0 for thread 0. Key L then
+       missed in the same set, also took way 0, and was written there. Thread
+       1 calls into K at edge -2 and thread 0 ends its K context at edge 1.
+       Thread 1's compare in cycle 1 finds K nowhere, because thread 0's
+       update sits in the collector's output register, neither open nor
+       queued. Thread 1 takes way 1 as victim, and K is written to ways 0 and
+       1.
+     - Medium
+     - The collector's output register is compared as the newest pending
+       update. Lookups still read the lowest matching way, so no deltas are
+       merged, but the duplicate wastes a way and breaks the check that no set
+       holds a tag twice.
+     - ``+test=contexts`` (one thread ends a context while another looks up
+       its key, at every spacing from 0 to 4 cycles), ``+test=random``
+   * - 15
+     - Ways 0, 1 and 3 of a set hold other keys at confidence 3, and thread 0
+       holds a hit on key K in way 2. Key L misses in the same set, takes way
+       2 as the lowest-confidence victim and replaces K. An older
+       open context then writes its own key into way 0 with confidence 1.
+       Thread 2 looks up K and finds it nowhere, because only miss contexts
+       were compared, and takes way 0. Both contexts end, and K is written to
+       ways 0 and 2.
+     - Medium
+     - Every open context that holds a result, hit or miss, is compared as an
+       open context. A match on a context whose way no longer holds the key is
+       a miss for the burst generator.
+     - ``+test=contexts``, ``+test=random`` (check that no set holds a tag
+       twice)
+   * - 16
+     - ``hresetn`` rises just before an ``hclk`` edge, and the fabric starts a
+       CTRL write at that edge. ``fabric_reset`` stays high for two more
+       edges, so the block keeps ``hreadyout`` high, answers OKAY and drops the
+       write.
+     - Medium
+     - An address phase sampled while ``fabric_reset`` is high is answered
+       with ERROR. The fabric must drive IDLE while ``hresetn`` is low.
+     - ``+test=fabric_reset`` (access in the first cycle after ``hresetn``
+       rises gets ERROR and has no effect)
+   * - 17
+     - A CTRL write has raised its request when ``rst_n`` falls for 6 cycles.
+       The fabric side sees the core's reset state, drops the request and
+       answers ERROR, but ``core_reset`` can fall before the dropped request
+       reaches the core's synchronizer, and the core performs the write after
+       its reset.
+     - Medium
+     - The core reset must be at least 16 cycles long. The paths that it must
+       clear need 11.
+     - ``+test=core_reset`` (reset at 16 cycles in every cycle of a write
+       handshake, no write answered with ERROR takes effect)
+   * - 18
+     - ``rst_n`` is first sampled low at edge e while the output buffer holds a
+       request. ``l2_valid`` stays high through cycle e + 1, so the L2 takes a
+       request at edge e + 2 from a buffer that is already in reset.
+     - Low
+     - ``l2_valid`` loads 0 at edge e + 1, as ``ev_ready`` and ``miss_ready``
+       do.
+     - ``+test=core_reset`` (``l2_valid`` low from edge e + 1)
+   * - 19
+     - The outline uses an estimate of 11,000 um2 of cells. About 24,600 scan
+       flip-flops at 0.3645 um2 take 8,967 um2, which leaves 2,033 um2 for
+       about 55,000 other cells, 0.037 um2 each and below the smallest
+       inverter (0.044 um2).
+     - Medium
+     - The outline is fixed at RTL freeze from the measured area, as planned.
+       The specification gives the expected range of 546 x 109 um to
+       561 x 112 um, and the floorplan derives the outline from the
+       synthesized area.
+     - Synthesis area report at RTL freeze, utilization check of the placed
+       design
+
+2 Examined and not raised
+=========================
+
+Two cases were examined and found to need no change. The update queue drops
+about a quarter of the updates at one event per cycle with in-order service,
+which is accepted and stated in the specification. Filter inserts compete with
+probes for the single-port filter macros, which the insert buffer absorbs,
+because probes also compare against it.

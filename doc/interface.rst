@@ -1,0 +1,380 @@
+=================================
+Roseg-CGP interface specification
+=================================
+
+1 Ports
+=======
+
+The block has four interfaces, two clocks with their resets, and the scan
+ports. Every output comes from a flip-flop, except ``scan_out``, which the flow
+stitches to the chains. Vector addresses are declared with their address bit
+numbers, so ``miss_addr[47:6]`` holds address bits 47 to 6.
+
+1.1 Clocks and resets
+---------------------
+
+The clocks and resets are listed below.
+
+=========== ===== ===== ======= ===========================================================
+Name        Dir   Width Clock   Description
+=========== ===== ===== ======= ===========================================================
+``clk``     in    1     \-      Core clock, 1.15 GHz
+``rst_n``   in    1     async   Core reset, active low, shared with the L2
+``hclk``    in    1     \-      Fabric clock, 500 MHz, asynchronous to ``clk``
+``hresetn`` in    1     async   Fabric reset, active low
+=========== ===== ===== ======= ===========================================================
+
+1.2 Event port
+--------------
+
+The event port carries one call, return or flush per cycle from the branch
+unit.
+
+================= ===== ===== ======= ============================================================
+Name              Dir   Width Clock   Description
+================= ===== ===== ======= ============================================================
+``ev_valid``      in    1     clk     Event present
+``ev_ready``      out   1     clk     Block can accept an event
+``ev_kind``       in    2     clk     0 call, 1 return, 2 flush, 3 reserved
+``ev_thread``     in    3     clk     Thread of the event
+``ev_pc``         in    48    clk     Call: PC of the call. Not used for other kinds.
+``ev_target``     in    48    clk     Call: entry of the callee. Not used for other kinds.
+``ev_ckpt_save``  in    1     clk     Call or return: save the state after this event
+``ev_ckpt_id``    in    2     clk     Checkpoint slot to save (call, return) or restore (flush)
+================= ===== ===== ======= ============================================================
+
+1.3 Miss port
+-------------
+
+The miss port carries the instruction cache's demand misses.
+
+================= ===== ===== ======= ============================================================
+Name              Dir   Width Clock   Description
+================= ===== ===== ======= ============================================================
+``miss_valid``    in    1     clk     Miss present
+``miss_ready``    out   1     clk     Block can accept a miss
+``miss_thread``   in    3     clk     Thread of the miss
+``miss_addr``     in    42    clk     Line address ``[47:6]``
+================= ===== ===== ======= ============================================================
+
+1.4 L2 port
+-----------
+
+The L2 port carries requests to the L2 and their completions back.
+
+================= ===== ===== ======= ============================================================
+Name              Dir   Width Clock   Description
+================= ===== ===== ======= ============================================================
+``l2_valid``      out   1     clk     Request present (head of the output buffer)
+``l2_ready``      in    1     clk     L2 accepts the request
+``l2_addr``       out   42    clk     Line address ``[47:6]``
+``l2_thread``     out   3     clk     Thread of the request
+``l2_prefetch``   out   1     clk     1 prefetch, 0 demand
+``l2_tag``        out   4     clk     Tracker slot of the request
+``l2_done_valid`` in    1     clk     Completion present
+``l2_done_tag``   in    4     clk     Tag of the completed request
+================= ===== ===== ======= ============================================================
+
+1.5 AHB-Lite port
+-----------------
+
+The register port is an AHB-Lite slave with a 32-bit data bus.
+
+================= ===== ===== ======= ============================================================
+Name              Dir   Width Clock   Description
+================= ===== ===== ======= ============================================================
+``hsel``          in    1     hclk    Slave select
+``haddr``         in    12    hclk    Byte address
+``htrans``        in    2     hclk    Transfer type, NONSEQ and SEQ start an access
+``hwrite``        in    1     hclk    1 write, 0 read
+``hsize``         in    3     hclk    Transfer size, only word (3'b010) is supported
+``hwdata``        in    32    hclk    Write data
+``hready``        in    1     hclk    Bus ready
+``hreadyout``     out   1     hclk    Slave ready
+``hresp``         out   1     hclk    0 OKAY, 1 ERROR
+``hrdata``        out   32    hclk    Read data
+================= ===== ===== ======= ============================================================
+
+1.6 Scan ports
+--------------
+
+The scan ports are used in the shift mode only.
+
+================= ===== ===== ============ =======================================================
+Name              Dir   Width Clock        Description
+================= ===== ===== ============ =======================================================
+``scan_en``       in    1     clk, hclk    Shift enable, also the test enable of every clock gate
+``scan_in``       in    16    see text     Chain inputs, chain 15 on ``hclk``, others on ``clk``
+``scan_out``      out   16    see text     Chain outputs, tied to 0 in the RTL
+================= ===== ===== ============ =======================================================
+
+2 Port protocols
+================
+
+2.1 Valid and ready
+-------------------
+
+A transfer on the event, miss or L2 request port takes place at a rising edge
+of ``clk`` at which valid and ready are both high. The sender must hold its
+fields stable while valid is high and ready low. The ready outputs come from
+flip-flops and do not depend on the valid inputs of the same cycle.
+``ev_ready`` and ``miss_ready`` fall only when their two-entry skid buffers are
+full or during reset. Outside reset the event path never stalls, so
+``ev_ready`` stays high. ``miss_ready`` falls when demand misses back up behind
+a full output buffer or a full tracker.
+
+2.2 Events
+----------
+
+The fields of an event are used according to its kind.
+
+============ ============== ================ ====================== ===============
+Kind         ``ev_pc``      ``ev_target``    ``ev_ckpt_save``       ``ev_ckpt_id``
+============ ============== ================ ====================== ===============
+Call         call site      callee entry     saves after the push   slot to save
+Return       not used       not used         saves after the pop    slot to save
+Flush        not used       not used         ignored                slot to restore
+Reserved     not used       not used         ignored                not used
+============ ============== ================ ====================== ===============
+
+The branch unit corrects a mispredicted indirect call by a flush to a
+checkpoint saved before the call, followed by the call again with the right
+target.
+
+2.3 L2 requests and completions
+-------------------------------
+
+A request keeps its tag from the edge that loads it into the output buffer
+until the edge that samples its completion. The tag can be given to a new
+request at that same edge. The L2 must return each tag exactly once, and only
+after it has accepted the request. The L2 shares ``rst_n`` with the block and
+returns no completion for a request accepted before a core reset. The block
+can issue two requests for one line, each with its own tag, and the L2 must
+serve both.
+
+The block sustains one request per cycle when every completion is driven
+within 14 cycles after the cycle in which its request was accepted.
+
+2.4 AHB-Lite responses
+----------------------
+
+An access starts at an edge of ``hclk`` that samples ``hsel``, ``hready`` and
+``htrans[1]`` high while ``hreadyout`` is high. IDLE and BUSY transfers get a
+zero-wait OKAY. Every accepted access ends in one of the responses below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Response
+   * - Word access to a mapped register
+     - OKAY after wait states. ``hreadyout`` stays low until the core side has
+       performed the access, typically for four or five hclk cycles.
+   * - Write to a read-only register (ID, STATUS)
+     - OKAY, no effect
+   * - ``hsize`` other than word, ``haddr[1:0]`` not zero, or an unmapped
+       address
+     - ERROR, no effect
+   * - Address phase while ``core_reset_h`` is set
+     - ERROR, no effect
+   * - ``core_reset_h`` set while the access waits for the core
+     - The request is dropped and the access ends with ERROR. This takes
+       precedence over an acknowledge that arrives in the same cycle.
+   * - Address phase while ``fabric_reset`` is still high after ``hresetn``
+       has risen
+     - ERROR, no effect
+
+An ERROR takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp``
+high with ``hreadyout`` high. In all other cycles ``hresp`` is low. ``hrdata`` is
+defined only in the last cycle of an OKAY read. While ``hresetn`` is low,
+``hreadyout`` is high and ``hresp`` low, and the fabric must drive IDLE or keep
+``hsel`` low.
+
+A new access can be presented in the last cycle of the previous one, as usual.
+If the previous handshake between the clocks has not finished, the new access
+is held with wait states until it has.
+
+3 Registers
+===========
+
+3.1 Register map
+----------------
+
+The registers are 32 bits wide and are accessed as words. Offsets are byte
+addresses on ``haddr[11:0]``. Offset 0x00C and every offset above 0x048 are
+unmapped. Every register is in the ``clk`` domain and is reset by the core
+reset, so a fabric reset alone leaves them unchanged. In the access column, RO
+is read-only, RW read and write, and RC a counter that a write of any value
+clears.
+
+====== ========================= ====== ============= ===========================================
+Offset Name                      Access Reset         Fields
+====== ========================= ====== ============= ===========================================
+0x000  ID                        RO     0x4347_5001   [31:0] block identifier
+0x004  CTRL                      RW     0x0000_0013   [0] prefetch_enable, [1] learn_enable,
+                                                      [5:4] threshold, other bits read 0
+0x008  STATUS                    RO     see text      [0] sweep, 1 while the reset sweep runs,
+                                                      other bits read 0
+0x010  EVENTS                    RC     0             [31:0] events accepted, all kinds
+0x014  LOOKUPS                   RC     0             [31:0] lookups made
+0x018  HITS                      RC     0             [31:0] lookups that hit, any confidence
+0x01C  UPDATES_WRITTEN           RC     0             [31:0] updates written to the table
+0x020  UPDATES_DROPPED_FULL      RC     0             [31:0] updates dropped, queue full
+0x024  UPDATES_DROPPED_STALE     RC     0             [31:0] collecting contexts that ended
+                                                      without a lookup result
+0x028  HITS_DROPPED              RC     0             [31:0] qualifying hits dropped, hit queue
+                                                      full
+0x02C  PREFETCH_CANDIDATES       RC     0             [31:0] lines probed in the filter
+0x030  PREFETCH_FILTERED         RC     0             [31:0] lines screened by the filter
+0x034  PREFETCH_DROPPED          RC     0             [31:0] candidates dropped, prefetch queue
+                                                      full
+0x038  DEMAND_REQUESTS           RC     0             [31:0] demand requests loaded
+0x03C  PREFETCH_REQUESTS         RC     0             [31:0] prefetch requests loaded
+0x040  BAD_COMPLETIONS           RC     0             [31:0] completions with a tag not
+                                                      outstanding
+0x044  STACK_OVERFLOWS           RC     0             [31:0] calls that overwrote the oldest
+                                                      stack entry
+0x048  STACK_UNDERFLOWS          RC     0             [31:0] returns on an empty stack
+====== ========================= ====== ============= ===========================================
+
+STATUS reads 1 in bit 0 from the end of a core reset until the sweep of 256
+cycles has finished, and 0 afterwards. It cannot be read during the core reset
+itself, because such an access ends with ERROR.
+
+3.2 Control fields
+------------------
+
+The CTRL fields take effect at the core edge at which the write is performed.
+
+================== ====== ======= ============================================================
+Field              Bits   Reset   Effect
+================== ====== ======= ============================================================
+prefetch_enable    0      1       Qualifying hits enter the burst generator. When clear, hits
+                                  in cycle 4 are not sent on, entries already in the hit
+                                  queue are still expanded, and demand misses are unaffected.
+learn_enable       1      1       Contexts that end with a result and deltas write an update.
+                                  When clear, no update is made and nothing is counted.
+threshold          5:4    1       Minimum confidence of a hit that is sent to the burst
+                                  generator. Values 0 and 1 behave alike.
+================== ====== ======= ============================================================
+
+3.3 Counters
+------------
+
+A counter is 32 bits wide and wraps from 0xFFFF_FFFF to 0 without a flag.
+Several counters can count up to four in one cycle (PREFETCH_CANDIDATES,
+PREFETCH_FILTERED and PREFETCH_DROPPED). A read returns the count at the core
+edge at which the access is performed, and a read does not clear. A write
+clears the counter at the edge at which it is performed, and a count that
+reaches the counter at that same edge is lost, so the counter reads 0.
+
+EVENTS counts every accepted event, including the reserved kind. HITS counts
+lookups that hit in the table or on a pending update. A miss that takes its way
+from another thread's open context is not a hit.
+
+4 Meeting requests and error cases
+==================================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, and the outcome of each error case. Where the order is
+free, the entry says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Lookup and update on one bank in one cycle
+     - The lookup takes the bank. The update stays at the head of the queue,
+       and the updates behind it wait too.
+   * - Lookup of a key whose update is pending (in the collector's output
+       register, the queue, or being written)
+     - Hit with the way and the entry of the newest pending update
+   * - Lookup of a key that another thread's open context holds, with no
+       table entry and no pending update
+     - Miss for the burst generator. The lookup takes that context's way, so
+       both contexts update the same way.
+   * - Two threads in one context at the same time
+     - Both use one way. Each writes its own update, with the confidence
+       computed from its own result. The later write replaces the whole entry.
+   * - Two pending updates to one bank, set and way
+     - Written in queue order. The later one replaces the whole entry.
+   * - Demand miss and prefetch candidate at one edge
+     - The demand miss is loaded. The prefetch waits in the prefetch queue.
+   * - Demand miss and prefetch for one line
+     - Both can be issued, each with its own tag. A prefetch is screened only
+       if the demand's filter insert is in the insert buffer or the macro when
+       the prefetch is compared. Demand misses are never screened.
+   * - Filter probe and insert on one macro
+     - The probe takes the macro. The insert waits in the insert buffer, and
+       probes compare against the buffer, so a waiting line is still screened.
+   * - Two lines of one burst in one filter macro
+     - Probed in separate cycles, in delta order
+   * - Hit queue full
+     - The hit is dropped and counted in HITS_DROPPED. ``ev_ready`` is not
+       affected.
+   * - Update queue full
+     - The update is dropped and counted in UPDATES_DROPPED_FULL.
+   * - Prefetch queue full
+     - The candidates that do not fit are dropped, last in line order first,
+       and each counts in PREFETCH_DROPPED.
+   * - Insert buffer full
+     - The insert is dropped and not counted.
+   * - Tracker full with a demand miss waiting
+     - The demand miss waits in the miss skid buffer, and ``miss_ready`` falls
+       once both entries are held. The first tag freed by a completion goes to
+       the demand miss at the completion edge.
+   * - Output buffer full
+     - Nothing is loaded until an entry leaves. ``l2_ready`` low holds the
+       buffer full.
+   * - Completion with a tag that is not outstanding
+     - Ignored and counted in BAD_COMPLETIONS
+   * - Completion during a core reset
+     - Ignored and not counted
+   * - Two events of one thread less than four cycles apart
+     - The first context never receives its result. It writes no update and,
+       if it was collecting, counts in UPDATES_DROPPED_STALE.
+   * - Miss and event of one thread reaching the collector at one edge
+     - The miss goes into the context that the event starts.
+   * - Call with a full stack (stack overflow)
+     - The oldest entry is overwritten and STACK_OVERFLOWS counts one. The
+       call is otherwise normal.
+   * - Return with an empty stack (stack underflow)
+     - The function entry becomes unknown, no lookup is made, the thread
+       collects nothing until its next call, and STACK_UNDERFLOWS counts one.
+   * - Flush naming a slot never saved since reset
+     - The stack becomes empty with the function entry unknown. No lookup is
+       made.
+   * - Checkpoint saved on a slot that holds an older save
+     - The new save replaces the old one.
+   * - Reserved event kind
+     - Accepted and counted in EVENTS. No stack, context or checkpoint
+       changes, and the context number does not advance.
+   * - Events during the reset sweep
+     - Accepted and processed by the stacks, but no lookup is made. Their
+       contexts can never receive a result.
+   * - Misses during the reset sweep
+     - Issued to the L2 as usual. Filter inserts are dropped.
+   * - AHB access to an unmapped address
+     - ERROR, no effect
+   * - AHB access with a size other than word, or not word aligned
+     - ERROR, no effect
+   * - AHB access during a core reset
+     - ERROR while ``core_reset_h`` is set, no effect
+   * - AHB access in the hclk edges after ``hresetn`` rises while
+       ``fabric_reset`` is still high
+     - ERROR, no effect
+   * - AHB access cut by a fabric reset
+     - A write whose request was raised is performed in full, otherwise not at
+       all. The transfer itself is abandoned.
+   * - AHB access cut by a core reset
+     - ERROR, or OKAY if the acknowledge reached the fabric side first. An OKAY
+       read returns the value read before the reset.
+   * - Counter wrapping
+     - Wraps to 0 without a flag
+   * - Write and count of a counter at one edge
+     - The counter reads 0 afterwards.
+   * - Write to CTRL reserved bits
+     - Ignored, read as 0
