@@ -62,7 +62,9 @@ testbench run or layout check that covers it.
        requests per cycle, so one request per cycle fails by construction.
      - Medium-high
      - A slot is freed at the edge that samples its completion and can be
-       reused at that edge. One request per cycle needs completions driven
+       reused from the next edge, which keeps the late completion input off
+       the load decision (first synthesis, worst path from
+       ``l2_done_valid``). One request per cycle needs completions driven
        within 14 cycles after acceptance, and the saturated window uses that.
      - ``+test=workload`` (prints ``l2_requests_per_cycle``),
        ``+test=slow_completion`` (16-cycle completions give 16/18 as

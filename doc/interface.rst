@@ -146,7 +146,7 @@ target.
 
 A request keeps its tag from the edge that loads it into the output buffer
 until the edge that samples its completion. The tag can be given to a new
-request at that same edge. The L2 must return each tag exactly once, and only
+request from the next edge on. The L2 must return each tag exactly once, and only
 after it has accepted the request. The L2 shares ``rst_n`` with the block and
 returns no completion for a request accepted before a core reset. The block
 can issue two requests for one line, each with its own tag, and the L2 must

@@ -216,13 +216,13 @@ placed timing report may call for and for bursts that do contend.
 
 The table performs one lookup and one update per cycle when they address
 different banks. The arbiter loads one request per cycle. A request accepted
-by the L2 at edge A and completed at edge A + d holds its tag for d + 1
+by the L2 at edge A and completed at edge A + d holds its tag for d + 2
 cycles, because it was loaded at edge A - 1 and its slot can be given to a new
-request at the completion edge. With 16 tags the block sustains one request
-per cycle when d is at most 15, that is, when ``l2_done_valid`` is driven
-within 14 cycles after the cycle in which the request was accepted. With
-completions driven 16 cycles after acceptance (d = 17), the rate falls to
-16/18, or 0.889 requests per cycle.
+request from the edge after the completion. With 16 tags the block sustains
+one request per cycle when d is at most 14, that is, when ``l2_done_valid`` is
+driven within 14 cycles after the cycle in which the request was accepted. With
+completions driven 16 cycles after acceptance, the rate falls to 16/18, or
+0.889 requests per cycle.
 
 The update queue is served in order, and a lookup always takes its bank. With
 an update arriving every cycle and lookups spread over the four banks, the head
@@ -455,8 +455,9 @@ space in the 16-entry queue is counted before the edge, so the head that leaves
 at that edge does not make room. Candidates that do not fit are dropped from
 the last in line order, and PREFETCH_DROPPED counts each one.
 
-A loaded request takes the lowest free tag, which may be the tag freed at that
-edge. DEMAND_REQUESTS or PREFETCH_REQUESTS counts it. An output buffer entry
+A loaded request takes the lowest tag that was free before the edge. A tag
+freed by a completion at that edge is free from the next edge on, because the
+completion input arrives late in the cycle and must not steer the load. DEMAND_REQUESTS or PREFETCH_REQUESTS counts it. An output buffer entry
 leaves at an edge at which ``l2_valid`` and ``l2_ready`` are both high.
 
 A tracker slot is outstanding from the edge that loads its request until the

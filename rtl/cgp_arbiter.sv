@@ -70,8 +70,9 @@ module cgp_arbiter
   assign freed          = done_slot & busy;
   assign bad_completion = l2_done_valid && !busy[l2_done_tag];
 
-  // A slot completed at this edge can be given out at the same edge
-  assign free           = ~busy | freed;
+  // A slot completed at this edge is given out from the next edge on. The
+  // completion input arrives late in the cycle and must not steer the load.
+  assign free           = ~busy;
   assign tag_available  = |free;
 
   always_comb begin

@@ -142,7 +142,9 @@ module cgp_regs
   end
 
   always_ff @(posedge hclk) begin
-    if (state == REQUEST && !core_reset_h && ack_sync) begin
+    if (fabric_reset) begin
+      hrdata <= '0;
+    end else if (state == REQUEST && !core_reset_h && ack_sync) begin
       hrdata <= read_data;
     end
   end
