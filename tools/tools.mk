@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------
+# tools.mk
+# Tool commands and options for the flow
+# ----------------------------------------------------------------------
+
+# Synthesis
+SYNTH          = gatesyn
+SYNTH_SCRIPT   = tools/synth.tcl
+SYNTH_THREADS  = 8
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route, with OpenROAD's commands and variables
+PNR            = laypnr
+PNR_THREADS    = 8
+PNR_FLAGS      = -threads $(PNR_THREADS) -no_splash -exit
+
+# Simulation and equivalence
+SIMULATOR      = poppy
+EQUIV          = eqcheck
+
+# Open tools for pictures, stream-out and views that need a GUI
+OPENROAD       = openroad
+KLAYOUT        = klayout
