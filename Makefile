@@ -1,0 +1,163 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Builds the cgp block from RTL to GDS and hand-off views
+# ----------------------------------------------------------------------
+
+include tools/tools.mk
+
+PYTHON    ?= python3
+BUILD     := build
+KIT       := $(BUILD)/kit
+SYNTH_OUT := $(BUILD)/synth
+FLOW      := $(BUILD)/flow
+VIEWS     := $(BUILD)/views
+STAMPS    := $(BUILD)/stamps
+
+RTL       := rtl/cgp_pkg.sv $(filter-out rtl/cgp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC       := constraints/cgp_func.sdc
+NETLIST   := $(SYNTH_OUT)/cgp.v
+
+export KIT_DIR   := $(KIT)
+export FLOW_DIR  := $(FLOW)
+export SDC_FILE  := $(SDC)
+
+.PHONY: all kit synth floorplan place cts route gds eco views picture check clean FORCE
+.DELETE_ON_ERROR:
+
+all: gds
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A target depends on the stamps of its inputs. A stamp is rewritten only
+# when the checksum of its file changes, so a file that is touched but
+# not changed redoes nothing.
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ 2>/dev/null || md5sum $< > $@
+
+FORCE:
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+kit: $(KIT)/release.txt
+
+$(KIT)/release.txt: $(call stamp,scripts/release_setup.py)
+	$(PYTHON) scripts/release_setup.py --out $(KIT)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(call stamp,$(SYNTH_SCRIPT) $(RTL) $(SDC) $(KIT)/release.txt)
+	@mkdir -p $(SYNTH_OUT)
+	KIT_DIR=$(KIT) SYNTH_DIR=$(SYNTH_OUT) RTL_FILES="$(RTL)" SDC_FILE=$(SDC) \
+	    SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	@tail -4 $(SYNTH_OUT)/synth.log
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+FLOW_COMMON := flow/settings.tcl flow/open.tcl $(SDC) $(KIT)/release.txt
+
+# stage NAME, INPUT: the database of NAME from its script and its input
+define stage
+$(FLOW)/$(1).odb: $(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(2))
+	@mkdir -p $(FLOW)/reports
+	NETLIST=$(NETLIST) $(PNR) $(PNR_FLAGS) -log $(FLOW)/$(1).log flow/$(1).tcl > /dev/null \
+	    || { tail -20 $(FLOW)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,1_1_floorplan,$(NETLIST)))
+$(eval $(call stage,1_2_macros,$(FLOW)/1_1_floorplan.odb))
+$(eval $(call stage,1_3_pins,$(FLOW)/1_2_macros.odb))
+$(eval $(call stage,1_4_power,$(FLOW)/1_3_pins.odb))
+$(eval $(call stage,1_5_scan_swap,$(FLOW)/1_4_power.odb))
+$(eval $(call stage,2_1_global_place,$(FLOW)/1_5_scan_swap.odb))
+$(eval $(call stage,2_2_scan_stitch,$(FLOW)/2_1_global_place.odb))
+$(eval $(call stage,2_3_detail_place,$(FLOW)/2_2_scan_stitch.odb))
+$(eval $(call stage,3_cts,$(FLOW)/2_3_detail_place.odb))
+$(eval $(call stage,4_1_global_route,$(FLOW)/3_cts.odb))
+$(eval $(call stage,4_2_detail_route,$(FLOW)/4_1_global_route.odb))
+$(eval $(call stage,5_1_fill,$(FLOW)/4_2_detail_route.odb))
+$(eval $(call stage,5_2_final,$(FLOW)/5_1_fill.odb))
+$(eval $(call stage,6_eco,$(FLOW)/5_2_final.odb))
+
+floorplan: $(FLOW)/1_5_scan_swap.odb
+place:     $(FLOW)/2_3_detail_place.odb
+cts:       $(FLOW)/3_cts.odb
+route:     $(FLOW)/4_2_detail_route.odb
+eco:       $(FLOW)/6_eco.odb
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+GDS_INPUTS := flow/stream_gds.py $(FLOW)/5_2_final.odb
+
+gds: $(FLOW)/cgp.gds $(FLOW)/withdrawn.txt
+
+$(FLOW)/cgp.gds: $(call stamp,$(GDS_INPUTS))
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd kit=$(KIT) \
+	    -rd def_file=$(FLOW)/5_2_final.def -rd out=$@ > $(FLOW)/stream_gds.log 2>&1 \
+	    || { tail -20 $(FLOW)/stream_gds.log; exit 1; }
+
+$(FLOW)/withdrawn.txt: $(call stamp,scripts/check_withdrawn.py $(FLOW)/cgp.gds)
+	$(PYTHON) scripts/check_withdrawn.py --netlist $(FLOW)/cgp_final.v --netlist $(NETLIST) \
+	    --gds $(FLOW)/cgp.gds --report $@
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEW_CORNERS := ss ff
+
+views: $(addprefix $(VIEWS)/,cgp.lef cgp.v cgp.spef cgp.sdc $(foreach corner,$(VIEW_CORNERS),cgp_$(corner).lib))
+
+# Timing views come from an SDC without driving cells, which would count
+# the port driver into every arc, and from one session a corner.
+$(VIEWS)/cgp_views.sdc: $(call stamp,$(SDC))
+	@mkdir -p $(VIEWS)
+	grep -v '^ *set_driving_cell' $(SDC) > $@
+
+$(VIEWS)/cgp_%.lib: $(call stamp,flow/views.tcl $(FLOW_COMMON) $(FLOW)/5_2_final.odb $(VIEWS)/cgp_views.sdc)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/cgp_views.sdc \
+	    $(PNR) $(PNR_FLAGS) -log $(VIEWS)/views_$*.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+
+$(VIEWS)/cgp.lef $(VIEWS)/cgp.v $(VIEWS)/cgp.spef $(VIEWS)/cgp.sdc: $(VIEWS)/cgp_ss.lib
+
+# ----------------------------------------------------------------------
+# Picture and checks
+# ----------------------------------------------------------------------
+
+PICTURE_DEF ?= $(FLOW)/5_2_final.def
+
+picture: $(FLOW)/cgp.png
+
+$(FLOW)/cgp.png: $(call stamp,flow/picture.tcl $(PICTURE_DEF))
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
+	    || { tail -20 $(FLOW)/picture.log; exit 1; }
+
+CHECK_DEF ?= $(FLOW)/2_3_detail_place.def
+
+check: $(CHECK_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
+	    --floorplan $(FLOW)/floorplan.txt
+
+# ----------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------
+
+clean:
+	rm -rf $(SYNTH_OUT) $(FLOW) $(VIEWS) $(STAMPS) $(KIT)

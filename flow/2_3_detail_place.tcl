@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------
+# 2_3_detail_place.tcl
+# Port buffers, design repair and legal placement
+# ----------------------------------------------------------------------
+
+set input_db 2_2_scan_stitch
+source [file join [file dirname [info script]] open.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+buffer_ports
+global_placement -timing_driven -routability_driven -density $place_density \
+    -random_seed $seed -incremental
+
+# Repair builds the buffer trees of high-fanout nets, scan_en among them.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_net scan_en
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 2_3_detail_place
