@@ -68,6 +68,7 @@
       "+test=slow_completion",
       "+test=case +case=review",
       "+test=case +case=stack",
+      "+test=case +case=table",
       "+test=case +case=random1",
       "+test=case +case=random2"
     ]

@@ -72,10 +72,12 @@ def line_of(address):
 
 
 def line_delta(line, entry_line):
-    """Signed 16-bit delta, or None when it does not fit."""
-    difference = (line - entry_line) & MASK42
-    if difference >= 1 << 41:
-        difference -= 1 << 42
+    """Signed 16-bit delta, or None when it does not fit.
+
+    The difference is taken without wrap-around, so a line just past the
+    top of the address space is far from an entry near the top.
+    """
+    difference = (line & MASK42) - (entry_line & MASK42)
     if -32768 <= difference <= 32767:
         return difference
     return None

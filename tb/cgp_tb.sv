@@ -843,9 +843,42 @@ module cgp_tb;
     expect_read(REG_ID, ID_VALUE);
   endtask
 
+  // Core reset swept over two back-to-back accesses. The second one waits
+  // for the acknowledge of the first to fall, so some steps catch it in the
+  // wait and others with its request raised.
+  task automatic reset_behind_access(int delay, ref int errors_seen, ref int okays_seen);
+    logic [31:0] seen;
+    bit error, aborted;
+    string where;
+
+    where = $sformatf("core reset %0d cycles into two accesses", delay);
+    fork
+      begin
+        ahb(0, REG_ID, '0, 3'b010, seen, error, aborted);
+        if (!error && !aborted && seen !== ID_VALUE)
+          fail($sformatf("%s: ID read gives %h with OKAY", where, seen));
+        ahb(1, REG_CTRL, 32'h0000_0031, 3'b010, seen, error, aborted);
+        if (error)
+          errors_seen++;
+        else if (!aborted)
+          okays_seen++;
+      end
+      begin
+        wait_core(delay);
+        core_reset(CORE_RESET_CYCLES);
+      end
+    join
+
+    repeat (RESET_SYNC_EDGES) @(posedge hclk);
+    read_either(REG_CTRL, CTRL_RESET, where);
+    wait_core(40);
+    expect_read(REG_CTRL, CTRL_RESET);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit error, aborted;
+    int errors_seen, okays_seen;
 
     // Core reset alone in mid-traffic
     start_replay("random1", 0, 0);
@@ -887,6 +920,15 @@ module cgp_tb;
       for (int write = 0; write < 2; write++)
         for (int offset = 0; offset < 10; offset++)
           reset_in_handshake(which, write[0], offset);
+
+    // Core reset behind a running access, at every core cycle
+    errors_seen = 0;
+    okays_seen = 0;
+    for (int delay = 0; delay < 32; delay++)
+      reset_behind_access(delay, errors_seen, okays_seen);
+    if (errors_seen == 0 || okays_seen == 0)
+      fail($sformatf("reset sweep over two accesses gave %0d ERROR and %0d OKAY endings",
+                     errors_seen, okays_seen));
 
     // Back to a clean start
     run_case("smoke");

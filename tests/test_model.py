@@ -45,7 +45,8 @@ def test_delta_range():
     assert line_delta(100, 90) == 10
     assert line_delta(90, 100) == -10
     assert line_delta(40000, 0) is None
-    assert line_delta(0, (1 << 42) - 5) == 5
+    assert line_delta(0, (1 << 42) - 5) is None
+    assert line_delta((1 << 42) - 5, (1 << 42) - 1) == -4
     assert prefetch_line(3, -5) == (1 << 42) - 2
 
 
