@@ -30,9 +30,9 @@ testbench run or layout check that covers it.
      - A lookup compares its bank, set and tag with the pending updates and
        with the open contexts of other threads, and takes the matching way.
        Among the table's ways the lowest match wins.
-     - ``+test=contexts`` (two threads in one context in overlapping windows,
+     - ``+test=case +case=review`` (two threads in one context in overlapping windows,
        a lookup behind a queued update of its key, check that no set holds a
-       tag twice), ``+test=random``
+       tag twice), ``+test=case +case=random1``
    * - 2
      - A return is accepted at edge 0 and a call at edge 2, so the return's
        context ends at edge 3, before its lookup result arrives at edge 4.
@@ -43,7 +43,7 @@ testbench run or layout check that covers it.
      - Lookups carry a 2-bit context number, and the collector takes only a
        result whose number matches. A context that ends without its result,
        or that began in the sweep, writes no update and is counted.
-     - ``+test=spacing`` (call and return on one thread at every spacing from
+     - ``+test=case +case=review`` (call and return on one thread at every spacing from
        1 to 6 cycles, calls during the sweep, drops and counter checked
        against the model)
    * - 3
@@ -54,7 +54,7 @@ testbench run or layout check that covers it.
      - A flush ends the context without an update, clears the collector and
        advances the context number. The thread collects nothing until its next
        call or return.
-     - ``+test=flush`` (flush after a wrong-path call and after a wrong-path
+     - ``+test=case +case=stack`` (flush after a wrong-path call and after a wrong-path
        return, the next update goes to the right key or to none)
    * - 4
      - The tracker holds a tag from the output buffer load to its completion.
@@ -76,7 +76,7 @@ testbench run or layout check that covers it.
      - Medium
      - A four-entry hit queue. A hit that finds it full is dropped and
        counted, and ``ev_ready`` never falls for a prefetch backlog.
-     - ``+test=hitqueue`` (hits on consecutive events of eight threads, drop
+     - ``+test=case +case=review`` (hits on consecutive events of eight threads, drop
        counter checked against the model)
    * - 6
      - The fabric cannot see a core reset. A read during a long core reset
@@ -90,7 +90,7 @@ testbench run or layout check that covers it.
        register block drops its request and answers ERROR. The core side's
        read data register has no reset. The request and acknowledge
        synchronizers have no reset. Each reset's minimum length is derived.
-     - ``+test=core_reset``, ``+test=fabric_reset`` (each reset alone at its
+     - ``+test=resets`` (each reset alone at its
        minimum length in every cycle of a read and a write handshake, both
        together from a random state, an access in the first cycle after each
        reset)
@@ -103,7 +103,7 @@ testbench run or layout check that covers it.
      - The L2 shares ``rst_n``. A core reset drops every outstanding request
        and the L2 returns no completion for them. Completions are ignored
        while the core reset is high.
-     - ``+test=core_reset`` (testbench L2 resets with ``rst_n``, core reset in
+     - ``+test=tracker`` (testbench L2 resets with ``rst_n``, core reset in
        mid-traffic with the tracker full, tags stay unique and at most 16 are
        outstanding)
    * - 8
@@ -144,7 +144,7 @@ testbench run or layout check that covers it.
      - High
      - The request's address, write flag and write data are held in registers
        without reset, loaded only when a new request starts.
-     - ``+test=fabric_reset`` (fabric reset in every cycle of a write
+     - ``+test=resets`` (fabric reset in every cycle of a write
        handshake, the register holds the old or the new value and never
        another)
    * - 12
@@ -155,7 +155,7 @@ testbench run or layout check that covers it.
      - A pending update match is a hit with that update's way and entry. An
        open-context match only selects the way for the later update and is a
        miss for the burst generator.
-     - ``+test=contexts``
+     - ``+test=case +case=review``
    * - 13
      - A call carries ``ev_ckpt_save``. Whether the saved state includes this
        call's push was undefined, so a flush to that slot could restore the
@@ -164,7 +164,7 @@ testbench run or layout check that covers it.
      - The checkpoint holds the state after the event's push or pop. A
        mispredicted indirect call is corrected by a flush to a checkpoint
        saved before the call and a repeat of the call with the right target.
-     - ``+test=stack``, ``+test=flush``
+     - ``+test=case +case=stack``
    * - 14
      - Key K missed in an empty set and took way 0 for thread 0. Key L then
        missed in the same set, also took way 0, and was written there. Thread
@@ -178,8 +178,8 @@ testbench run or layout check that covers it.
        update. Lookups still read the lowest matching way, so no deltas are
        merged, but the duplicate wastes a way and breaks the check that no set
        holds a tag twice.
-     - ``+test=contexts`` (one thread ends a context while another looks up
-       its key, at every spacing from 0 to 4 cycles), ``+test=random``
+     - ``+test=case +case=review`` (one thread ends a context while another looks up
+       its key, at every spacing from 0 to 4 cycles), ``+test=case +case=random1``
    * - 15
      - Ways 0, 1 and 3 of a set hold other keys at confidence 3, and thread 0
        holds a hit on key K in way 2. Key L misses in the same set, takes way
@@ -192,7 +192,7 @@ testbench run or layout check that covers it.
      - Every open context that holds a result, hit or miss, is compared as an
        open context. A match on a context whose way no longer holds the key is
        a miss for the burst generator.
-     - ``+test=contexts``, ``+test=random`` (check that no set holds a tag
+     - ``+test=case +case=review``, ``+test=case +case=random1`` (check that no set holds a tag
        twice)
    * - 16
      - ``hresetn`` rises just before an ``hclk`` edge, and the fabric starts a
@@ -202,7 +202,7 @@ testbench run or layout check that covers it.
      - Medium
      - An address phase sampled while ``fabric_reset`` is high is answered
        with ERROR. The fabric must drive IDLE while ``hresetn`` is low.
-     - ``+test=fabric_reset`` (access in the first cycle after ``hresetn``
+     - ``+test=resets`` (access in the first cycle after ``hresetn``
        rises gets ERROR and has no effect)
    * - 17
      - A CTRL write has raised its request when ``rst_n`` falls for 6 cycles.
@@ -213,7 +213,7 @@ testbench run or layout check that covers it.
      - Medium
      - The core reset must be at least 16 cycles long. The paths that it must
        clear need 11.
-     - ``+test=core_reset`` (reset at 16 cycles in every cycle of a write
+     - ``+test=resets`` (reset at 16 cycles in every cycle of a write
        handshake, no write answered with ERROR takes effect)
    * - 18
      - ``rst_n`` is first sampled low at edge e while the output buffer holds a
@@ -222,7 +222,7 @@ testbench run or layout check that covers it.
      - Low
      - ``l2_valid`` loads 0 at edge e + 1, as ``ev_ready`` and ``miss_ready``
        do.
-     - ``+test=core_reset`` (``l2_valid`` low from edge e + 1)
+     - ``+test=resets`` (``l2_valid`` low from edge e + 1)
    * - 19
      - The outline uses an estimate of 11,000 um2 of cells. About 24,600 scan
        flip-flops at 0.3645 um2 take 8,967 um2, which leaves 2,033 um2 for
@@ -232,7 +232,9 @@ testbench run or layout check that covers it.
      - The outline is fixed at RTL freeze from the measured area, as planned.
        The specification gives the expected range of 546 x 109 um to
        561 x 112 um, and the floorplan derives the outline from the
-       synthesized area.
+       synthesized area. The first synthesis measured 11,429 um2 of cells
+       before the scan swap, and the outline of 539.6 x 105.8 um is derived
+       from it.
      - Synthesis area report at RTL freeze, utilization check of the placed
        design
 
