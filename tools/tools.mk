@@ -16,6 +16,7 @@ PNR_FLAGS      = -threads $(PNR_THREADS) -no_splash -exit
 
 # Simulation and equivalence
 SIMULATOR      = poppy
+SIMULATOR_RUN  = $(SIMULATOR) sim
 EQUIV          = eqcheck
 
 # Open tools for pictures, stream-out and views that need a GUI

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# equiv.mk
+# Equivalence of the cgp netlists against the RTL
+# ----------------------------------------------------------------------
+
+PYTHON         ?= python3
+SYNTH          ?= gatesyn
+EQUIV          ?= eqcheck
+BUILD          ?= build
+KIT            ?= $(BUILD)/kit
+SYNTH_OUT      ?= $(BUILD)/synth
+FLOW           ?= $(BUILD)/flow
+NETLIST        ?= $(SYNTH_OUT)/cgp.v
+RTL            ?= rtl/cgp_pkg.sv $(filter-out rtl/cgp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+EQUIV_NETLIST  ?= $(FLOW)/cgp_final.v
+EQUIV_THREADS  ?= 8
+EQUIV_WALL     ?= 1200
+EQUIV_STAGES    = $(SYNTH_OUT)/stages
+
+# Libraries as synthesis reads them, expanded once the kit is there
+EQUIV_LIBS      = $(wildcard $(KIT)/lib/asap7sc7p5t_*VT_SS_*.lib) \
+                  $(KIT)/lib/fakeram_256x64.lib $(KIT)/lib/fakeram7_256x34.lib
+
+EQUIV_RUN       = $(PYTHON) tools/equiv.py --gatesyn $(SYNTH) --eqcheck $(EQUIV) \
+                  --build $(BUILD) --stages $(EQUIV_STAGES) \
+                  --template tools/equiv_job.yaml --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) \
+                  $(addprefix --lib ,$(EQUIV_LIBS))
+
+.PHONY: equiv equiv-synth
+
+# Layout netlists carry scan chains, so scan_out is taken off both sides.
+# The synthesis run is needed for its stage hints.
+equiv: $(NETLIST)
+	@test -f $(EQUIV_NETLIST) || { echo "equiv: no $(EQUIV_NETLIST)"; exit 1; }
+	$(EQUIV_RUN) --scan --netlist $(EQUIV_NETLIST) \
+	    --name $(basename $(notdir $(EQUIV_NETLIST))) $(RTL)
+
+equiv-synth: $(NETLIST)
+	$(EQUIV_RUN) --netlist $(NETLIST) --name synth $(RTL)
