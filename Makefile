@@ -83,9 +83,9 @@ $(eval $(call stage,1_3_pins,$(FLOW)/1_2_macros.odb))
 $(eval $(call stage,1_4_power,$(FLOW)/1_3_pins.odb))
 $(eval $(call stage,1_5_scan_swap,$(FLOW)/1_4_power.odb))
 $(eval $(call stage,2_1_global_place,$(FLOW)/1_5_scan_swap.odb))
-$(eval $(call stage,2_2_scan_stitch,$(FLOW)/2_1_global_place.odb))
+$(eval $(call stage,2_2_scan_stitch,$(FLOW)/2_1_global_place.odb flow/scan.tcl))
 $(eval $(call stage,2_3_detail_place,$(FLOW)/2_2_scan_stitch.odb))
-$(eval $(call stage,3_cts,$(FLOW)/2_3_detail_place.odb))
+$(eval $(call stage,3_cts,$(FLOW)/2_3_detail_place.odb flow/scan.tcl))
 $(eval $(call stage,4_1_global_route,$(FLOW)/3_cts.odb))
 $(eval $(call stage,4_2_detail_route,$(FLOW)/4_1_global_route.odb))
 $(eval $(call stage,5_1_fill,$(FLOW)/4_2_detail_route.odb))
@@ -161,3 +161,11 @@ check: $(CHECK_DEF)
 
 clean:
 	rm -rf $(SYNTH_OUT) $(FLOW) $(VIEWS) $(STAMPS) $(KIT)
+
+# ----------------------------------------------------------------------
+# Equivalence, own checks, tests and sign-off
+# ----------------------------------------------------------------------
+
+include tools/equiv.mk
+-include checks.mk
+include ci.mk

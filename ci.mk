@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------
+# ci.mk
+# Tests, continuous integration and sign-off targets
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/cgp.toml
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+.PHONY: test bench model-test function early flow-check ci signoff
+
+# ----------------------------------------------------------------------
+# Testbench and reference model
+# ----------------------------------------------------------------------
+
+bench:
+	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+test: model-test bench
+
+# ----------------------------------------------------------------------
+# Sign-off groups run in CI
+# ----------------------------------------------------------------------
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+early: $(FLOW)/2_3_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/2_3_detail_place.def \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+$(FLOW)/reports/4_3_checks.rpt: $(call stamp,flow/4_3_route_checks.tcl $(FLOW_COMMON) $(FLOW)/4_2_detail_route.odb)
+	$(PNR) $(PNR_FLAGS) -log $(FLOW)/4_3_route_checks.log flow/4_3_route_checks.tcl > /dev/null \
+	    || { tail -20 $(FLOW)/4_3_route_checks.log; exit 1; }
+
+flow-check: $(FLOW)/reports/4_3_checks.rpt
+	$(PYTHON) scripts/check_flow.py --reports $(FLOW)/reports \
+	    --log $(FLOW)/4_3_route_checks.log --pending signoff/pending
+
+ci: test function route flow-check equiv early check
+
+# ----------------------------------------------------------------------
+# Whole sign-off, from a clean checkout to GDS
+# ----------------------------------------------------------------------
+
+signoff: gds own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cgp

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# 4_3_route_checks.tcl
+# Constraint, placement, grid and wiring checks of the routed block
+# ----------------------------------------------------------------------
+
+set input_db     4_2_detail_route
+set clocks_built 1
+source [file join [file dirname [info script]] open.tcl]
+
+set out [open $reports/4_3_checks.rpt w]
+
+# Constraints
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+puts $unconstrained
+with_output_to_variable loops         { check_setup -verbose -loops }
+with_output_to_variable clocks        { check_setup -verbose -generated_clocks -no_clock }
+puts $out "check_setup_unconstrained [llength [regexp -all -inline -line {^\s+\S+} $unconstrained]]"
+puts $out "check_setup_loops [llength [regexp -all -inline -line {^\s+\S+} $loops]]"
+puts $out "check_setup_clocks [llength [regexp -all -inline -line {^\s+\S+} $clocks]]"
+
+# Macros
+set illegal 0
+set core [[ord::get_db_block] getCoreArea]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        incr illegal
+    }
+}
+puts $out "illegal_macros $illegal"
+with_output_to_variable placement { catch {check_placement -verbose} }
+puts $out "placement_errors [regexp -all {DPL-[0-9]+} $placement]"
+
+# Supplies
+set open_supplies 0
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} result]} {
+        incr open_supplies
+    }
+}
+puts $out "unconnected_supplies $open_supplies"
+
+# Wiring
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts $out "unrouted_nets $unrouted"
+
+# Slack at each corner
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+foreach corner $corners {
+    puts $out "setup_slack_$corner [format %.2f [worst_slack -max -corner $corner]]"
+    puts $out "hold_slack_$corner [format %.2f [worst_slack -min -corner $corner]]"
+}
+close $out

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_flow.py
+# Holds the routed block to the continuous-integration bars
+# ----------------------------------------------------------------------
+
+import argparse
+import pathlib
+import re
+import sys
+
+# Items that must be zero, whatever the pending list says
+ZERO = {
+    "check_setup_unconstrained": "unconstrained endpoints",
+    "check_setup_loops":         "combinational loops",
+    "check_setup_clocks":        "unclocked registers or unconnected generated clocks",
+    "illegal_macros":            "macros outside the core or not fixed",
+    "placement_errors":          "placement errors",
+    "unconnected_supplies":      "supply nets in more than one piece",
+    "unrouted_nets":             "signal nets without wires",
+}
+
+# Items that a pending row may cover, by the key prefix that covers them
+WAIVABLE = {
+    "setup_slack": "cgp:slack",
+    "hold_slack":  "cgp:slack",
+    "route_drc":   "cgp:routing",
+}
+
+
+def pending_keys(path):
+    keys = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--pending", required=True)
+    arguments = parser.parse_args()
+    reports = pathlib.Path(arguments.reports)
+
+    figures = {}
+    for line in (reports / "4_3_checks.rpt").read_text().splitlines():
+        match = re.fullmatch(r"(\w+) (-?[0-9.]+)", line.strip())
+        if not match:
+            sys.exit(f"unparsed line in 4_3_checks.rpt: {line!r}")
+        figures[match[1]] = float(match[2])
+
+    drc = (reports / "4_2_route_drc.rpt").read_text()
+    figures["route_drc"] = float(len(re.findall(r"violation type", drc)))
+
+    unmatched = [line for line in pathlib.Path(arguments.log).read_text().splitlines()
+                 if re.search(r"STA-0366|not found", line)]
+    figures["sdc_unmatched"] = float(len(unmatched))
+
+    pending = pending_keys(arguments.pending)
+    misses = []
+    for name, text in {**ZERO, "sdc_unmatched": "constraints that match nothing"}.items():
+        if name not in figures:
+            misses.append(f"{name}: missing from the reports")
+        elif figures[name] != 0:
+            misses.append(f"{name} {figures[name]:g}: {text}")
+    for name, value in figures.items():
+        prefix = next((WAIVABLE[stem] for stem in WAIVABLE if name.startswith(stem)), None)
+        if prefix is None or value >= 0 and not name.startswith("route_drc") or value == 0:
+            continue
+        listed = any(key.startswith(prefix) for key in pending)
+        print(f"{'pending' if listed else 'MISS':8s} {name} {value:g}")
+        if not listed:
+            misses.append(f"{name} {value:g}: not listed in {arguments.pending}")
+    if not any(name.startswith("setup_slack") for name in figures):
+        misses.append("setup_slack: missing from the reports")
+
+    for line in unmatched:
+        print(line)
+    for name, value in sorted(figures.items()):
+        print(f"{name:28s} {value:g}")
+    if misses:
+        print("\n".join(f"FAIL {miss}" for miss in misses))
+        sys.exit(1)
+    print("flow checks passed")
+
+
+if __name__ == "__main__":
+    main()
