@@ -167,5 +167,5 @@ clean:
 # ----------------------------------------------------------------------
 
 include tools/equiv.mk
--include checks.mk
+include checks.mk
 include ci.mk

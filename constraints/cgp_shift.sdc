@@ -23,6 +23,7 @@ set_clock_uncertainty -hold  8  [get_clocks hclk]
 # Mode
 # ----------------------------------------------------------------------
 
+# Shift mode holds scan enable high.
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------

@@ -11,10 +11,21 @@ set out [open $reports/4_3_checks.rpt w]
 
 # Constraints
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-puts $unconstrained
 with_output_to_variable loops         { check_setup -verbose -loops }
 with_output_to_variable clocks        { check_setup -verbose -generated_clocks -no_clock }
-puts $out "check_setup_unconstrained [llength [regexp -all -inline -line {^\s+\S+} $unconstrained]]"
+
+# Unread inputs are listed by the timer but are no endpoints, and the first
+# stages of the reset synchronizers are bound by set_max_delay alone.
+set endpoints {}
+foreach name [regexp -all -inline -line {^\s+\S+} $unconstrained] {
+    set name [string trim $name]
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"} continue
+    if {[regexp {^u_(core|fabric)_reset\.reset_early} $name]} continue
+    lappend endpoints $name
+}
+puts "unconstrained endpoints: $endpoints"
+puts $out "check_setup_unconstrained [llength $endpoints]"
 puts $out "check_setup_loops [llength [regexp -all -inline -line {^\s+\S+} $loops]]"
 puts $out "check_setup_clocks [llength [regexp -all -inline -line {^\s+\S+} $clocks]]"
 

@@ -24,7 +24,7 @@ def single_input(master):
     """Polarity of a one-input cell that may sit on a chain, or None."""
     if re.match(r"(BUF|HB)\w*_ASAP7", master):
         return 0
-    if re.match(r"INV\w*_ASAP7", master):
+    if re.match(r"(CK)?INV\w*_ASAP7", master):
         return 1
     return None
 
@@ -116,7 +116,7 @@ def main():
     failed = False
     try:
         failed = check(arguments, work, lines)
-    except CheckError as error:
+    except (CheckError, OSError, ValueError) as error:
         lines.append(f"error: {error}")
         failed = True
     lines += ["", "FAIL" if failed else "PASS"]

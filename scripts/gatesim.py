@@ -34,7 +34,8 @@ def physical_cells(names):
     # Taps, fill and decap have no Liberty function but stand in the netlist
     cells = set()
     for lef in sorted(KIT.glob("lef/asap7sc7p5t_*.lef")):
-        cells.update(re.findall(r"^MACRO\s+(\S+)", lef.read_text(), re.MULTILINE))
+        cells.update(re.findall(r"^MACRO\s+(\S+)\s+CLASS\s+CORE\s+(?:WELLTAP|SPACER)\s*;",
+                                lef.read_text(), re.MULTILINE))
     return sorted(cell for cell in cells if cell not in names)
 
 
@@ -44,11 +45,11 @@ def build_cell_models(out_dir):
     out_dir.mkdir(parents=True, exist_ok=True)
     target = out_dir / "asap7_cells.v"
     libraries = cell_libraries()
-    newest = max(path.stat().st_mtime for path in libraries)
+    newest = max(path.stat().st_mtime for path in libraries + OWN_MODELS + [Path(__file__)])
     if target.exists() and target.stat().st_mtime > newest:
         return target
 
-    # Clock gates come from tb/models, whose latch Verilator and Liberty agree on
+    # Liberty gives the clock gates no function, so tb/models stands in for them
     own = {path.stem for path in OWN_MODELS}
     raw = out_dir / "liberty_cells.v"
     script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in libraries)
@@ -59,11 +60,11 @@ def build_cell_models(out_dir):
     if result.returncode or not raw.exists():
         raise CheckError(f"cell models not written: {result.stderr.strip()[-400:]}")
 
-    text = raw.read_text()
-    blocks = re.findall(r"^module (\S+?)\(.*?^endmodule\n", text, re.MULTILINE | re.DOTALL)
-    names = set(blocks)
+    modules = re.finditer(r"^module (\S+?)\(.*?^endmodule\n", raw.read_text(), re.MULTILINE | re.DOTALL)
+    names = set()
     kept = []
-    for match in re.finditer(r"^module (\S+?)\(.*?^endmodule\n", text, re.MULTILINE | re.DOTALL):
+    for match in modules:
+        names.add(match.group(1))
         if match.group(1) not in own:
             kept.append(match.group(0))
     for cell in physical_cells(names | own):
@@ -225,7 +226,10 @@ class Netlist:
 def verilate(files, top, obj_dir, log, timeout=900):
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-MULTIDRIVEN", "--x-assign", "unique", "--x-initial", "unique",
-               "--top-module", top, "--Mdir", str(obj_dir), "-o", top] + [str(f) for f in files]
+               "--top-module", top, "--Mdir", str(obj_dir), "-o", top]
+    # Optimisation is off because the runs are short and compiling a flat
+    # netlist at -Os took five minutes
+    command += ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0"] + [str(f) for f in files]
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,

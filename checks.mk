@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Own checks of scan, reset, layout, latency and withdrawn macros
+# ----------------------------------------------------------------------
+
+CHECKS          := $(BUILD)/checks
+CHECK_PNR       = $(PNR) -threads 4 -no_splash -exit
+
+.PHONY: own-checks check-scan check-xprop check-layout check-latency check-withdrawn
+
+# The two netlist simulation builds use 4 threads each, so they run one at a time
+.NOTPARALLEL: own-checks
+
+own-checks: check-scan check-xprop check-layout check-latency check-withdrawn
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+# Each defaults to the final stage. A netlist named $(CHECKS)/STAGE.v is
+# written from $(FLOW)/STAGE.odb, so an earlier stage can be checked with,
+# for example, SCAN_NETLIST=$(CHECKS)/2_2_scan_stitch.v. The clock tree
+# stage stitches the chains again, so a netlist from before it needs
+# SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt.
+FINAL_NETLIST     ?= $(FLOW)/cgp_final.v
+FINAL_DEF         ?= $(FLOW)/5_2_final.def
+FINAL_GDS         ?= $(FLOW)/cgp.gds
+
+SCAN_NETLIST      ?= $(FINAL_NETLIST)
+SCAN_CHAINS       ?= $(lastword $(wildcard $(FLOW)/reports/scan_chains.txt $(FLOW)/reports/3_cts_scan_chains.txt))
+XPROP_NETLIST     ?= $(NETLIST)
+XPROP_FINAL       ?= $(FINAL_NETLIST)
+LAYOUT_DEF        ?= $(FINAL_DEF)
+CLOCK_STAGE       ?= $(basename $(notdir $(LAYOUT_DEF)))
+LATENCY_NETLIST   ?= $(FINAL_NETLIST)
+WITHDRAWN_NETLIST ?= $(FINAL_NETLIST)
+WITHDRAWN_GDS     ?= $(FINAL_GDS)
+
+# Only files under $(CHECKS) are made here. The flow's own outputs are
+# never prerequisites, so that a check cannot start a layout stage.
+check_inputs = $(filter $(CHECKS)/%,$(1))
+
+# ----------------------------------------------------------------------
+# Stage netlists and clock reports
+# ----------------------------------------------------------------------
+
+$(CHECKS)/%.v: FORCE
+	@mkdir -p $(CHECKS)
+	@test -f $(FLOW)/$*.odb || { echo "no database $(FLOW)/$*.odb"; exit 1; }
+	@if [ ! -f $@ ] || [ $(FLOW)/$*.odb -nt $@ ]; then \
+	    NETLIST_STAGE=$* NETLIST_OUT=$@ $(CHECK_PNR) -log $(CHECKS)/$*_netlist.log \
+	        scripts/write_netlist.tcl > /dev/null \
+	    || { tail -20 $(CHECKS)/$*_netlist.log; rm -f $@; exit 1; }; fi
+
+$(CHECKS)/clock_%.rpt: FORCE
+	@mkdir -p $(CHECKS)
+	@test -f $(FLOW)/$*.odb || { echo "no database $(FLOW)/$*.odb"; exit 1; }
+	@if [ ! -f $@ ] || [ $(FLOW)/$*.odb -nt $@ ]; then \
+	    CLOCK_STAGE=$* CLOCK_REPORT=$@ $(CHECK_PNR) -log $(CHECKS)/clock_$*.log \
+	        scripts/clock_report.tcl > /dev/null \
+	    || { tail -20 $(CHECKS)/clock_$*.log; rm -f $@; exit 1; }; fi
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+check-scan: $(call check_inputs,$(SCAN_NETLIST))
+	$(PYTHON) scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --report $(CHECKS)/scan.txt
+
+check-xprop: $(call check_inputs,$(XPROP_NETLIST) $(XPROP_FINAL))
+	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) scripts/check_xprop.py --netlist $(XPROP_NETLIST) \
+	    --optional $(XPROP_FINAL) --report $(CHECKS)/xprop.txt
+
+check-layout: $(CHECKS)/clock_$(CLOCK_STAGE).rpt
+	$(PYTHON) scripts/check_layout.py --def $(LAYOUT_DEF) \
+	    --clock-report $(CHECKS)/clock_$(CLOCK_STAGE).rpt --settings flow/settings.tcl \
+	    --report $(CHECKS)/layout.txt
+
+check-latency: $(call check_inputs,$(LATENCY_NETLIST))
+	$(PYTHON) scripts/check_latency.py --netlist $(LATENCY_NETLIST) --report $(CHECKS)/latency.txt
+
+check-withdrawn: $(call check_inputs,$(WITHDRAWN_NETLIST))
+	$(PYTHON) scripts/check_withdrawn.py --netlist $(WITHDRAWN_NETLIST) --gds $(WITHDRAWN_GDS) \
+	    --report $(CHECKS)/withdrawn.txt
