@@ -102,18 +102,19 @@ eco:       $(FLOW)/6_eco.odb
 # GDS
 # ----------------------------------------------------------------------
 
-GDS_INPUTS := flow/stream_gds.py $(FLOW)/5_2_final.odb
+# The final DEF, netlist and GDS are those of the ECO stage.
+GDS_INPUTS := flow/stream_gds.py $(FLOW)/6_eco.odb
 
-gds: $(FLOW)/cgp.gds $(FLOW)/withdrawn.txt
+gds: $(FLOW)/6_final.gds $(FLOW)/withdrawn.txt
 
-$(FLOW)/cgp.gds: $(call stamp,$(GDS_INPUTS))
+$(FLOW)/6_final.gds: $(call stamp,$(GDS_INPUTS))
 	$(KLAYOUT) -zz -r flow/stream_gds.py -rd kit=$(KIT) \
-	    -rd def_file=$(FLOW)/5_2_final.def -rd out=$@ > $(FLOW)/stream_gds.log 2>&1 \
+	    -rd def_file=$(FLOW)/6_final.def -rd out=$@ > $(FLOW)/stream_gds.log 2>&1 \
 	    || { tail -20 $(FLOW)/stream_gds.log; exit 1; }
 
-$(FLOW)/withdrawn.txt: $(call stamp,scripts/check_withdrawn.py $(FLOW)/cgp.gds)
+$(FLOW)/withdrawn.txt: $(call stamp,scripts/check_withdrawn.py $(FLOW)/6_final.gds)
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(FLOW)/cgp_final.v --netlist $(NETLIST) \
-	    --gds $(FLOW)/cgp.gds --report $@
+	    --gds $(FLOW)/6_final.gds --report $@
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -129,7 +130,7 @@ $(VIEWS)/cgp_views.sdc: $(call stamp,$(SDC))
 	@mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' $(SDC) > $@
 
-$(VIEWS)/cgp_%.lib: $(call stamp,flow/views.tcl $(FLOW_COMMON) $(FLOW)/5_2_final.odb $(VIEWS)/cgp_views.sdc)
+$(VIEWS)/cgp_%.lib: $(call stamp,flow/views.tcl $(FLOW_COMMON) $(FLOW)/6_eco.odb $(VIEWS)/cgp_views.sdc)
 	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/cgp_views.sdc \
 	    $(PNR) $(PNR_FLAGS) -log $(VIEWS)/views_$*.log flow/views.tcl > /dev/null \
 	    || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
@@ -140,7 +141,7 @@ $(VIEWS)/cgp.lef $(VIEWS)/cgp.v $(VIEWS)/cgp.spef $(VIEWS)/cgp.sdc: $(VIEWS)/cgp
 # Picture and checks
 # ----------------------------------------------------------------------
 
-PICTURE_DEF ?= $(FLOW)/5_2_final.def
+PICTURE_DEF ?= $(FLOW)/6_final.def
 
 picture: $(FLOW)/cgp.png
 

@@ -60,7 +60,7 @@ if {[dict size $table] != 32 || [dict size $filter] != 4} {
 lassign [macro_size $table_master] table_width table_height
 set column_x [expr {$core_left + $request_width}]
 set low_y    [expr {$core_top - $table_height}]
-set high_y   [expr {$core_top - 2 * $table_height}]
+set high_y   [expr {$core_top - 2 * $table_height - $stack_gap}]
 set placed   {}
 for {set column 0} {$column < 16} {incr column} {
     set way  [expr {$column / 4}]
@@ -93,7 +93,7 @@ set west_x [expr {$east_x - $filter_channel - $filter_width}]
 foreach number {0 1 2 3} {
     set inst [dict get $filter $number]
     set x [expr {$number < 2 ? $west_x : $east_x}]
-    set y [expr {$number % 2 == 0 ? $core_top - $filter_height : $core_top - 2 * $filter_height}]
+    set y [expr {$number % 2 == 0 ? $core_top - $filter_height : $core_top - 2 * $filter_height - $stack_gap}]
     set orientation [expr {$number < 2 ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list [snap $x $macro_track] [snap $y $macro_track]] \
         -orientation $orientation -exact

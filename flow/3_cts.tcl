@@ -5,6 +5,7 @@
 
 set input_db 2_3_detail_place
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -128,6 +129,171 @@ detailed_placement
 repair_clock_tree
 
 # ----------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------
+
+# A shift link between flops on different branches of the tree sees the
+# early and late derates on all of its uncommon clock path as hold, and
+# the 168 clock gates make most location-stitched neighbours such pairs.
+# The chains are cut again from a walk of each tree: the flops of one
+# leaf follow each other, and each branch is entered at its nearest item.
+set scan_entries [dict create]
+set flops [scan_flops]
+foreach entry [concat [dict get $flops clk] [dict get $flops hclk]] {
+    dict set scan_entries [lindex $entry 0] $entry
+}
+
+# Items on a clock net: its flops, and the nets below each buffer or gate
+proc tree_items {net} {
+    global scan_entries
+    set flops {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[dict exists $scan_entries $inst] && $pin eq "CLK"} {
+            lappend flops [dict get $scan_entries $inst]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend branches [$out getNet]
+                }
+            }
+        }
+    }
+    return [list $flops $branches]
+}
+
+# Flops below a clock net, kept by net for the walk
+proc subtree_flops {net} {
+    global subtree
+    lassign [tree_items $net] flops branches
+    foreach branch $branches {
+        lappend flops {*}[subtree_flops $branch]
+    }
+    dict set subtree $net $flops
+    return $flops
+}
+
+proc nearest {flops} {
+    global walk_x walk_y
+    set best inf
+    foreach flop $flops {
+        lassign $flop - x y
+        set distance [expr {abs($x - $walk_x) + abs($y - $walk_y)}]
+        if {$distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
+# Each step goes to the nearest flop of the net, or into the branch that
+# holds the nearest flop, and finishes that branch before moving on.
+proc walk_tree {net} {
+    global subtree walk_x walk_y
+    lassign [tree_items $net] flops branches
+    set items {}
+    foreach flop $flops {
+        lappend items [list flop $flop]
+    }
+    foreach branch $branches {
+        lappend items [list branch $branch]
+    }
+
+    set ordered {}
+    while {$items ne {}} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach item $items {
+            lassign $item kind data
+            if {$kind eq "flop"} {
+                set distance [nearest [list $data]]
+            } else {
+                set distance [nearest [dict get $subtree $data]]
+            }
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $items $best] kind data
+        set items [lreplace $items $best $best]
+        if {$kind eq "flop"} {
+            lappend ordered $data
+            lassign $data - walk_x walk_y
+        } else {
+            lappend ordered {*}[walk_tree $data]
+        }
+    }
+    return $ordered
+}
+
+foreach domain {clk hclk} {
+    set port [$block findBTerm $domain]
+    set box  [$port getBBox]
+    set walk_x [expr {double([$box xMin]) / $dbu}]
+    set walk_y [expr {double([$box yMin]) / $dbu}]
+    set subtree [dict create]
+    subtree_flops [$port getNet]
+    set order($domain) [walk_tree [$port getNet]]
+    if {[llength $order($domain)] != [llength [dict get $flops $domain]]} {
+        error "the $domain tree reaches [llength $order($domain)] of\
+            [llength [dict get $flops $domain]] scan flops"
+    }
+}
+
+# Chain ends: the net after the scan_in port buffer, and the input of the
+# scan_out port buffer. Repair buffers between these and the old end
+# flops go with the old links.
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    if {[[$load getMTerm] getName] ne "SI"} {
+        set net [[[$load getInst] findITerm Y] getNet]
+    }
+    lappend heads $net
+
+    set tail [$block findBTerm "scan_out\[$chain\]"]
+    set driver [driver_of [$tail getNet]]
+    if {![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+        set tail [[$driver getInst] findITerm A]
+    }
+    lappend tails $tail
+}
+
+set loose {}
+foreach entry [dict values $scan_entries] {
+    set pin [[lindex $entry 0] findITerm SI]
+    lappend loose [[$pin getNet] getName]
+    $pin disconnect
+}
+foreach tail $tails {
+    lappend loose [[$tail getNet] getName]
+    $tail disconnect
+}
+foreach name [lsort -unique $loose] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        remove_unloaded $net
+    }
+}
+
+set chains [cut_chains $order(clk) $order(hclk)]
+dict for {chain chain_flops} $chains {
+    stitch_chain [lindex $heads $chain] $chain_flops [lindex $tails $chain]
+}
+chain_record $reports/3_cts_scan_chains.txt $chains
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
@@ -139,6 +305,7 @@ set_propagated_clock [all_clocks]
 scan_enable_setup
 
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 # M8 and M9 are kept for the power mesh.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjust {
+foreach {layer adjustment} [dict merge $route_adjust $global_route_adjust] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -26,8 +26,11 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# The block is routed again in full after repair. An incremental route
+# has no congestion rounds, and it left overflow that a full one clears.
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose \
+    -congestion_iterations $route_congestion_rounds
 
 estimate_parasitics -global_routing
 check_antennas -report_file $reports/4_1_antenna.rpt

@@ -23,4 +23,3 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $
 report_checks -path_delay min -group_path_count 5 > $reports/5_2_hold.rpt
 
 save_stage 5_2_final
-write_verilog $results/cgp_final.v

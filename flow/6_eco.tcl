@@ -7,7 +7,12 @@ set input_db   5_2_final
 set clocks_built 1
 source [file join [file dirname [info script]] open.tcl]
 
+set block [ord::get_db_block]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} [dict merge $route_adjust $global_route_adjust] {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set bottom [lindex [split $signal_layers -] 0]
 set top    [lindex [split $signal_layers -] 1]
 
@@ -15,32 +20,61 @@ extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 
-# Fillers make way for the new cells, and only the nets that the repair
-# touched are routed again.
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Fillers make way for the new cells.
 remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
 detailed_placement
-global_route -end_incremental
+check_placement
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Every signal wire is routed again, not only the nets that the repair
+# touched: the whole block routes in under a minute, and stale wires on
+# nets whose cells moved are never left behind.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -congestion_report_file $reports/6_eco_congestion.rpt -allow_congestion \
+    -congestion_iterations $route_congestion_rounds
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $route_iterations -or_seed $seed \
     -output_drc $reports/6_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/6_eco_antenna.rpt
+check_wiring
+
 filler_placement $fill_cells
 global_connect
 check_placement
-check_antennas -report_file $reports/6_eco_antenna.rpt
+drt::check_drc -output_file $reports/6_eco_check_drc.rpt
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $results/6_eco.odb
+write_def $results/6_final.def
+write_verilog $results/cgp_final.v
 
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $reports/6_eco_setup.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $reports/6_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/6_eco_hold.rpt
-
-save_stage 6_eco
-write_verilog $results/cgp_eco.v

@@ -44,6 +44,7 @@ proc scan_enable_setup {} {
 # From the clock tree on, port delays follow the built tree.
 if {[info exists input_db]} {
     read_db $results/$input_db.odb
+    set_opt_config -area_per_period $area_per_period
     if {[info exists clocks_built]} {
         set ::clock_tree_built 1
     }

@@ -30,9 +30,12 @@ set library_stamp   {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
 
 set site            asap7sc7p5t
 set tap_cell        TAPCELL_ASAP7_75t_L
-set fill_cells      {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                     DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-                     FILLERxp5_ASAP7_75t_L}
+# Both flavors, since a gap between SLVT cells takes SLVT fill only
+set fill_cells      {}
+foreach vt {L SL} {
+    lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+        DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # ----------------------------------------------------------------------
@@ -62,6 +65,9 @@ set pin_channel     7.56
 set back_gap        1.08
 set filter_channel  8.64
 set macro_halo      1.08
+# The two macros of a column are parted by four M4 tracks: abutted, the
+# wires to the pins next to the seam broke M4 spacing to the other macro.
+set stack_gap       0.192
 set macro_track     0.048
 
 # ----------------------------------------------------------------------
@@ -80,8 +86,8 @@ set rail_width      0.018
 set m5_strap        {width 0.120 spacing 0.072 pitch 10.80 offset 2.70}
 set m6_strap        {width 0.288 spacing 0.096 pitch 10.80 offset 2.70}
 set m7_strap        {width 0.544 spacing 0.160 pitch 21.60 offset 5.40}
-set m8_strap        {width 1.600 spacing 0.400 pitch 25.92 offset 6.48}
-set m9_strap        {width 1.600 spacing 0.400 pitch 25.92 offset 6.48}
+set m8_strap        {width 1.600 spacing 1.000 pitch 25.92 offset 6.48}
+set m9_strap        {width 1.600 spacing 1.000 pitch 25.92 offset 6.48}
 set macro_strap     {width 0.120 spacing 0.072 pitch 2.16 offset 0.54}
 set tap_distance    25
 
@@ -106,6 +112,11 @@ set max_skew        30
 set setup_margin    0
 set hold_margin     10
 
+# Repair stopped with setup still failing where more area would have
+# closed it. Cell area is a quarter of the core here, so 1% of the
+# period is priced at 10% of area.
+set area_per_period 10
+
 # Scan shift paths (QN to SI) need most of the hold cells. The HB delay
 # cells, which the fractional-size pattern bars, give more delay per
 # area, so hold repair alone may use them.
@@ -118,6 +129,11 @@ set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set power_layers    {M8 M9}
-set route_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
+set route_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.10 M7 0.15}
+
+# Global routing keeps a smaller reserve on M2 and M4 than placement
+# assumes. With the full reserve a few edges in the band under the table
+# and at the east end stayed over, and detailed routing left no fault.
+set global_route_adjust {M2 0.40 M4 0.20}
 set route_congestion_rounds 100
 set route_iterations 64

@@ -25,10 +25,24 @@ lefs = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
 lefs += [os.path.join(kit, "lef", name + ".lef") for name in ("fakeram_256x64", "fakeram7_256x34")]
 lefdef.lef_files = [os.path.abspath(path) for path in lefs]
+
+# The DEF is read at its own units and scaled up to the cells' finer
+# grid afterwards. Read straight at the cells' grid, the reader warns of
+# the mismatch on every run.
+with open(def_file) as handle:
+    for line in handle:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            def_units = int(line.split()[3])
+            break
+cell_dbu = lefdef.dbu
+lefdef.dbu = 1.0 / def_units
 options.lefdef_config = lefdef
 
 layout = db.Layout()
 layout.read(def_file, options)
+scale = round(layout.dbu / cell_dbu)
+layout.transform(db.ICplxTrans(float(scale), 0.0, False, 0, 0))
+layout.dbu = cell_dbu
 top = layout.top_cell()
 
 # Cell layouts replace the LEF outlines. The SRAM macros ship without a

@@ -3,7 +3,7 @@
 # Hand-off views of the final layout, one corner a session
 # ----------------------------------------------------------------------
 
-set input_db   5_2_final
+set input_db   6_eco
 set clocks_built 1
 source [file join [file dirname [info script]] open.tcl]
 

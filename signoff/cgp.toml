@@ -7,10 +7,14 @@ include  = "signoff/cgp.limits.toml"
 design   = "design.json"
 patience = 3
 
+[vars]
+synth_dir = "build/synth"
+flow_dir  = "build/flow"
+
 [files]
-synth = "build/synth/cgp.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$synth_dir/cgp.v"
+def   = "$flow_dir/6_final.def"
+gds   = "$flow_dir/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
