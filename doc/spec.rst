@@ -549,10 +549,12 @@ about 60.
 Each reset (``rst_n`` for ``clk``, ``hresetn`` for ``hclk``, both active low)
 is asynchronous at its port and passes a ``cgp_reset_sync`` in its own domain.
 Flip-flops are reset synchronously, and none has an asynchronous reset. The
-synchronizer gives ``reset_early`` (first stage) and ``core_reset`` or
-``fabric_reset`` (second stage). If the port is first sampled low at edge e,
-``reset_early`` is high from edge e, the reset is high from edge e + 1 and the
-flip-flops are cleared at edge e + 2. Release takes the same two edges. Every
+synchronizer is two flip-flops whose first stage feeds only the second, so
+that it is a plain synchronizer. Its second stage gives ``reset_early``, and a
+third flip-flop gives ``core_reset`` or ``fabric_reset``. If the port is first
+sampled low at edge e, ``reset_early`` is high from edge e + 1, the reset is
+high from edge e + 2 and the flip-flops are cleared at edge e + 3. Release
+takes the same three edges. Every
 flip-flop that a reset must clear sits on an ungated clock. Flip-flops behind
 clock gates hold data only, and their valid bits are reset.
 
@@ -586,14 +588,14 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Port
      - Behaviour around a reset
    * - Event, miss
-     - ``ev_ready`` and ``miss_ready`` load 0 at edge e + 1 and stay low until
-       edge r + 2, where r is the first edge that samples ``rst_n`` high. The
-       first transfer can be accepted at edge r + 3. A transfer accepted at
-       edge e + 1 is lost in the reset.
+     - ``ev_ready`` and ``miss_ready`` load 0 at edge e + 2 and stay low until
+       edge r + 3, where r is the first edge that samples ``rst_n`` high. The
+       first transfer can be accepted at edge r + 4. A transfer accepted at
+       edge e + 2 is lost in the reset.
    * - L2
-     - ``l2_valid`` loads 0 at edge e + 1, as the ready outputs do, and stays
+     - ``l2_valid`` loads 0 at edge e + 2, as the ready outputs do, and stays
        low until a request is loaded after the reset. Completions are ignored
-       from edge e + 2 to edge r + 1.
+       from edge e + 3 to edge r + 2.
    * - AHB during a core reset
      - Every access gets an ERROR response while ``core_reset_h`` is set,
        which lasts two or three hclk cycles beyond the core reset.

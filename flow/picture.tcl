@@ -12,7 +12,16 @@ read_lef $kit/lef/fakeram_256x64.lef
 read_lef $kit/lef/fakeram7_256x34.lef
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
-# About 2,200 pixels across the strip
-save_image -resolution 0.25 [file normalize $::env(PICTURE)]
+# Routing and the supply mesh cover the whole strip, so the picture shows
+# the macros, the placed cells and the lowest two metals
+set hidden {}
+foreach layer {M3 M4 M5 M6 M7 M8 M9 V2 V3 V4 V5 V6 V7 V8} {
+    lappend hidden -display_option [list "Layers/$layer" false]
+}
+
+# About 1,100 pixels across the strip
+set resolution 0.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image {*}$hidden -resolution $resolution [file normalize $::env(PICTURE)]

@@ -10,10 +10,14 @@ module cgp_reset_sync (
   output logic reset
 );
 
-  // Both flops are left without reset. The port reset enters only the
-  // first flop's D, so assertion and release both take two edges.
+  logic first;
+
+  // The flops are left without reset. The port reset enters only the first
+  // flop's D, and the first flop feeds nothing but the second, so that the
+  // pair is a plain synchronizer. reset_early leads reset by one edge.
   always_ff @(posedge clk) begin
-    reset_early <= !reset_n;
+    first       <= !reset_n;
+    reset_early <= first;
     reset       <= reset_early;
   end
 

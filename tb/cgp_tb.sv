@@ -13,7 +13,7 @@ module cgp_tb;
 
   localparam int CORE_RESET_CYCLES   = 16;   // clk cycles of rst_n low
   localparam int FABRIC_RESET_CYCLES = 4;    // hclk cycles of hresetn low
-  localparam int RESET_SYNC_EDGES    = 2;    // edges from a port release to the end of the block reset
+  localparam int RESET_SYNC_EDGES    = 3;    // edges from a port release to the end of the block reset
   localparam int TRACKER_SLOTS       = 16;
   localparam int LATENCY_LIMIT       = 9;
   localparam int AHB_TIMEOUT         = 400;
@@ -302,6 +302,7 @@ module cgp_tb;
   bit  blocked_2 = 0;
   bit  core_1 = 0;         // core_reset in the last cycle
   bit  core_2 = 0;
+  bit  first = 0;
   bit  early = 0;
   bit  core = 0;
 
@@ -361,7 +362,8 @@ module cgp_tb;
     blocked_2 = blocked_1;
     core_2 = core_1;
     core = early;
-    early = !rst_n;
+    early = first;
+    first = !rst_n;
     blocked_1 = early || core;
     core_1 = core;
 
@@ -519,6 +521,7 @@ module cgp_tb;
   // Fabric clock: reset shadow and response checks
   // ----------------------------------------------------------------------
 
+  bit fabric_first = 0;
   bit fabric_early = 0;
   bit fabric_reset = 0;
   bit fabric_1 = 0;
@@ -539,7 +542,8 @@ module cgp_tb;
     error_first = hresp && !hreadyout;
     fabric_2 = fabric_1;
     fabric_reset = fabric_early;
-    fabric_early = !hresetn;
+    fabric_early = fabric_first;
+    fabric_first = !hresetn;
     fabric_1 = fabric_reset;
   end
 
