@@ -237,6 +237,16 @@ testbench run or layout check that covers it.
        from it.
      - Synthesis area report at RTL freeze, utilization check of the placed
        design
+   * - 20
+     - The ready outputs and the L2 output buffer closed one edge early by
+       reading the first stage of the core reset synchronizer. A first stage
+       that feeds logic can pass a metastable value straight into the ready
+       flops and the output buffer.
+     - Medium
+     - The reset synchronizer's first stage feeds only its second. The second
+       stage gives ``reset_early`` and a third flop the block reset, so the
+       ports still close one edge before the logic is cleared.
+     - Sign-off ``crossings`` on the routed layout, ``+test=resets``
 
 2 Examined and not raised
 =========================

@@ -668,21 +668,20 @@ request apart. The specified 4 cycles leave two cycles of margin.
 
 The block is a 5:1 strip between the instruction cache (north) and the branch
 unit (south). Its outline is fixed at RTL freeze from 62% starting
-utilization, counting the measured cell area and 23,972 um2 of macros. The
-cell area used below is an estimate of 11,000 um2 and will be replaced by the
-synthesized area at RTL freeze.
+utilization, counting the synthesized cell area and 23,972 um2 of macros. The
+frozen netlist has 63,734 cells in 11,411 um2 (run R20).
 
 .. code-block:: text
 
-   core area = (11,000 + 23,972) / 0.62      = 56,406 um2
-   height    = sqrt(56,406 / 5)              = 106.2 um
-   width     = 5 x 106.2                     = 531.1 um
+   core area = (11,411 + 23,972) / 0.62      = 57,069 um2
+   height    = sqrt(57,069 / 5)              = 106.8 um
+   width     = 5 x 106.8                     = 534.2 um
 
-The outline is rounded to the placement grid (0.054 um sites, 0.27 um rows),
-about 531 x 106 um. Note that the flip-flop estimate of section 12.2, at
-0.3645 um2 per scan flip-flop, already takes about 9,000 um2. The remaining
-cells are therefore likely to bring the total to 13,000 to 15,000 um2, which
-gives a core of about 546 x 109 um to 561 x 112 um.
+The height is rounded to a whole number of 2.16 um steps (eight rows and 45 M4
+tracks), 105.840 um, and the width is then taken from the area and rounded up
+to 0.432 um, which gives a core of 539.568 x 105.840 um (5.10:1) and a die of
+543.888 x 110.160 um with a margin of 2.16 um. The scan swap, the clock tree and repair raise the
+placed cell area to about 14,750 um2, or 68% of the core with the macros.
 
 9.2 Zones and macros
 --------------------

@@ -42,11 +42,11 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* D
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The outline is computed from the netlist until RTL freeze; set
-# frozen_core to {width height} in um then.
+# Outline fixed at RTL freeze from 62% of the frozen netlist's cell area
+# and the macros; the utilization and aspect derive it again without it.
 set utilization     0.62
 set aspect          5.0
-set frozen_core     {}
+set frozen_core     {539.568 105.840}
 set core_margin     2.16
 set row_height      0.270
 set site_width      0.054
