@@ -23,15 +23,16 @@ own-checks: check-scan check-xprop check-layout check-latency check-withdrawn
 # stage stitches the chains again, so a netlist from before it needs
 # SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt.
 FINAL_NETLIST     ?= $(FLOW)/cgp_final.v
-FINAL_DEF         ?= $(FLOW)/5_2_final.def
-FINAL_GDS         ?= $(FLOW)/cgp.gds
+FINAL_DEF         ?= $(FLOW)/6_final.def
+FINAL_GDS         ?= $(FLOW)/6_final.gds
 
 SCAN_NETLIST      ?= $(FINAL_NETLIST)
 SCAN_CHAINS       ?= $(lastword $(wildcard $(FLOW)/reports/scan_chains.txt $(FLOW)/reports/3_cts_scan_chains.txt))
 XPROP_NETLIST     ?= $(NETLIST)
 XPROP_FINAL       ?= $(FINAL_NETLIST)
 LAYOUT_DEF        ?= $(FINAL_DEF)
-CLOCK_STAGE       ?= $(basename $(notdir $(LAYOUT_DEF)))
+# The final DEF is written by the ECO stage, whose database is 6_eco
+CLOCK_STAGE       ?= $(patsubst 6_final,6_eco,$(basename $(notdir $(LAYOUT_DEF))))
 LATENCY_NETLIST   ?= $(FINAL_NETLIST)
 WITHDRAWN_NETLIST ?= $(FINAL_NETLIST)
 WITHDRAWN_GDS     ?= $(FINAL_GDS)

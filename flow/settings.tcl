@@ -85,8 +85,11 @@ set pin_spacing_tracks   2
 set rail_width      0.018
 set m5_strap        {width 0.120 spacing 0.072 pitch 10.80 offset 2.70}
 set m6_strap        {width 0.288 spacing 0.096 pitch 10.80 offset 2.70}
-set m7_strap        {width 0.544 spacing 0.160 pitch 21.60 offset 5.40}
-set m8_strap        {width 1.600 spacing 1.000 pitch 25.92 offset 6.48}
+# M7 at the M6 pitch puts straps over every macro column, and M8 at half
+# the M9 pitch, because the table's macro current climbs through them and the
+# first sign-off read 3.3% and 3.6% of drop with half as many.
+set m7_strap        {width 0.544 spacing 0.160 pitch 10.80 offset 5.40}
+set m8_strap        {width 1.600 spacing 1.000 pitch 12.96 offset 6.48}
 set m9_strap        {width 1.600 spacing 1.000 pitch 25.92 offset 6.48}
 set macro_strap     {width 0.120 spacing 0.072 pitch 2.16 offset 0.54}
 set tap_distance    25

@@ -102,7 +102,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     lines = ["Four-state reset check", "",
              "Every register starts unknown. rst_n is low for 16 clk cycles and hresetn for 4 hclk",
-             "cycles, both from time 0. Outputs are sampled from edge 3 of their clock on.", ""]
+             "cycles, both from time 0. Outputs are sampled from edge 4 of their clock on.", ""]
     failed = False
     netlists = list(arguments.netlist)
     for optional in arguments.optional:

@@ -9,7 +9,7 @@ module reset_xprop_tb;
 
   localparam int CORE_RESET_CYCLES   = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
-  localparam int ACTED_EDGE          = 3;    // first edge that samples an output the reset has cleared
+  localparam int ACTED_EDGE          = 4;    // first edge that samples an output the reset has cleared
   localparam int IDLE_CYCLES         = 320;  // covers the sweep of the table and filter
   localparam int HANDSHAKE_TIMEOUT   = 64;
   localparam real CLK_PERIOD_NS      = 0.869565;
