@@ -33,15 +33,15 @@ early: $(FLOW)/2_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/2_3_detail_place.def \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-$(FLOW)/reports/4_3_checks.rpt: $(call stamp,flow/4_3_route_checks.tcl $(FLOW_COMMON) $(FLOW)/4_2_detail_route.odb)
-	$(PNR) $(PNR_FLAGS) -log $(FLOW)/4_3_route_checks.log flow/4_3_route_checks.tcl > /dev/null \
-	    || { tail -20 $(FLOW)/4_3_route_checks.log; exit 1; }
+$(FLOW)/reports/7_checks.rpt: $(call stamp,flow/7_checks.tcl $(FLOW_COMMON) $(FLOW)/6_eco.odb)
+	$(PNR) $(PNR_FLAGS) -log $(FLOW)/7_checks.log flow/7_checks.tcl > /dev/null \
+	    || { tail -20 $(FLOW)/7_checks.log; exit 1; }
 
-flow-check: $(FLOW)/reports/4_3_checks.rpt
+flow-check: $(FLOW)/reports/7_checks.rpt
 	$(PYTHON) scripts/check_flow.py --reports $(FLOW)/reports \
-	    --log $(FLOW)/4_3_route_checks.log --pending signoff/pending
+	    --log $(FLOW)/7_checks.log --pending signoff/pending
 
-ci: test function route flow-check equiv early check
+ci: test function eco flow-check equiv early check
 
 # ----------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS

@@ -78,18 +78,21 @@ AHB port, ``hclk``, ``hresetn``, scan      East       M4       121
 =======
 
 The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh
-only, which is fed at the points of the core's bump array. The figures below
-are estimates, because the macros have a typical-only abstract model and the
-logic power is not yet measured.
+only. Its supply pins are the 21 M9 straps of each rail, 25.92 um apart. The
+sign-off assumes a bump array that puts a 16 um bump on every other M9 strap of
+each rail, about 52 um apart, in two rows at y = 28.08 and 82.08 um of the
+block. The chip's bump plan must give at least that. The figures below come
+from the workload run on the routed netlist (run R21). They are estimates,
+because the macros have a typical-only model.
 
 ================================= ==========
 Item                              Value
 ================================= ==========
-Macros for IR analysis            48.4 mW
-Logic                             50 mW
-Total                             98.4 mW
-Current at 0.63 V                 156 mA
-Power density                     1.74 W/mm2
+Macros                            164.5 mW
+Logic, clock and leakage          18.2 mW
+Total at the typical corner       182.7 mW
+Power density                     3.2 W/mm2
+Worse rail's static drop          2.54%
 ================================= ==========
 
 The block's static drop is at most 3% of each rail, measured from its M9

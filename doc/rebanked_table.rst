@@ -68,4 +68,8 @@ The macro read, its wire and the bank mux still fit in one cycle. After the
 for the wire, the bank mux and the read data register's setup. This figure is
 an estimate until it is confirmed on the routed layout.
 
-Measured latency: see runs/
+The testbench measures 6 cycles from an accepted call or return to its first
+prefetch request, equal to the reference model, on the RTL (``+test=latency``)
+and on the routed netlist of run R21 (``make check-latency``), with 0 to 3
+leading lines screened by the filter. The routed layout meets the period with
+the macro read path in one cycle (sign-off ``full3``).

@@ -773,6 +773,26 @@ VDD and on VSS. Each table column draws 2.8 mW, or 4.4 mA, through its M5
 straps. The grid is sized from these figures and checked again with the
 measured activity of the workload run.
 
+The table below gives the grid as built. Each strap is a VDD and VSS pair.
+
+======== ========= ========== ======== ==========================================
+Layer    Width um  Spacing um Pitch um Use
+======== ========= ========== ======== ==========================================
+M1, M2   0.018     -          0.27     rails along the rows
+M5       0.120     0.072      10.80    core straps, and 2.16 um over the macros
+M6       0.288     0.096      10.80    core straps
+M7       0.544     0.160      10.80    core straps, over every macro column
+M8       1.600     1.000      12.96    mesh
+M9       1.600     1.000      25.92    mesh and block supply pins
+======== ========= ========== ======== ==========================================
+
+The sign-off feeds each rail at an assumed bump array: one 16 um bump on every
+other M9 strap of the rail, about 52 um apart, in two rows at y = 28.08 and
+82.08 um, with the VDD and VSS columns interleaved. The measured workload
+draws 182.7 mW, of which 164.5 mW are in the macros, and the worse rail drops
+2.54% (17.8 mV at the 0.7 V typical corner, run R21). These figures rest on
+the macros' typical-only views and are estimates.
+
 11 Cells
 ========
 

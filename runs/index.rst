@@ -6,16 +6,16 @@ TNS) is at the SS corner and hold is the worse of SS and FF, in ps, from the
 layout session's own reports unless the stage is a sign-off. Cells are placed
 cells without taps, fill and decap. Area is the standard-cell area.
 
-=====  ===========================================  ============  ======  ==========  ======  ========  ===  ======  =========  ======
-Run    Change                                       Stage         WNS     TNS         Hold    Overflow  DRC  Cells   Area um2   Record
-=====  ===========================================  ============  ======  ==========  ======  ========  ===  ======  =========  ======
-S1     first synthesis, ``STACK_DEPTH`` 16          synthesis     -210    -212,519    -       -         -    63,640  10,904     R01
-1b     request end 80 um, pin channel 10.8 um       global route  -197    -232,000    +1.6    2,748     -    -       -          R02
-3      request end 64.8 um, channel 7.56 um         global route  +16.4   0           +10.0   69        -    100,311 16,142     R02
-R13    scan order along the tree, stack gap         detail route  +6.9    0           +8.4    -         0    79,702  14,743     R03
-R19    reserve for global routing, ECO, GDS         ECO           +10.6   0           +13.4   2         0    80,231  14,751     R03
-full1  sign-off of R19                              sign-off      pass    -           pass    -         -    -       -          R04
-R20    reset synchronizer, listed crossings         ECO           +7.4    0           +9.9    -         0    -       -          R04
-full2  sign-off of R20                              sign-off      pass    -           pass    -         -    -       -          R04
-R21    denser M7 and M8 straps                      ECO           +14.6   0           +10.2   -         0    -       -          R05
-=====  ===========================================  ============  ======  ==========  ======  ========  ===  ======  =========  ======
+=====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======
+Run    Change                                       Stage         WNS     TNS         Hold    Overflow  DRC  Cells    Area um2   Record
+=====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======
+S1     first synthesis, ``STACK_DEPTH`` 16          synthesis     -210    -212,519    -       -         -    63,640   10,904     R01
+1b     request end 80 um, pin channel 10.8 um       global route  -197    -232,000    +1.6    2,748     -    -        -          R02
+3      request end 64.8 um, channel 7.56 um         global route  +16.4   0           +10.0   69        -    100,311  16,142     R02
+R13    scan order along the tree, stack gap         detail route  +6.9    0           +8.4    -         0    79,702   14,743     R03
+R19    reserve for global routing, ECO, GDS         ECO           +10.6   0           +13.4   2         0    80,231   14,751     R03
+full1  sign-off of R19                              sign-off      pass    -           pass    -         -    -        -          R04
+R20    reset synchronizer, listed crossings         ECO           +7.4    0           +9.9    -         0    -        -          R04
+full2  sign-off of R20                              sign-off      pass    -           pass    -         -    -        -          R04
+R21    denser M7 and M8 straps                      ECO           +14.6   0           +10.2   -         0    -        -          R05
+=====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

@@ -35,19 +35,19 @@ strap spacing, cured by 1.0 um between straps.
 The figures are the layout session's own, at the SS corner for setup and the
 worse of SS and FF for hold, in ps. Cells exclude taps, fill and decap.
 
-=====  ====================================  =========  ======  ======  ===========  ===  ======  ==========
-Run    Change                                Stage      WNS     Hold    Overflow     DRC  Cells   Hold cells
-=====  ====================================  =========  ======  ======  ===========  ===  ======  ==========
-3      baseline                              GR         +16.4   +10.0   69           -    100,311 22,212
-R4     tree-order chains                     GR         -29.5   +10.0   73           -    78,535  1,462
-R6     chain ends at port buffers            GR         +25.3   +10.0   97           -    79,742  1,763
-R9     padding in the band                   GR         -70.9   +10.1   95           -    79,534  1,767
-R10    M6 adjustment 0.10                    GR         -83.8   +10.0   8            -    78,640  1,866
-R12    full reroute after repair             DR         +12.9   +8.5    -            61   80,803  1,805
-R13    macro stack gap, strap spacing        DR         +6.9    +8.4    -            0    79,702  1,505
-R15    reserve for global routing only       DR         +8.2    +8.4    -            0    79,701  1,503
-R19    R15 through fill, ECO and GDS         ECO        +10.6   +13.4   2            0    80,231  2,033
-=====  ====================================  =========  ======  ======  ===========  ===  ======  ==========
+=====  ====================================  =========  ======  ======  ===========  ===  =======  ==========
+Run    Change                                Stage      WNS     Hold    Overflow     DRC  Cells    Hold cells
+=====  ====================================  =========  ======  ======  ===========  ===  =======  ==========
+3      baseline                              GR         +16.4   +10.0   69           -    100,311  22,212
+R4     tree-order chains                     GR         -29.5   +10.0   73           -    78,535   1,462
+R6     chain ends at port buffers            GR         +25.3   +10.0   97           -    79,742   1,763
+R9     padding in the band                   GR         -70.9   +10.1   95           -    79,534   1,767
+R10    M6 adjustment 0.10                    GR         -83.8   +10.0   8            -    78,640   1,866
+R12    full reroute after repair             DR         +12.9   +8.5    -            61   80,803   1,805
+R13    macro stack gap, strap spacing        DR         +6.9    +8.4    -            0    79,702   1,505
+R15    reserve for global routing only       DR         +8.2    +8.4    -            0    79,701   1,503
+R19    R15 through fill, ECO and GDS         ECO        +10.6   +13.4   2            0    80,231   2,033
+=====  ====================================  =========  ======  ======  ===========  ===  =======  ==========
 
 4. Not done here
 ----------------

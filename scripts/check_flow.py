@@ -46,13 +46,13 @@ def main():
     reports = pathlib.Path(arguments.reports)
 
     figures = {}
-    for line in (reports / "4_3_checks.rpt").read_text().splitlines():
+    for line in (reports / "7_checks.rpt").read_text().splitlines():
         match = re.fullmatch(r"(\w+) (-?[0-9.]+)", line.strip())
         if not match:
-            sys.exit(f"unparsed line in 4_3_checks.rpt: {line!r}")
+            sys.exit(f"unparsed line in 7_checks.rpt: {line!r}")
         figures[match[1]] = float(match[2])
 
-    drc = (reports / "4_2_route_drc.rpt").read_text()
+    drc = (reports / "6_eco_drc.rpt").read_text()
     figures["route_drc"] = float(len(re.findall(r"violation type", drc)))
 
     unmatched = [line for line in pathlib.Path(arguments.log).read_text().splitlines()

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------
-# 4_3_route_checks.tcl
-# Constraint, placement, grid and wiring checks of the routed block
+# 7_checks.tcl
+# Constraint, placement, grid and wiring checks of the final block
 # ----------------------------------------------------------------------
 
-set input_db     4_2_detail_route
+set input_db     6_eco
 set clocks_built 1
 source [file join [file dirname [info script]] open.tcl]
 
-set out [open $reports/4_3_checks.rpt w]
+set out [open $reports/7_checks.rpt w]
 
 # Constraints
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
@@ -21,7 +21,7 @@ foreach name [regexp -all -inline -line {^\s+\S+} $unconstrained] {
     set name [string trim $name]
     set port [get_ports -quiet $name]
     if {$port ne "" && [get_property $port direction] eq "input"} continue
-    if {[regexp {^u_(core|fabric)_reset\.reset_early} $name]} continue
+    if {[regexp {^u_(core|fabric)_reset\.first} $name]} continue
     lappend endpoints $name
 }
 puts "unconstrained endpoints: $endpoints"
