@@ -18,4 +18,7 @@ full1  sign-off of R19                              sign-off      pass    -     
 R20    reset synchronizer, listed crossings         ECO           +7.4    0           +9.9    -         0    -        -          R04
 full2  sign-off of R20                              sign-off      pass    -           pass    -         -    -        -          R04
 R21    denser M7 and M8 straps                      ECO           +14.6   0           +10.2   -         0    -        -          R05
+full3  sign-off of R21                              sign-off      +16.95  -           +7.40   -         0    82,083   14,954     R06
+R22    ECO nets split above 100 um                  ECO           -32.2   -456        +9.5    -         0    -        -          R06
+R23    ECO nets split above 130 um                  ECO           -3.7    -40         +7.3    -         0    -        -          R06
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======
