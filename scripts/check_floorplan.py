@@ -140,6 +140,7 @@ def check(design, settings, floorplan, sizes, results):
 
     # Macros
     halo = float(settings["macro_halo"])
+    gap = float(settings["stack_gap"])
     table = settings["table_master"]
     filter_master = settings["filter_master"]
     macros = {name: (master, placement) for name, (master, placement) in design["components"].items()
@@ -150,7 +151,7 @@ def check(design, settings, floorplan, sizes, results):
     for name, (master, placement) in macros.items():
         x, y, orient = placement
         width, height = sizes[master]
-        require(abs(y + height - core[3]) < 0.01 or abs(y + 2 * height - core[3]) < 0.01,
+        require(abs(y + height - core[3]) < 0.01 or abs(y + 2 * height + gap - core[3]) < 0.01,
                 f"{unescape(name)} in the two rows at the north edge")
         require(round(x * 1000) % 1 == 0, f"{unescape(name)} on the manufacturing grid")
         if master == table:
