@@ -43,9 +43,11 @@ testbench were changed together.
 -------------------
 
 The stacks hold 18,480 of the 23,859 registers at 16 entries. Each entry of
-depth adds 768 flip-flops and 8 clock gates over the eight threads, about
-800 cells. The layout runs that followed (R02) placed about 78,000 cells
-without taps and without the scan hold cells that the first stitch needed,
-so 16 entries come nearest the planned 80,000 placed cells, and
-``STACK_DEPTH`` stays at 16. A depth of 18 or 20 would add 1,600 or 3,200
-cells and take the block further from the plan once the hold cells are cut.
+depth adds 768 flip-flops and 8 clock gates over the eight threads, about 800
+cells. The first layouts (R02) placed 100,311 cells, 22,212 of them hold cells
+on scan links, and the estimate without those was about 78,000, so 16 entries
+were taken as nearest the planned 80,000 placed cells and ``STACK_DEPTH``
+stayed at 16. The routed block of R21 has 82,083 placed cells. By the same
+800 cells an entry, and about 1.3 placed cells a synthesized one, 15 entries
+would give about 81,000 and 14 about 80,000. The difference of 2.6% was not
+judged worth a change after RTL freeze, and the depth stays at 16.
