@@ -31,6 +31,24 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
+
+# Far ends of long nets that sign-off's extraction finds over the slew
+# limit, where this session's estimate sees none, get a buffer halfway.
+foreach load_name $slew_split_pins {
+    set load [get_pins $load_name]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
+    set points {}
+    foreach pin [list $driver $load] {
+        set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+        lappend points [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        lappend points [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    }
+    lassign $points x0 y0 x1 y1
+    insert_buffer -buffer_cell $slew_split_buffer -load_pins [list $load] \
+        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -buffer_name slew_split -net_name slew_split
+}
+
 detailed_placement
 check_placement
 

@@ -125,6 +125,10 @@ set area_per_period 10
 # area, so hold repair alone may use them.
 set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# Loads split from their driver by the ECO, from sign-off's slew report
+set slew_split_pins   {rebuffer56996/A}
+set slew_split_buffer BUFx4f_ASAP7_75t_SL
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
