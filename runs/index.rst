@@ -21,4 +21,7 @@ R21    denser M7 and M8 straps                      ECO           +14.6   0     
 full3  sign-off of R21                              sign-off      +16.95  -           +7.40   -         0    82,083   14,954     R06
 R22    ECO nets split above 100 um                  ECO           -32.2   -456        +9.5    -         0    -        -          R06
 R23    ECO nets split above 130 um                  ECO           -3.7    -40         +7.3    -         0    -        -          R06
+R24    ECO buffer halfway on the slew net           ECO           +13.3   0           +8.0    -         0    82,084   14,954     R07
+full4  sign-off of R24                              sign-off      +18.71  -           +5.06   -         0    82,084   14,954     R07
+elec4  electrical, pending rows removed             sign-off      -       -           -       -         -    -        -          R07
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

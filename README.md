@@ -14,29 +14,31 @@ pairs of 256x64 macros, because the current memory release withdraws the
 
 ## Targets and results
 
-The block is not signed off. The whole sign-off run `full3` on the layout of
-run R21 (the flow of commit `69d2ada`, which later commits leave unchanged) passed
-27 checks and failed one item, `electrical`, where one pin is 6% over its slew
-limit at SS. That item is listed in `signoff/pending`, so the verdict with it
-listed is SIGNOFF OPEN. The figures below come from `full3` and from the
-project's own checks on the same layout. `runs/` has the records.
+The whole sign-off run `full4` on the layout of run R24 (the flow of commit
+`297034d`) passed every check but `electrical`, which failed only because
+two pending rows for a slew miss of the previous layout were still listed;
+nothing failed under them. With the rows removed, `signoff run --only
+electrical` on the same layout (run `elec4`) passes, 13 of 13 items. No whole
+run has yet printed SIGNOFF PASS, so the block is not signed off until the
+next `make signoff` confirms it. The figures below come from `full4` and from
+the project's own checks. `runs/` has the records.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock setup, SS, `func` | 0.869565 ns, 26 ps uncertainty, 5% OCV | +16.95 ps worst slack | met |
-| Hold, FF and SS, both modes | 8 ps uncertainty | +7.40 ps worst slack | met |
+| Core clock setup, SS, `func` | 0.869565 ns, 26 ps uncertainty, 5% OCV | +18.71 ps worst slack | met |
+| Hold, FF and SS, both modes | 8 ps uncertainty | +5.06 ps worst slack | met |
 | Fabric clock | 2 ns, 60 ps uncertainty | within the slack check | met |
-| Scan shift | 10 ns | +3.80 ns setup at SS | met |
+| Scan shift | 10 ns | +3.81 ns setup at SS | met |
 | Port budgets, port-register skew | at the mean clock arrival | `sdc` and `clocks` pass, port skew 24 ps | met |
 | Clock slew at registers | 60 ps at typical | 31.7 ps | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | one pin over: 0.3406 ns against 0.32 ns | **open** |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over (`elec4`) | met |
 | Event-to-request latency, no contention | at most 9 cycles | 6 on the RTL and on the routed netlist | met |
 | L2 requests per cycle, saturated window | 1.0 | 1.000 | met |
-| Placed cells | about 80,000 | 82,083 (63,734 synthesized) | met |
+| Placed cells | about 80,000 | 82,084 (63,734 synthesized) | met |
 | Macros | 32 x 256x64, 4 x 256x34 | 36 placed, 23,971.9 um2 | met |
 | Withdrawn 256x128 shape | 0 in netlist and GDS | 0 and 0 (`make check-withdrawn`) | met |
 | Outline | 5:1 strip from 62% starting utilization | 539.568 x 105.840 um core, 68.6% placed | met |
-| Static IR drop at the assumed bump array | at most 3% per rail | 2.54% (17.8 mV), an estimate on typical-only macro views | met |
+| Static IR drop at the assumed bump array | at most 3% per rail | 2.57% (18.0 mV), an estimate on typical-only macro views | met |
 | SLVT share | at most 32% of cells | 23.3% (`make check-layout`) | met |
 | Signal layers | M1 to M7, M8 and M9 power only | none above M7 | met |
 | DRC, router markers, LVS | no error beyond a stock block's | `drc`, `routing`, `lvs` pass, 0 router markers | met |
