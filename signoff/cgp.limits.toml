@@ -126,3 +126,9 @@ max    = 9
 [[goal]]
 figure = "bench_min_l2_requests_per_cycle"
 min    = 1.0
+
+# Outline fixed at RTL freeze: a 539.568 x 105.840 um core from 62%
+# starting utilization, with a 2.16 um margin, 543.888 x 110.160 um
+[[goal]]
+figure = "die_area_um2"
+max    = 59915.0
