@@ -13,6 +13,9 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 PNR            = laypnr
 PNR_THREADS    = 8
 PNR_FLAGS      = -threads $(PNR_THREADS) -no_splash -exit
+# The router's own commands, which flow/open.tcl calls through hooks
+PNR_HOOKS      = tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # Simulation and equivalence
 SIMULATOR      = poppy
