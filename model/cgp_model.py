@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 
 MASK42 = (1 << 42) - 1
 MASK48 = (1 << 48) - 1
+MASK32 = (1 << 32) - 1
 
 CALL = 0
 RETURN = 1
@@ -144,6 +145,8 @@ class Stimulus:
     misses: list = field(default_factory=list)
     ready: list = field(default_factory=list)     # (cycle, level)
     window: tuple = None                          # (first edge, end edge)
+    # Register value of a counter at edge 0, by name, for counters not at 0
+    counter_start: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -242,6 +245,10 @@ class Model:
     @property
     def threshold(self):
         return (self.ctrl >> 4) & 3
+
+    def register(self, name):
+        """Counter as read over AHB, wrapping at 32 bits."""
+        return (self.stim.counter_start.get(name, 0) + self.counters[name]) & MASK32
 
     def sweeping(self, cycle):
         return cycle < self.rules.sweep_end

@@ -73,3 +73,21 @@ def test_tracker_limit_at_sixteen_cycles():
     model = simulate(stim)
     count, length = model.window_rate(200, 200 + 18 * 50)
     assert count == 16 * 50
+
+
+# Counters
+def test_counters_start_at_zero():
+    model = simulate(trained())
+    assert model.register("UPDATES_WRITTEN") == model.counters["UPDATES_WRITTEN"] == 1
+    assert model.register("PREFETCH_CANDIDATES") == 6
+
+
+def test_counter_wraps_from_start_value():
+    stim = trained()
+    stim.counter_start = {"UPDATES_WRITTEN": 0xFFFF_FFFF, "PREFETCH_CANDIDATES": 0xFFFF_FFFE,
+                          "EVENTS": 0xFFFF_FFF0}
+    model = simulate(stim)
+    assert model.register("UPDATES_WRITTEN") == 0
+    assert model.register("PREFETCH_CANDIDATES") == 4
+    assert model.register("EVENTS") == 0xFFFF_FFF3
+    assert model.counters["UPDATES_WRITTEN"] == 1
