@@ -20,6 +20,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 test: model-test bench
+	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/run_wrap.py
 
 # ----------------------------------------------------------------------
 # Sign-off groups run in CI
