@@ -24,4 +24,5 @@ R23    ECO nets split above 130 um                  ECO           -3.7    -40   
 R24    ECO buffer halfway on the slew net           ECO           +13.3   0           +8.0    -         0    82,084   14,954     R07
 full4  sign-off of R24                              sign-off      +18.71  -           +5.06   -         0    82,084   14,954     R07
 elec4  electrical, pending rows removed             sign-off      -       -           -       -         -    -        -          R07
+W1     counter wrap test, hand-made mutants         testbench     -       -           -       -         -    -        -          R08
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======
