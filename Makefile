@@ -67,7 +67,7 @@ $(NETLIST): $(call stamp,$(SYNTH_SCRIPT) $(RTL) $(SDC) $(KIT)/release.txt)
 # Layout stages
 # ----------------------------------------------------------------------
 
-FLOW_COMMON := flow/settings.tcl flow/open.tcl $(SDC) $(KIT)/release.txt
+FLOW_COMMON := flow/settings.tcl flow/open.tcl $(PNR_HOOKS) $(SDC) $(KIT)/release.txt
 
 # stage NAME, INPUT: the database of NAME from its script and its input
 define stage

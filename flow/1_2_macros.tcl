@@ -124,6 +124,8 @@ foreach inst $placed {
     create_blockage -region [list $x1 $y1 $x2 $y2] -soft
 }
 
+create_blockage -region $band_mouth -max_density $band_mouth_density
+
 # A record of where each macro went
 set record [open $reports/macros.txt w]
 foreach inst $placed {

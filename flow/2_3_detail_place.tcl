@@ -15,9 +15,17 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density \
     -random_seed $seed -incremental
 
+# The density cap at the band's mouth steers global placement only. The
+# legality check counts the fixed taps and end caps under it as faults.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Repair builds the buffer trees of high-fanout nets, scan_en among them.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 improve_placement
 check_placement

@@ -126,7 +126,7 @@ foreach entry $macro_clocks {
 }
 global_connect
 detailed_placement
-repair_clock_tree
+hook_balance_clocks
 
 # ----------------------------------------------------------------------
 # Scan chains in tree order
@@ -305,7 +305,7 @@ set_propagated_clock [all_clocks]
 scan_enable_setup
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

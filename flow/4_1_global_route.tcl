@@ -15,11 +15,12 @@ foreach {layer adjustment} [dict merge $route_adjust $global_route_adjust] {
 
 # The early end of the congestion rounds stopped while overflow was still
 # falling by a quarter a round, so the rounds are given a fixed count.
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose \
-    -congestion_iterations $route_congestion_rounds
+global_route -congestion_report_file $reports/congestion.rpt -verbose \
+    -congestion_iterations $route_congestion_rounds \
+    -critical_nets_percentage $route_critical_nets
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -29,8 +30,9 @@ check_placement
 
 # The block is routed again in full after repair. An incremental route
 # has no congestion rounds, and it left overflow that a full one clears.
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose \
-    -congestion_iterations $route_congestion_rounds
+global_route -congestion_report_file $reports/congestion.rpt -verbose \
+    -congestion_iterations $route_congestion_rounds \
+    -critical_nets_percentage $route_critical_nets
 
 estimate_parasitics -global_routing
 check_antennas -report_file $reports/4_1_antenna.rpt

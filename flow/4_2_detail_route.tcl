@@ -16,9 +16,9 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $reports/4_2_route_drc.rpt -verbose 1
 
 check_antennas -report_file $reports/4_2_antenna.rpt
-check_wiring
+hook_check_wiring
 
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+hook_extract
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -12,7 +12,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 drt::check_drc -output_file $reports/5_2_drc.rpt
 
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+hook_extract
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -16,7 +16,7 @@ foreach {layer adjustment} [dict merge $route_adjust $global_route_adjust] {
 set bottom [lindex [split $signal_layers -] 0]
 set top    [lindex [split $signal_layers -] 1]
 
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+hook_extract
 report_worst_slack -max
 report_worst_slack -min
 
@@ -24,53 +24,101 @@ report_worst_slack -min
 # Repair
 # ----------------------------------------------------------------------
 
+# Each instance's master and place, and each net's pins, before repair
+proc instance_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+    dict set instances_before [$inst getName] [instance_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
 # Fillers make way for the new cells.
 remove_fillers
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
 
-# Far ends of long nets that sign-off's extraction finds over the slew
-# limit, where this session's estimate sees none, get a buffer halfway.
-foreach load_name $slew_split_pins {
-    set load [get_pins $load_name]
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
-    set points {}
-    foreach pin [list $driver $load] {
-        set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
-        lappend points [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        lappend points [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+# Only new and resized cells move in legalization, so that the wires of
+# every other cell stay valid.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $instances_before $name]
+        && [dict get $instances_before $name] eq [instance_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
     }
-    lassign $points x0 y0 x1 y1
-    insert_buffer -buffer_cell $slew_split_buffer -load_pins [list $load] \
-        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-        -buffer_name slew_split -net_name slew_split
 }
-
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
-# Every signal wire is routed again, not only the nets that the repair
-# touched: the whole block routes in under a minute, and stale wires on
-# nets whose cells moved are never left behind.
+# Wires are taken off the nets whose pins changed or whose cells were
+# added, resized or moved. Every other wire stays as the repair saw it
+# in extraction: a full reroute after the last repair had moved a long
+# net to M2 and broken its slew limit at sign-off (R06).
+set changed_instances {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]
+        || [dict get $instances_before $name] ne [instance_state $inst]} {
+        lappend changed_instances $inst
+    }
+}
+set rerouted [dict create]
+foreach inst $changed_instances {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+            dict set rerouted $name $net
+        }
+    }
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -congestion_report_file $reports/6_eco_congestion.rpt -allow_congestion \
-    -congestion_iterations $route_congestion_rounds
+puts "ECO: [llength $changed_instances] cells added or changed, [dict size $rerouted] nets rerouted"
+
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $route_iterations -or_seed $seed \
     -output_drc $reports/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/6_eco_antenna.rpt
-check_wiring
+hook_check_wiring
 
 filler_placement $fill_cells
 global_connect
@@ -87,7 +135,7 @@ write_db $results/6_eco.odb
 write_def $results/6_final.def
 write_verilog $results/cgp_final.v
 
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+hook_extract
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

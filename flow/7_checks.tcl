@@ -65,7 +65,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts $out "unrouted_nets $unrouted"
 
 # Slack at each corner
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+hook_extract
 foreach corner $corners {
     puts $out "setup_slack_$corner [format %.2f [worst_slack -max -corner $corner]]"
     puts $out "hold_slack_$corner [format %.2f [worst_slack -min -corner $corner]]"

@@ -41,10 +41,25 @@ proc scan_enable_setup {} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
+# ----------------------------------------------------------------------
+# Hooks
+# ----------------------------------------------------------------------
+
+# Steps that a router offers beyond OpenROAD's commands go through these
+# procedures. PNR_HOOKS names the file under tools/ that replaces them.
+proc hook_setup {} {}
+proc hook_extract {} {
+    extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+}
+proc hook_check_wiring {} {}
+proc hook_balance_clocks {} {}
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 # From the clock tree on, port delays follow the built tree.
 if {[info exists input_db]} {
     read_db $results/$input_db.odb
-    set_opt_config -area_per_period $area_per_period
     if {[info exists clocks_built]} {
         set ::clock_tree_built 1
     }
@@ -58,6 +73,9 @@ if {[info exists input_db]} {
 source $kit/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $dont_use
+if {[info exists input_db]} {
+    hook_setup
+}
 
 proc save_stage {name} {
     global results

@@ -65,6 +65,11 @@ set pin_channel     7.56
 set back_gap        1.08
 set filter_channel  8.64
 set macro_halo      1.08
+# Cell density is capped where the band under the table opens to the
+# east end. Wires from every column pass there, and global routing
+# overflowed on M2 and M4 at the cells' density of 61% (R24).
+set band_mouth         {330.0 2.16 430.0 23.808}
+set band_mouth_density 50
 # The two macros of a column are parted by four M4 tracks: abutted, the
 # wires to the pins next to the seam broke M4 spacing to the other macro.
 set stack_gap       0.192
@@ -125,9 +130,10 @@ set area_per_period 10
 # area, so hold repair alone may use them.
 set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# Loads split from their driver by the ECO, from sign-off's slew report
-set slew_split_pins   {rebuffer56996/A}
-set slew_split_buffer BUFx4f_ASAP7_75t_SL
+# Slew kept in hand by repair before routing. Estimates from the
+# extraction rules read a 138 um net at 277 ps where its routed wire,
+# mostly on M2, extracted at 361 ps (R21).
+set slew_margin     20
 
 # ----------------------------------------------------------------------
 # Routing
@@ -143,4 +149,8 @@ set route_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.10 M7 0.15}
 # and at the east end stayed over, and detailed routing left no fault.
 set global_route_adjust {M2 0.40 M4 0.20}
 set route_congestion_rounds 100
+# Global routing weighted by slack left one or two edges over under the
+# table in every round; unweighted, the same placement ended with none,
+# at the same slack (R25).
+set route_critical_nets 0
 set route_iterations 64

@@ -18,6 +18,9 @@ ZERO = {
     "placement_errors":          "placement errors",
     "unconnected_supplies":      "supply nets in more than one piece",
     "unrouted_nets":             "signal nets without wires",
+    "slew_capacitance_fanout":   "pins over a slew, capacitance or fanout limit",
+    "global_route_overflow":     "overflowed gcell edges after the routing stage",
+    "eco_route_overflow":        "overflowed gcell edges after the ECO stage",
 }
 
 # Items that a pending row may cover, by the key prefix that covers them
@@ -37,6 +40,26 @@ def pending_keys(path):
     return keys
 
 
+def route_overflow(log):
+    """Total overflow of the last full global route in a stage log"""
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$",
+                        log.read_text(), flags=re.M)
+    if not totals:
+        sys.exit(f"no congestion table in {log}")
+    return float(totals[-1])
+
+
+def eco_overflow(log):
+    """Overflow of the incremental global route of the ECO stage"""
+    text = log.read_text()
+    counts = re.findall(r"GRT-9038\] Overflow: (\d+) tracks", text)
+    if counts:
+        return float(counts[-1])
+    if "GRT-1279" in text:
+        return 0.0
+    sys.exit(f"no overflow figure of the incremental route in {log}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True)
@@ -54,6 +77,10 @@ def main():
 
     drc = (reports / "6_eco_drc.rpt").read_text()
     figures["route_drc"] = float(len(re.findall(r"violation type", drc)))
+    figures["slew_capacitance_fanout"] = float(
+        len(re.findall(r"VIOLATED", (reports / "6_eco_electrical.rpt").read_text())))
+    figures["global_route_overflow"] = route_overflow(reports.parent / "4_1_global_route.log")
+    figures["eco_route_overflow"] = eco_overflow(reports.parent / "6_eco.log")
 
     unmatched = [line for line in pathlib.Path(arguments.log).read_text().splitlines()
                  if re.search(r"STA-0366|not found", line)]
