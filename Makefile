@@ -142,13 +142,15 @@ $(VIEWS)/cgp.lef $(VIEWS)/cgp.v $(VIEWS)/cgp.spef $(VIEWS)/cgp.sdc: $(VIEWS)/cgp
 # ----------------------------------------------------------------------
 
 PICTURE_DEF ?= $(FLOW)/6_final.def
+PICTURE     ?= $(FLOW)/cgp.png
 
-picture: $(FLOW)/cgp.png
+picture: $(PICTURE)
 
-$(FLOW)/cgp.png: $(call stamp,flow/picture.tcl $(PICTURE_DEF))
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
-	    || { tail -20 $(FLOW)/picture.log; exit 1; }
+$(PICTURE): $(call stamp,flow/picture.py $(PICTURE_DEF))
+	$(KLAYOUT) -zz -r flow/picture.py -rd kit=$(KIT) -rd def_file=$(PICTURE_DEF) \
+	    -rd out=$@ > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; exit 1; }
+	@head -2 $(basename $@).log
 
 CHECK_DEF ?= $(FLOW)/2_3_detail_place.def
 

@@ -10,7 +10,10 @@ in SystemVerilog, closed on ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with about
 pairs of 256x64 macros, because the current memory release withdraws the
 256x128 shape (`doc/rebanked_table.rst`).
 
-![Layout of the cgp block: macros and placed cells, M3 and above hidden](doc/images/cgp_layout.png)
+![Floorplan of the cgp block on layout R24, with cells coloured by unit](doc/images/cgp_layout.png)
+*Layout R24 (sign-off run `full4`), drawn by `flow/picture.py` through `make picture`.
+Standard cells are coloured by unit, and a gate outside the named registers takes the
+unit of the registers it connects to. Routing and the supply mesh are not drawn.*
 
 ## Targets and results
 
