@@ -88,6 +88,18 @@ names  = ["ev_target[0]", "ev_target[1]", "ev_target[2]", "ev_target[3]", "htran
 reason = "the key hash drops the low four bits of a function entry, AHB-Lite needs no SEQ and NONSEQ distinction here, and CTRL holds only bits 0, 1, 4 and 5 of a write"
 
 # ----------------------------------------------------------------------
+# Hand-off views, committed by make views-commit
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/cgp.lef"
+built     = "build/views/cgp.lef"
+
+[[rebuilt]]
+committed = "views/cgp_*.lib"
+built     = "build/views/cgp_*.lib"
+
+# ----------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------
 

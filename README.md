@@ -68,7 +68,7 @@ without the withdrawn shape, and every flow step reads macros from that copy.
 | Command | Result |
 |---|---|
 | `make gds` | synthesis, every layout stage, the ECO stage and the GDS, from committed files |
-| `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode (`make views-commit` copies the LEF and Liberty into `views/`) |
 | `make test` | the reference model's tests and every testbench run |
 | `make own-checks` | scan shift, four-state reset, layout figures, netlist latency, withdrawn shape |
 | `make equiv` | equivalence of the final netlist with the RTL |
