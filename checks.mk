@@ -6,12 +6,12 @@
 CHECKS          := $(BUILD)/checks
 CHECK_PNR       = $(PNR) -threads 4 -no_splash -exit
 
-.PHONY: own-checks check-scan check-xprop check-layout check-latency check-withdrawn
+.PHONY: own-checks check-scan check-xprop check-layout check-latency check-withdrawn check-views
 
 # The two netlist simulation builds use 4 threads each, so they run one at a time
 .NOTPARALLEL: own-checks
 
-own-checks: check-scan check-xprop check-layout check-latency check-withdrawn
+own-checks: check-scan check-xprop check-layout check-latency check-withdrawn check-views
 
 # ----------------------------------------------------------------------
 # Inputs
@@ -84,3 +84,16 @@ check-latency: $(call check_inputs,$(LATENCY_NETLIST))
 check-withdrawn: $(call check_inputs,$(WITHDRAWN_NETLIST))
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(WITHDRAWN_NETLIST) --gds $(WITHDRAWN_GDS) \
 	    --report $(CHECKS)/withdrawn.txt
+
+# The committed views unless VIEWS_CHECKED names a build of them, with
+# bars from the functional SDC. The tests then run the check on copies
+# with one fault each (an l2_valid arc over its bar, a port without an
+# arc, a missing or cut file, an abstract without its M8 pins) and expect
+# it to fail on every one.
+VIEWS_CHECKED ?= views
+
+check-views:
+	$(PYTHON) scripts/check_views.py --sdc $(SDC) --lef $(VIEWS_CHECKED)/cgp.lef \
+	    $(foreach corner,$(VIEW_CORNERS),--liberty $(VIEWS_CHECKED)/cgp_$(corner).lib) \
+	    --report $(CHECKS)/views.txt
+	$(PYTHON) -m pytest -q tests/cases/views
