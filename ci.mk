@@ -48,5 +48,9 @@ ci: test function eco flow-check equiv early check
 # Whole sign-off, from a clean checkout to GDS
 # ----------------------------------------------------------------------
 
-signoff: gds own-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cgp
+# The views are built first, so that sign-off compares the committed ones
+# with them. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+
+signoff: gds own-checks views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp
