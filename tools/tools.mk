@@ -22,6 +22,5 @@ SIMULATOR      = poppy
 SIMULATOR_RUN  = $(SIMULATOR) sim
 EQUIV          = eqcheck
 
-# Open tools for pictures, stream-out and views that need a GUI
-OPENROAD       = openroad
+# Open tools for the picture and the stream-out
 KLAYOUT        = klayout
