@@ -21,7 +21,7 @@ export KIT_DIR   := $(KIT)
 export FLOW_DIR  := $(FLOW)
 export SDC_FILE  := $(SDC)
 
-.PHONY: all kit synth floorplan place cts route gds eco views picture check clean FORCE
+.PHONY: all kit synth floorplan place cts route gds eco views picture check correlate clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -198,6 +198,19 @@ CHECK_DEF ?= $(FLOW)/2_3_detail_place.def
 check: $(CHECK_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
 	    --floorplan $(FLOW)/floorplan.txt
+
+# Layout session against a sign-off run on the final layout: worst slack,
+# and slew and routed layers at the load pins named in CORRELATE_PINS
+CORRELATE_RUN  ?= $(BUILD)/signoff/cgp
+CORRELATE_PINS ?=
+
+correlate: $(FLOW)/6_final.def
+	@test -n "$(CORRELATE_PINS)" || { echo "CORRELATE_PINS names no pin"; exit 1; }
+	CORRELATE_DEF=$(FLOW)/6_final.def CORRELATE_SPEF_DIR=$(CORRELATE_RUN)/parasitics \
+	    CORRELATE_PINS='$(CORRELATE_PINS)' CORRELATE_OUT=$(FLOW)/reports/correlate.txt \
+	    $(PNR) $(PNR_FLAGS) -log $(FLOW)/correlate.log scripts/correlate.tcl > /dev/null \
+	    || { tail -20 $(FLOW)/correlate.log; exit 1; }
+	@cat $(FLOW)/reports/correlate.txt
 
 # ----------------------------------------------------------------------
 # Clean

@@ -2,16 +2,16 @@ name,figure,value
 cgp,bench_event_to_request_cycles,6
 cgp,bench_l2_requests_per_cycle,1
 cgp,bench_l2_requests_per_cycle_slow_completion,0.889
-cgp,cell_area_um2,14954
+cgp,cell_area_um2,14754.2
 cgp,core_area_um2,57107.9
 cgp,die_area_um2,59914.7
 cgp,excepted_endpoints,2212
 cgp,exceptions,14
-cgp,hold_slack_ns,0.005059
+cgp,hold_slack_ns,0.004941
 cgp,max_delays_ns,14.869
 cgp,period_ns,0.869565
-cgp,power_mw,182.707
-cgp,setup_slack_ns,0.018709
+cgp,power_mw,182.35
+cgp,setup_slack_ns,0.010036
 cgp,synth_cells,63734
 cgp,timed_endpoints,101002
-cgp,wire_length_um,1.07416e+06
+cgp,wire_length_um,1.0592e+06
