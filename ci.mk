@@ -17,7 +17,7 @@ bench:
 	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
 
 model-test:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_checks.py
 
 test: model-test bench
 	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/run_wrap.py

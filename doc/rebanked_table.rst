@@ -68,8 +68,16 @@ The macro read, its wire and the bank mux still fit in one cycle. After the
 for the wire, the bank mux and the read data register's setup. This figure is
 an estimate until it is confirmed on the routed layout.
 
+The routed layout confirms it. On layout R26, with the parasitics of
+sign-off run ``full6`` at the SS corner, the worst path from a table macro's
+read data ends at a read data register with +181.6 ps of slack. It leaves
+``u_table.gen_bank[1].gen_way[1].u_low.u_macro`` (rd_out[60]) at 619.7 ps,
+after 379.9 ps of clock tree and the 239.8 ps read of the model, and passes
+five gates of the bank mux. The whole block meets setup with +10.04 ps in
+``full6``, on a path through a filter macro. Every figure that involves the
+macros rests on their typical-only timing views, so it is an estimate.
+
 The testbench measures 6 cycles from an accepted call or return to its first
 prefetch request, equal to the reference model, on the RTL (``+test=latency``)
-and on the routed netlist of run R21 (``make check-latency``), with 0 to 3
-leading lines screened by the filter. The routed layout meets the period with
-the macro read path in one cycle (sign-off ``full3``).
+and on the routed netlist of R26 (``make check-latency``, 137 s), with 0 to 3
+leading lines screened by the filter. The bound is 9 cycles.
