@@ -789,8 +789,8 @@ M9       1.600     1.000      25.92    mesh and block supply pins
 The sign-off feeds each rail at an assumed bump array: one 16 um bump on every
 other M9 strap of the rail, about 52 um apart, in two rows at y = 28.08 and
 82.08 um, with the VDD and VSS columns interleaved. The measured workload
-draws 182.7 mW, of which 164.5 mW are in the macros, and the worse rail drops
-2.54% (17.8 mV at the 0.7 V typical corner, run R21). These figures rest on
+draws 182.4 mW, of which 164.5 mW are in the macros, and the worse rail drops
+2.28% (16.0 mV at the 0.7 V typical corner, sign-off run full6 on layout R26). These figures rest on
 the macros' typical-only views and are estimates.
 
 11 Cells
