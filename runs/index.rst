@@ -25,4 +25,7 @@ R24    ECO buffer halfway on the slew net           ECO           +13.3   0     
 full4  sign-off of R24                              sign-off      +18.71  -           +5.06   -         0    82,084   14,954     R07
 elec4  electrical, pending rows removed             sign-off      -       -           -       -         -    -        -          R07
 W1     counter wrap test, hand-made mutants         testbench     -       -           -       -         -    -        -          R08
+R25    rule estimates, slew margin, band cap, ECO   ECO           +11.8   0           +12.9   2         0    -        -          R09
+R26    global routing without slack weights         ECO           +4.2    0           +10.7   0         0    79,413   14,754     R09
+full6  sign-off of R26                              sign-off      +10.04  -           +4.94   -         0    79,413   14,754     R09
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======
