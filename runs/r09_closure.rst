@@ -80,6 +80,9 @@ No slack weights                            0                -3.58 ps
 ==========================================  ===============  ==============
 
 ``-allow_congestion`` is removed from the routing and the ECO stages. The
+first global route of the routing stage, which only gives repair its wire
+estimates, still ends with 2 edges over on R26; the route that detailed
+routing follows and the ECO's incremental route end with none. The
 flow check (``make flow-check``) now fails on overflow of either stage and on
 any slew, capacitance or fanout violator. It failed on R25's 2 edges, and
 ``tests/test_checks.py`` feeds it doctored reports of each kind.
