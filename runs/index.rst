@@ -28,4 +28,6 @@ W1     counter wrap test, hand-made mutants         testbench     -       -     
 R25    rule estimates, slew margin, band cap, ECO   ECO           +11.8   0           +12.9   2         0    -        -          R09
 R26    global routing without slack weights         ECO           +4.2    0           +10.7   0         0    79,413   14,754     R09
 full6  sign-off of R26                              sign-off      +10.04  -           +4.94   -         0    79,413   14,754     R09
+clean  make signoff from a clean checkout           sign-off      +10.04  -           +4.94   -         0    79,413   14,754     R10
+rel    release run on the clean build               sign-off      +10.04  -           +4.94   -         0    79,413   14,754     R10
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======
