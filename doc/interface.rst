@@ -212,8 +212,9 @@ clears.
 Offset Name                      Access Reset         Fields
 ====== ========================= ====== ============= ===========================================
 0x000  ID                        RO     0x4347_5001   [31:0] block identifier
-0x004  CTRL                      RW     0x0000_0013   [0] prefetch_enable, [1] learn_enable,
-                                                      [5:4] threshold, other bits read 0
+0x004  CTRL                      RW     0x0000_FF13   [0] prefetch_enable, [1] learn_enable,
+                                                      [5:4] threshold, [15:8]
+                                                      thread_prefetch_enable, other bits read 0
 0x008  STATUS                    RO     see text      [0] sweep, 1 while the reset sweep runs,
                                                       other bits read 0
 0x010  EVENTS                    RC     0             [31:0] events accepted, all kinds
@@ -246,18 +247,37 @@ itself, because such an access ends with ERROR.
 ------------------
 
 The CTRL fields take effect at the core edge at which the write is performed.
+The field ``thread_prefetch_enable`` is part of release 1.1 and is made by the
+functional ECO in ``eco/``. Release 1.0 reads 0 in CTRL bits 15:8 and ignores
+writes to them.
 
-================== ====== ======= ============================================================
-Field              Bits   Reset   Effect
-================== ====== ======= ============================================================
-prefetch_enable    0      1       Qualifying hits enter the burst generator. When clear, hits
-                                  in cycle 4 are not sent on, entries already in the hit
-                                  queue are still expanded, and demand misses are unaffected.
-learn_enable       1      1       Contexts that end with a result and deltas write an update.
-                                  When clear, no update is made and nothing is counted.
-threshold          5:4    1       Minimum confidence of a hit that is sent to the burst
-                                  generator. Values 0 and 1 behave alike.
-================== ====== ======= ============================================================
+====================== ====== ======= ============================================================
+Field                  Bits   Reset   Effect
+====================== ====== ======= ============================================================
+prefetch_enable        0      1       Qualifying hits enter the burst generator. When clear, hits
+                                      in cycle 4 are not sent on, entries already in the hit
+                                      queue are still expanded, and demand misses are unaffected.
+learn_enable           1      1       Contexts that end with a result and deltas write an update.
+                                      When clear, no update is made and nothing is counted.
+threshold              5:4    1       Minimum confidence of a hit that is sent to the burst
+                                      generator. Values 0 and 1 behave alike.
+thread_prefetch_enable 15:8   0xFF    Bit 8 + t lets the qualifying hits of thread t enter the
+                                      burst generator. When clear, the thread's hits in cycle 4
+                                      are not sent on, and entries of the thread already in the
+                                      hit queue are still expanded. Demand misses, learning,
+                                      updates and the other threads are unaffected.
+====================== ====== ======= ============================================================
+
+A hit is qualified at edge 4 of its event (section 4 of the design
+specification), the edge that loads the hit register. The qualification uses
+the field values held in the cycle before that edge: the confidence against
+``threshold``, ``prefetch_enable`` and the hit's bit of
+``thread_prefetch_enable``. A CTRL write performed at edge W therefore applies
+to every hit whose edge 4 comes after W. A write performed at the edge that
+loads a hit, so that the new value is held while the hit is in the hit
+register, does not apply to that hit. Such a hit enters the burst generator at
+the next edge if its thread's bit was set before the write, and is not sent on
+if it was clear.
 
 3.3 Counters
 ------------
@@ -272,6 +292,11 @@ reaches the counter at that same edge is lost, so the counter reads 0.
 EVENTS counts every accepted event, including the reserved kind. HITS counts
 lookups that hit in the table or on a pending update. A miss that takes its way
 from another thread's open context is not a hit.
+
+HITS counts the hits of a thread whose ``thread_prefetch_enable`` bit is clear
+as before. Such a hit is not a qualifying hit, so it never joins the hit queue
+and is never counted in HITS_DROPPED. The same holds for every hit while
+``prefetch_enable`` is clear.
 
 4 Meeting requests and error cases
 ==================================
@@ -315,6 +340,12 @@ free, the entry says so.
    * - Hit queue full
      - The hit is dropped and counted in HITS_DROPPED. ``ev_ready`` is not
        affected.
+   * - CTRL write performed at the edge that loads a hit into the hit
+       register (edge 4 of its event)
+     - The hit is qualified with the CTRL value held before the write. It
+       enters the burst generator at the next edge if its thread's bit and
+       ``prefetch_enable`` were set before the write. Hits loaded at later
+       edges use the written value.
    * - Update queue full
      - The update is dropped and counted in UPDATES_DROPPED_FULL.
    * - Prefetch queue full

@@ -388,9 +388,12 @@ same data, because no write can reach the bank between two lookup latches, and
 so reach the same way.
 
 A hit goes to the burst generator when its confidence is at least
-``CTRL.threshold`` and ``CTRL.prefetch_enable`` is set in cycle 4. LOOKUPS
-counts every lookup and HITS every hit of order 1 or 2, whatever its
-confidence.
+``CTRL.threshold``, ``CTRL.prefetch_enable`` is set and the bit of its thread
+in ``CTRL.thread_prefetch_enable`` is set. The three are taken from the values
+held in cycle 3 and stored in the hit register at edge 4, so a CTRL write
+performed at edge 4 applies from the next hit on. LOOKUPS counts every lookup
+and HITS every hit of order 1 or 2, whatever its confidence and whether or not
+its thread is enabled.
 
 The update queue holds four entries in arrival order. Its head is written to
 both macros of its bank-way at an edge at which no lookup latches that bank.
@@ -412,7 +415,7 @@ latched by the filter at edge 5 and the entry is queued only if lines remain.
 Otherwise it joins the queue, or is dropped and counted in HITS_DROPPED when
 four entries are held before the edge. A prefetch backlog never lowers
 ``ev_ready``. Entries already queued are expanded even if ``prefetch_enable``
-is cleared.
+or their thread's bit of ``thread_prefetch_enable`` is cleared.
 
 In each cycle the head entry issues up to four of its remaining valid lines,
 in delta order, and stops before the first line whose filter macro is already
