@@ -142,11 +142,12 @@ $(VIEWS)/cgp_views.sdc: $(call stamp,$(SDC))
 	@mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' $(SDC) > $@
 
-# view_session CORNER: one session of the view script at CORNER alone
+# view_session CORNER, VIEWS, FLOW: one session of the view script at
+# CORNER alone, on the final database in FLOW
 define view_session
-	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) SDC_FILE=$(VIEWS)/cgp_views.sdc VIEW_MODE_SDCS="$(VIEW_MODE_SDCS)" \
-	    $(PNR) $(PNR_FLAGS) -log $(VIEWS)/views_$(1).log flow/views.tcl > /dev/null \
-	    || { tail -20 $(VIEWS)/views_$(1).log; exit 1; }
+	FLOW_DIR=$(3) VIEW_CORNER=$(1) VIEW_DIR=$(2) SDC_FILE=$(2)/cgp_views.sdc VIEW_MODE_SDCS="$(VIEW_MODE_SDCS)" \
+	    $(PNR) $(PNR_FLAGS) -log $(2)/views_$(1).log flow/views.tcl > /dev/null \
+	    || { tail -20 $(2)/views_$(1).log; exit 1; }
 endef
 
 # The slow session also writes the parasitics, which the fast one reads,
@@ -154,10 +155,10 @@ endef
 # as the writer left them.
 $(VIEWS)/raw/cgp_ss.lib $(VIEWS)/raw/cgp.lef $(VIEWS)/cgp.v $(VIEWS)/cgp.spef $(VIEW_MODES:%=$(VIEWS)/cgp_%.sdc) &: \
         $(call stamp,$(VIEW_INPUTS))
-	$(call view_session,ss)
+	$(call view_session,ss,$(VIEWS),$(FLOW))
 
 $(VIEWS)/raw/cgp_ff.lib: $(call stamp,$(VIEW_INPUTS)) $(VIEWS)/cgp.spef
-	$(call view_session,ff)
+	$(call view_session,ff,$(VIEWS),$(FLOW))
 
 $(VIEWS)/cgp.gds: $(call stamp,$(FLOW)/6_final.gds)
 	@mkdir -p $(VIEWS)
@@ -167,16 +168,24 @@ $(VIEWS)/cgp.gds: $(call stamp,$(FLOW)/6_final.gds)
 # The abstract blocks every layer in use over the whole outline. M8 and M9
 # carry only the supply straps, which are pins, so their blocks are taken
 # out to keep the pins reachable and the rest of both layers free.
-$(VIEWS)/cgp.lef: $(VIEWS)/raw/cgp.lef
+define abstract_header
 	{ echo '# $(VIEW_HEADER)'; \
 	  awk 'NR == 1 && /generated-by/ { next } \
 	       /^ *OBS *$$/ { obstruction = 1 } \
 	       obstruction && $$1 == "LAYER" { drop = ($$2 == "M8" || $$2 == "M9") } \
 	       obstruction && /^ *END *$$/ { obstruction = 0; drop = 0 } \
 	       !drop' $<; } > $@
+endef
+
+define liberty_header
+	{ echo '/* $(VIEW_HEADER) */'; sed '1{/generated-by/d}' $<; } > $@
+endef
+
+$(VIEWS)/cgp.lef: $(VIEWS)/raw/cgp.lef
+	$(abstract_header)
 
 $(VIEWS)/cgp_%.lib: $(VIEWS)/raw/cgp_%.lib
-	{ echo '/* $(VIEW_HEADER) */'; sed '1{/generated-by/d}' $<; } > $@
+	$(liberty_header)
 
 # ----------------------------------------------------------------------
 # Picture and checks
@@ -225,4 +234,5 @@ clean:
 
 include tools/equiv.mk
 include checks.mk
+include eco/eco.mk
 include ci.mk
