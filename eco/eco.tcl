@@ -171,6 +171,43 @@ foreach register [dict get $patch new_registers] inst $new_registers {
     [$inst findITerm D] connect [reference_net [dict get $register pins D]]
 }
 
+# Input ports meet logic only through a buffer, as the layout flow leaves
+# them. A new load of a port moves onto the port's buffer, and a port that
+# had none, because nothing read it before, gets one.
+set port_buffers {}
+set port_master [$db findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net isSpecial]} {
+        continue
+    }
+    set fresh {}
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $new_cells $inst] >= 0 || [lsearch -exact $new_registers $inst] >= 0} {
+            lappend fresh $iterm
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            set buffer $inst
+        }
+    }
+    if {$fresh eq {}} {
+        continue
+    }
+    if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $block $port_master "${prefix}_input_[llength $port_buffers]"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect [odb::dbNet_create $block "${prefix}_input_net_[llength $port_buffers]"]
+        lappend port_buffers $buffer
+    }
+    set buffered [[$buffer findITerm Y] getNet]
+    foreach iterm $fresh {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+}
+set new_cells [concat $new_cells $port_buffers]
+
 # ----------------------------------------------------------------------
 # Changed pins and dead logic
 # ----------------------------------------------------------------------
