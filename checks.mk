@@ -34,6 +34,8 @@ LAYOUT_DEF        ?= $(FINAL_DEF)
 # The final DEF is written by the ECO stage, whose database is 6_eco
 CLOCK_STAGE       ?= $(patsubst 6_final,6_eco,$(basename $(notdir $(LAYOUT_DEF))))
 LATENCY_NETLIST   ?= $(FINAL_NETLIST)
+LATENCY_BENCH     ?= tb/cgp_tb.sv
+LATENCY_CASES     ?= tests/cases/
 WITHDRAWN_NETLIST ?= $(FINAL_NETLIST)
 WITHDRAWN_GDS     ?= $(FINAL_GDS)
 
@@ -53,11 +55,14 @@ $(CHECKS)/%.v: FORCE
 	        scripts/write_netlist.tcl > /dev/null \
 	    || { tail -20 $(CHECKS)/$*_netlist.log; rm -f $@; exit 1; }; fi
 
+# CLOCK_FLOW names the folder of the database whose clock tree is read
+CLOCK_FLOW ?= $(FLOW)
+
 $(CHECKS)/clock_%.rpt: FORCE
 	@mkdir -p $(CHECKS)
-	@test -f $(FLOW)/$*.odb || { echo "no database $(FLOW)/$*.odb"; exit 1; }
-	@if [ ! -f $@ ] || [ $(FLOW)/$*.odb -nt $@ ]; then \
-	    CLOCK_STAGE=$* CLOCK_REPORT=$@ $(CHECK_PNR) -log $(CHECKS)/clock_$*.log \
+	@test -f $(CLOCK_FLOW)/$*.odb || { echo "no database $(CLOCK_FLOW)/$*.odb"; exit 1; }
+	@if [ ! -f $@ ] || [ $(CLOCK_FLOW)/$*.odb -nt $@ ]; then \
+	    FLOW_DIR=$(CLOCK_FLOW) CLOCK_STAGE=$* CLOCK_REPORT=$@ $(CHECK_PNR) -log $(CHECKS)/clock_$*.log \
 	        scripts/clock_report.tcl > /dev/null \
 	    || { tail -20 $(CHECKS)/clock_$*.log; rm -f $@; exit 1; }; fi
 
@@ -79,7 +84,8 @@ check-layout: $(CHECKS)/clock_$(CLOCK_STAGE).rpt
 	    --report $(CHECKS)/layout.txt
 
 check-latency: $(call check_inputs,$(LATENCY_NETLIST))
-	$(PYTHON) scripts/check_latency.py --netlist $(LATENCY_NETLIST) --report $(CHECKS)/latency.txt
+	$(PYTHON) scripts/check_latency.py --netlist $(LATENCY_NETLIST) --bench $(LATENCY_BENCH) \
+	    --cases $(LATENCY_CASES) --work $(CHECKS)/latency --report $(CHECKS)/latency.txt
 
 check-withdrawn: $(call check_inputs,$(WITHDRAWN_NETLIST))
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(WITHDRAWN_NETLIST) --gds $(WITHDRAWN_GDS) \
@@ -92,7 +98,7 @@ check-withdrawn: $(call check_inputs,$(WITHDRAWN_NETLIST))
 # it to fail on every one.
 VIEWS_CHECKED ?= views
 
-check-views:
+check-views: python-packages
 	$(PYTHON) scripts/check_views.py --sdc $(SDC) --lef $(VIEWS_CHECKED)/cgp.lef \
 	    $(foreach corner,$(VIEW_CORNERS),--liberty $(VIEWS_CHECKED)/cgp_$(corner).lib) \
 	    --report $(CHECKS)/views.txt
