@@ -16,7 +16,13 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 bench:
 	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
 
-model-test:
+# Python packages that the tests import, installed if missing
+.PHONY: python-packages
+
+python-packages:
+	@$(PYTHON) -c "import pytest" 2> /dev/null || $(PYTHON) -m pip install --quiet pytest
+
+model-test: python-packages
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_checks.py
 
 test: model-test bench
@@ -42,7 +48,7 @@ flow-check: $(FLOW)/reports/7_checks.rpt
 	$(PYTHON) scripts/check_flow.py --reports $(FLOW)/reports \
 	    --log $(FLOW)/7_checks.log --pending signoff/pending
 
-ci: test function eco flow-check equiv early check
+ci: test function eco flow-check equiv early check eco-function eco-layout eco-frozen-check
 
 # ----------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS
@@ -52,5 +58,7 @@ ci: test function eco flow-check equiv early check
 # with them. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
+# Release 1.0 first, then the ECO of release 1.1 on its routed database
 signoff: gds own-checks views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp
+	$(MAKE) eco-signoff

@@ -126,5 +126,28 @@ eco-frozen-check: $(ECO_FLOW)/6_eco.odb
 # The own checks of release 1.0 run again on the ECO's netlists, layout
 # and views, with their outputs under the ECO's folder.
 eco-own-checks: $(ECO_FLOW)/6_final.gds
-	$(MAKE) own-checks FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks NETLIST=$(ECO_SYNTH)/cgp.v \
-	    SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt VIEWS_CHECKED=views/1.1
+	$(MAKE) own-checks CHECKS=$(ECO)/checks CLOCK_FLOW=$(ECO_FLOW) XPROP_NETLIST=$(ECO_SYNTH)/cgp.v \
+	    FINAL_NETLIST=$(ECO_FLOW)/cgp_final.v FINAL_DEF=$(ECO_FLOW)/6_final.def \
+	    FINAL_GDS=$(ECO_FLOW)/6_final.gds SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
+	    LATENCY_BENCH=$(ECO_SRC)/tb/cgp_tb.sv LATENCY_CASES=$(ECO_SRC)/tests/cases/ \
+	    VIEWS_CHECKED=views/1.1
+
+# ----------------------------------------------------------------------
+# Tests and sign-off of release 1.1
+# ----------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG := signoff/cgp_eco.toml
+
+.PHONY: eco-test eco-function eco-signoff
+
+# The patched model's tests and every testbench run, in the copy
+eco-test: $(ECO)/design.json python-packages
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
+	cd $(ECO_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
+
+eco-function: $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_function
+
+eco-signoff: eco-gds eco-frozen-check eco-own-checks eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp_eco
