@@ -38,3 +38,12 @@ equiv: $(NETLIST)
 
 equiv-synth: $(NETLIST)
 	$(EQUIV_RUN) --netlist $(NETLIST) --name synth $(RTL)
+
+# The release 1.1 netlist of the functional ECO against the patched RTL,
+# with the stage hints of the patched synthesis
+.PHONY: equiv-eco
+
+equiv-eco: SYNTH_OUT = $(BUILD)/eco/synth
+equiv-eco: $(BUILD)/eco/synth/cgp.v
+	@test -f $(BUILD)/eco/flow/cgp_final.v || { echo "equiv: no $(BUILD)/eco/flow/cgp_final.v"; exit 1; }
+	$(EQUIV_RUN) --scan --netlist $(BUILD)/eco/flow/cgp_final.v --name eco_final $(ECO_RTL)
