@@ -9,7 +9,8 @@ ECO_SYNTH     := $(ECO)/synth
 ECO_FLOW      := $(ECO)/flow
 ECO_PATCHES   := eco/rtl.patch $(wildcard eco/test.patch)
 ECO_PREFIX    := eco11
-ECO_SOURCES   := design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.py tests/cases/*.*)
+ECO_SOURCES   := design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.py tests/cases/*.* \
+                   tests/wrap/*.py tests/xprop/*.sv tests/scan/*.sv)
 ECO_RTL        = $(ECO_SRC)/rtl/cgp_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_LIBS      := $(wildcard $(KIT)/lib/asap7sc7p5t_*_SS_nldm_*.lib) $(KIT)/lib/fakeram_256x64.lib \
                  $(KIT)/lib/fakeram7_256x34.lib
@@ -130,6 +131,7 @@ eco-own-checks: $(ECO_FLOW)/6_final.gds
 	    FINAL_NETLIST=$(ECO_FLOW)/cgp_final.v FINAL_DEF=$(ECO_FLOW)/6_final.def \
 	    FINAL_GDS=$(ECO_FLOW)/6_final.gds SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
 	    LATENCY_BENCH=$(ECO_SRC)/tb/cgp_tb.sv LATENCY_CASES=$(ECO_SRC)/tests/cases/ \
+	    XPROP_BENCH=$(ECO_SRC)/tests/xprop/reset_xprop_tb.sv \
 	    VIEWS_CHECKED=views/1.1
 
 # ----------------------------------------------------------------------
