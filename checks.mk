@@ -30,6 +30,7 @@ SCAN_NETLIST      ?= $(FINAL_NETLIST)
 SCAN_CHAINS       ?= $(lastword $(wildcard $(FLOW)/reports/scan_chains.txt $(FLOW)/reports/3_cts_scan_chains.txt))
 XPROP_NETLIST     ?= $(NETLIST)
 XPROP_FINAL       ?= $(FINAL_NETLIST)
+XPROP_BENCH       ?= tests/xprop/reset_xprop_tb.sv
 LAYOUT_DEF        ?= $(FINAL_DEF)
 # The final DEF is written by the ECO stage, whose database is 6_eco
 CLOCK_STAGE       ?= $(patsubst 6_final,6_eco,$(basename $(notdir $(LAYOUT_DEF))))
@@ -76,6 +77,7 @@ check-scan: $(call check_inputs,$(SCAN_NETLIST))
 
 check-xprop: $(call check_inputs,$(XPROP_NETLIST) $(XPROP_FINAL))
 	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) scripts/check_xprop.py --netlist $(XPROP_NETLIST) \
+	    --bench $(XPROP_BENCH) --work $(CHECKS)/xprop \
 	    --optional $(XPROP_FINAL) --report $(CHECKS)/xprop.txt
 
 check-layout: $(CHECKS)/clock_$(CLOCK_STAGE).rpt

@@ -21,7 +21,7 @@ BENCH = gatesim.ROOT / "tests" / "xprop" / "reset_xprop_tb.sv"
 TOP = "reset_xprop_tb"
 
 
-def simulate(netlist, work, tag):
+def simulate(netlist, work, tag, bench=BENCH):
     simulator = shlex.split(os.environ.get("SIMULATOR", ""))
     if not simulator:
         raise CheckError("SIMULATOR is not set")
@@ -30,7 +30,7 @@ def simulate(netlist, work, tag):
     models = gatesim.build_cell_models(gatesim.ROOT / "build" / "checks" / "cells")
     listing = work / f"{tag}.f"
     listing.write_text("\n".join(str(path) for path in
-                                 [models] + gatesim.OWN_MODELS + [netlist, BENCH]) + "\n")
+                                 [models] + gatesim.OWN_MODELS + [netlist, bench]) + "\n")
     code, output = gatesim.run(simulator + ["-f", listing, "--top", TOP], work / f"{tag}.log",
                                timeout=600)
     if code:
@@ -58,10 +58,10 @@ def parse(output, netlist):
     return tallies, summary
 
 
-def check(netlist, work, lines):
+def check(netlist, work, lines, bench=BENCH):
     start = time.monotonic()
     tag = Path(netlist).stem
-    tallies, (requests, handshake_misses, start_unknown) = parse(simulate(netlist, work, tag), netlist)
+    tallies, (requests, handshake_misses, start_unknown) = parse(simulate(netlist, work, tag, bench), netlist)
 
     failures = []
     if not start_unknown:
@@ -94,6 +94,7 @@ def main():
                         help="netlist to run; a missing optional one is skipped with --optional")
     parser.add_argument("--optional", action="append", default=[],
                         help="netlist that is run only when it exists")
+    parser.add_argument("--bench", default=str(BENCH), help="four-state reset testbench")
     parser.add_argument("--work", default=str(gatesim.ROOT / "build" / "checks" / "xprop"))
     parser.add_argument("--report", default=str(gatesim.ROOT / "build" / "checks" / "xprop.txt"))
     arguments = parser.parse_args()
@@ -112,7 +113,7 @@ def main():
             lines += [f"Netlist {optional} does not exist yet and was not run", ""]
     for netlist in netlists:
         try:
-            failed = check(netlist, work, lines) or failed
+            failed = check(netlist, work, lines, Path(arguments.bench)) or failed
         except (CheckError, OSError, ValueError) as error:
             lines += [f"error: {error}", ""]
             failed = True
