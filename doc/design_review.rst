@@ -248,7 +248,147 @@ testbench run or layout check that covers it.
        ports still close one edge before the logic is cleared.
      - Sign-off ``crossings`` on the routed layout, ``+test=resets``
 
-2 Examined and not raised
+2 Release 1.1 change
+====================
+
+The change of release 1.1 (``thread_prefetch_enable`` in CTRL bits 15:8, made
+by a functional ECO) was reviewed in the same way, from the specification
+change and the ECO plan alone. The table lists each fault found, with the same
+columns as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 21
+     - Software written for release 1.0 writes CTRL = 0x0000_0023 to set the
+       threshold to 2, with bits 15:8 as 0. On release 1.1 this clears every
+       thread's bit, and prefetching stops for all threads while HITS keeps
+       counting.
+     - High
+     - No change to the field. Its polarity and reset value of 1 are those
+       that the change asks for, so that a thread is enabled unless software
+       masks it. The interface specification now states that every CTRL write
+       sets all fields, that software must read and write back bits 15:8, and
+       what a write of the 1.0 reset value does.
+     - ``+test=registers`` (CTRL written with 0x0000_0000 and 0x0000_0021,
+       values of release 1.0, reads back with bits 15:8 clear)
+   * - 22
+     - The ECO's cone finder classes nets by random simulation. The next state
+       of ``read_data[15:8]`` differs from release 1.0 only for a performed
+       read of CTRL, and the load enable of the new field only for a performed
+       CTRL write, both rare under random values, so a changed cone could be
+       taken as unchanged or matched to a wrong net.
+     - High
+     - A register whose cone reads a new register is taken as changed
+       whatever the values say, and a net of the layout is reused only when
+       its values and its registers, macros and ports agree. The ECO's final
+       netlist is then proved equal to the resynthesized netlist by sign-off
+       ``equiv`` and by ``make equiv-eco``.
+     - Sign-off ``equiv`` and ``rtl`` of ``signoff/cgp_eco.toml``,
+       ``make equiv-eco``
+   * - 23
+     - The register block lies about 80 um east of the table's hit register.
+       New field flops placed at the register block, or new cones placed at
+       the mean of all their pins (the core reset spans the strip), put long
+       unbuffered wires on the cycle-3 path into ``result_qualify`` and on the
+       enable of the new flops. The first ECO layout missed setup by 280 ps.
+     - High
+     - New cells start at the mean of the centres of their nets, leaving out
+       nets of more than 16 pins, so the field flops sit beside
+       ``result_qualify``. Repair runs with the new cells in place and again
+       after routing, with every other cell held.
+     - Sign-off ``slack`` and ``electrical`` of ``signoff/cgp_eco.toml``
+       (runs/r11_eco.rst)
+   * - 24
+     - The field rows said that hits "in cycle 4" are not sent on after a
+       write, while the text below them and the table of section 4 let a hit
+       loaded at the write's edge enter the burst generator. The edge table
+       put hit qualification in the cycle before edge 5, although the hit
+       register samples the fields at edge 4.
+     - Medium
+     - The rows now speak of hits loaded into the hit register after the
+       write, and the edge table puts hit qualification before edge 4. The
+       behaviour of release 1.0 is unchanged.
+     - ``+test=case +case=stack,race`` (the race case)
+   * - 25
+     - The testbench sees only the AHB side, and the core edge W at which a
+       write is performed has two possible values, so a hit whose edge 4 lies
+       in that window has two legal outcomes.
+     - Medium
+     - The interface specification gives the window (the third or the fourth
+       ``clk`` edge after ``req`` rises) and the rule that one W must explain
+       every hit of the write.
+     - ``+test=case +case=stack,race`` (hits on consecutive edges across the
+       write, one switch from the old outcome to the new)
+   * - 26
+     - The frozen list excepts only added registers and removed cells, while
+       the ECO also adds logic cells, port buffers, repair buffers and fill.
+     - Medium
+     - None needed for the added logic: the placement check holds only the
+       start cells, and fill is not compared. The added registers are new
+       clock sinks and are listed, with every removed gate and the one cell
+       that repair resized and moved. The list is generated from the stage's
+       record, and ``make eco-frozen-check`` fails if it differs.
+     - Sign-off ``frozen`` of ``signoff/cgp_eco.toml``
+   * - 27
+     - A new field flop hung on the clock net of a register behind a clock
+       gate would miss its reset while the gate is closed, and read a random
+       value after reset.
+     - Medium
+     - Each new register takes the nearest leaf of its clock that no clock
+       gate drives.
+     - Own four-state reset check and ``+test=registers`` on the ECO's
+       netlists (sign-off ``gatesim``)
+   * - 28
+     - A new register stitched next to a synchronizer stage would give that
+       stage a second load. One new register in each core chain would extend
+       the functional output of a distant flop to it.
+     - Medium
+     - The new registers of each clock go into one chain as one segment, ahead
+       of a flop whose chain predecessor is neither a synchronizer's first
+       stage nor its functional source. Chain 0 grows by 8 (1,595) and chain 15
+       by 8; the design specification gives the lengths.
+     - ``make eco-own-checks`` (scan shift through every chain), sign-off
+       ``crossings``
+   * - 29
+     - The ID register reads the same value on both releases, so software
+       cannot tell them apart by ID.
+     - Medium
+     - No change to ID, which the change request leaves alone. Writing CTRL
+       with bits 15:8 set and reading it back tells the releases apart, as
+       the interface specification now says.
+     - ``+test=registers``
+   * - 30
+     - The outcome of a write at the edge of a hit left out the threshold, and
+       "qualifying" meant the threshold alone in one place and all three
+       conditions in another.
+     - Low
+     - A qualifying hit is defined once, with the threshold, both enables and
+       the values from before the write.
+     - ``+test=case +case=stack,race``
+   * - 31
+     - The new write-data bits end on new flops in the ``clk`` domain, which
+       a constraint naming the 1.0 destinations would miss.
+     - Low
+     - None needed. The constraints bound every ``hclk`` to ``clk`` path by
+       clock, and sign-off ``crossings`` takes ``u_regs.request_wdata`` as a
+       bus, every bit included.
+     - Sign-off ``slack`` and ``crossings``
+   * - 32
+     - Lines of a masked thread already in the filter stage, the prefetch
+       queue or the output buffer are still issued, which "the thread's new
+       hits" did not say.
+     - Low
+     - The field row and the qualification paragraph say so.
+     - ``+test=case +case=review,mask``
+
+3 Examined and not raised
 =========================
 
 Two cases were examined and found to need no change. The update queue drops

@@ -59,16 +59,21 @@ database. Its steps are:
    output port. Each net of a changed cone whose values equal those of a net
    of the layout is taken from the layout. The rest of the cone is new.
 3. The new cells and registers are added to the database. The new registers
-   are scan flops of the same kind as the others, on the clock net of a
-   register of the same block and clock. Each is stitched into the chain of
-   its nearest scan flop of the same clock, so that every chain still shifts.
+   are scan flops of the same kind as the others, each on the nearest leaf
+   of its clock that no clock gate drives. The new registers of each clock
+   are stitched into one chain as one segment, ahead of a flop whose chain
+   predecessor is neither a synchronizer's first stage nor that flop's
+   functional source, so that every chain still shifts and no synchronizer
+   stage gains a load. A new load of an input port goes through the port's
+   buffer, and a port that had none gets one.
 4. The changed register pins are connected to their new cones. Gates that
    are then left without a load are removed.
 5. Only the new cells are placed, into the gaps of the fill, with every other
    cell held. Fill cells under a new cell are removed.
-6. Only nets whose pins changed are rerouted, with the rest of the wiring
-   kept. Fill is completed, and the database, DEF, netlist and GDS are
-   written.
+6. Timing is repaired with the new cells in place and every other cell held.
+   Only nets whose pins changed are rerouted, with the rest of the wiring
+   kept, and repair runs once more on the routed nets. Fill is completed,
+   and the database, DEF, netlist and GDS are written.
 
 4 Sign-off
 ==========

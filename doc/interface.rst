@@ -255,29 +255,45 @@ writes to them.
 Field                  Bits   Reset   Effect
 ====================== ====== ======= ============================================================
 prefetch_enable        0      1       Qualifying hits enter the burst generator. When clear, hits
-                                      in cycle 4 are not sent on, entries already in the hit
-                                      queue are still expanded, and demand misses are unaffected.
+                                      loaded into the hit register after the write are not sent
+                                      on, entries already in the hit queue are still expanded,
+                                      and demand misses are unaffected.
 learn_enable           1      1       Contexts that end with a result and deltas write an update.
                                       When clear, no update is made and nothing is counted.
 threshold              5:4    1       Minimum confidence of a hit that is sent to the burst
                                       generator. Values 0 and 1 behave alike.
 thread_prefetch_enable 15:8   0xFF    Bit 8 + t lets the qualifying hits of thread t enter the
-                                      burst generator. When clear, the thread's hits in cycle 4
-                                      are not sent on, and entries of the thread already in the
-                                      hit queue are still expanded. Demand misses, learning,
-                                      updates and the other threads are unaffected.
+                                      burst generator. When clear, the thread's hits loaded into
+                                      the hit register after the write are not sent on. Entries
+                                      and lines of the thread already past the hit register
+                                      are still issued. Demand misses, learning, updates and the
+                                      qualification of the other threads are unaffected.
 ====================== ====== ======= ============================================================
 
-A hit is qualified at edge 4 of its event (section 4 of the design
-specification), the edge that loads the hit register. The qualification uses
-the field values held in the cycle before that edge: the confidence against
-``threshold``, ``prefetch_enable`` and the hit's bit of
-``thread_prefetch_enable``. A CTRL write performed at edge W therefore applies
-to every hit whose edge 4 comes after W. A write performed at the edge that
-loads a hit, so that the new value is held while the hit is in the hit
-register, does not apply to that hit. Such a hit enters the burst generator at
-the next edge if its thread's bit was set before the write, and is not sent on
-if it was clear.
+A qualifying hit is a hit whose confidence is at least ``threshold`` while
+``prefetch_enable`` and the bit of its thread in ``thread_prefetch_enable``
+are set. The three are taken at edge 4 of the hit's event (section 4 of the
+design specification), the edge that loads the hit register, from the values
+held in the cycle before that edge. A CTRL write performed at edge W therefore
+applies to every hit whose edge 4 comes after W. A write performed at the edge
+that loads a hit, so that the new value is held while the hit is in the hit
+register, does not apply to that hit, which enters the burst generator at the
+next edge exactly when it qualified with the values from before the write.
+Lines of a thread that are already in the hit queue, the filter stage, the
+prefetch queue or the output buffer when its bit is cleared are still issued.
+
+A CTRL write is performed at the third or the fourth ``clk`` edge after the
+``hclk`` edge that ends the access's first wait state, at which ``req``
+rises, depending on where the request falls in the synchronizer's sampling
+window. A testbench that cannot see W can therefore accept either outcome for
+a hit whose edge 4 falls in that window, as long as a single W explains every
+hit of the write.
+
+Every write to CTRL sets all its fields, so software that changes one field
+must read CTRL and write back the other fields, bits 15:8 included. A write
+of the release 1.0 reset value 0x0000_0013 clears every thread's bit and stops
+prefetching for all threads. Software can tell the releases apart by writing
+CTRL with bits 15:8 set and reading it back: release 1.0 returns them as 0.
 
 3.3 Counters
 ------------
@@ -342,10 +358,10 @@ free, the entry says so.
        affected.
    * - CTRL write performed at the edge that loads a hit into the hit
        register (edge 4 of its event)
-     - The hit is qualified with the CTRL value held before the write. It
-       enters the burst generator at the next edge if its thread's bit and
-       ``prefetch_enable`` were set before the write. Hits loaded at later
-       edges use the written value.
+     - The hit is qualified with the CTRL values held before the write. It
+       enters the burst generator at the next edge if its confidence reached
+       the old ``threshold`` and the old ``prefetch_enable`` and thread bit
+       were set. Hits loaded at later edges use the written values.
    * - Update queue full
      - The update is dropped and counted in UPDATES_DROPPED_FULL.
    * - Prefetch queue full

@@ -176,8 +176,8 @@ Edge  Register written                             Work before the edge
 1     Key register, stack state, context number    Stack push or pop, current entry, key hash
 2     Macro address latch (8 macros of one bank)   Bank arbitration, address mux, wire to the bank's macros
 3     Read data register (4 ways x 128 bits)       Macro read, wire, bank mux within each way
-4     Hit register                                 Tag compares, pending-update and open-context compare, way select
-5     Filter address latch, line registers         Hit qualification, delta adds, filter macro select
+4     Hit register                                 Tag compares, pending-update and open-context compare, way select, hit qualification
+5     Filter address latch, line registers         Hit queue entry, delta adds, filter macro select
 6     L2 output buffer                             Filter read and compare, arbitration, tag choice
 ===== ============================================ ==========================================================
 
@@ -534,7 +534,10 @@ again if either clock changes.
 The block has two modes, ``func`` and ``shift``. Scan is full and mux-D, with
 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` under ``scan_en``. Chain
 15 holds every ``hclk`` flip-flop and chains 0 to 14 the ``clk`` flip-flops,
-balanced to within one flip-flop, so no chain crosses a clock. Synchronizer
+so no chain crosses a clock. In release 1.0 chains 0 to 14 are balanced to
+within one flip-flop (1,587 or 1,588). Release 1.1 adds its eight new ``clk``
+registers to chain 0 as one segment beside them (1,595) and its eight ``hclk``
+registers to chain 15 (63), so its shift takes 1,595 cycles. Synchronizer
 flip-flops are on the chains. Every clock gate takes ``scan_en`` on its test
 enable. The SRAM macros are not on the chains. The scan ports exist in the RTL
 (``scan_out`` tied to 0) and are stitched by the flow.
