@@ -40,7 +40,13 @@ $(ECO)/design.json: $(call stamp,eco/design_json.py) $(ECO_SRC)/applied
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------
 
-$(ECO_SYNTH)/cgp.v: $(call stamp,$(SYNTH_SCRIPT) $(SDC) $(KIT)/release.txt) $(ECO_SRC)/applied
+# Synthesis is redone when the content of the patched RTL changes, not when
+# a change of the test patch alone rewrites the copy
+ECO_RTL_COPY := $(addprefix $(ECO_SRC)/,$(wildcard rtl/*.sv))
+
+$(ECO_RTL_COPY): $(ECO_SRC)/applied ;
+
+$(ECO_SYNTH)/cgp.v: $(call stamp,$(SYNTH_SCRIPT) $(SDC) $(KIT)/release.txt $(ECO_RTL_COPY))
 	@mkdir -p $(ECO_SYNTH)
 	KIT_DIR=$(KIT) SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)" SDC_FILE=$(SDC) \
 	    SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 \
