@@ -159,3 +159,10 @@ eco-function: $(ECO)/design.json
 
 eco-signoff: eco-gds eco-frozen-check eco-own-checks eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp_eco
+
+# Faults of the change, each put into a copy of the patched RTL, against
+# which the patched bench must fail (eco/faults.py lists them)
+.PHONY: eco-faults
+
+eco-faults: $(ECO)/design.json
+	$(PYTHON) eco/faults.py --source $(ECO_SRC) --work $(ECO)/faults --report $(ECO)/faults.txt
