@@ -61,10 +61,118 @@ The scan shift of all 16 chains, the four-state reset, the layout figures
 3. Release
 ----------
 
-Release 1.0 is tagged ``v1.0`` at the commit whose README reports these
-runs. The tag adds only documents to ``e1540fc``; no input of the build
-changed between them.
+Release 1.0 is commit ``bab846e``, whose README reports these runs. It adds
+only documents to ``e1540fc``, so no input of the build changed between them.
+The repository carries no tag for it, so releases are named by commit.
 
 Not covered: the block's views have not been read by a chip-level router or
 timer, and every figure that involves the SRAM macros rests on their
 typical-only views.
+
+4. Targets and results of release 1.0
+--------------------------------------
+
+The figures below come from the sign-off run ``clean`` (layout R26, commit
+``e1540fc``) and, where marked, from the own checks on the same layout. They
+were the README's table of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 34 8
+
+   * - Target
+     - Limit
+     - Measured
+     - Status
+   * - Core clock setup, SS, ``func``
+     - 0.869565 ns, 26 ps uncertainty, 5% OCV
+     - +10.04 ps worst slack
+     - met
+   * - Hold, FF, TT and SS, both modes
+     - 8 ps uncertainty
+     - +4.94 ps worst slack (FF)
+     - met
+   * - Fabric clock
+     - 2 ns, 60 ps uncertainty
+     - within the slack check
+     - met
+   * - Scan shift
+     - 10 ns
+     - +3.83 ns setup at SS
+     - met
+   * - Port budgets, port-register skew
+     - at the mean clock arrival
+     - ``sdc`` and ``clocks`` pass, port skew 14 ps
+     - met
+   * - Clock slew at registers
+     - 60 ps at typical
+     - 39.3 ps
+     - met
+   * - Slew, capacitance, fanout
+     - Liberty and SDC limits
+     - none over, worst slew 261 ps of 320
+     - met
+   * - Event-to-request latency, no contention
+     - at most 9 cycles
+     - 6 on the RTL and on the routed netlist (``make check-latency``)
+     - met
+   * - L2 requests per cycle, saturated window
+     - 1.0
+     - 1.000
+     - met
+   * - Placed cells
+     - about 80,000
+     - 79,413 (63,734 synthesized)
+     - met
+   * - Macros
+     - 32 x 256x64, 4 x 256x34
+     - 36 placed, 23,971.9 um2
+     - met
+   * - Withdrawn 256x128 shape
+     - 0 in netlist and GDS
+     - 0 and 0 (``make check-withdrawn``)
+     - met
+   * - Outline
+     - 543.888 x 110.160 um die, fixed at RTL freeze
+     - 59,915 um2, 68.3% placed
+     - met
+   * - Static IR drop at the assumed bump array
+     - at most 3% per rail
+     - 2.28% (16.0 mV), an estimate on typical-only macro views
+     - met
+   * - SLVT share
+     - at most 32% of cells
+     - 17.2% (``make check-layout``)
+     - met
+   * - Signal layers
+     - M1 to M7, M8 and M9 power only
+     - none above M7
+     - met
+   * - Global routing
+     - no overflow
+     - 0 overflowed edges (``make flow-check``)
+     - met
+   * - DRC, router markers, LVS
+     - no error beyond a stock block's
+     - ``drc``, ``routing``, ``lvs`` pass, 0 router markers
+     - met
+   * - Scan
+     - 16 chains, full scan
+     - 14 x 1,587 and 1 x 1,588 on ``clk``, 1 x 55 on ``hclk``, all shift (``make check-scan``)
+     - met
+   * - Equivalence
+     - final netlist equal to the RTL
+     - proved by sign-off and by ``make equiv``
+     - met
+   * - Testbench, coverage, mutants
+     - sign-off bars
+     - 12 runs pass, 99.2% lines, 98.5% branches, 29 of 30 and 19 of 20 mutants caught
+     - met
+   * - Hand-off views
+     - committed LEF and Liberty equal the built ones
+     - ``rebuilt`` passes, port budgets held (``make check-views``)
+     - met
+   * - Power, workload at TT
+     - none
+     - 182.4 mW, 164.5 mW of it in the macros
+     - -
