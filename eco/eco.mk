@@ -166,3 +166,9 @@ eco-signoff: eco-gds eco-frozen-check eco-own-checks eco-views
 
 eco-faults: $(ECO)/design.json
 	$(PYTHON) eco/faults.py --source $(ECO_SRC) --work $(ECO)/faults --report $(ECO)/faults.txt
+
+# Picture of the ECO's layout, as doc/images/cgp_layout_1.1.png shows it
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FLOW)/6_final.gds
+	$(MAKE) picture PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE=$(ECO_FLOW)/cgp.png
