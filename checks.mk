@@ -89,7 +89,7 @@ check-latency: $(call check_inputs,$(LATENCY_NETLIST))
 	$(PYTHON) scripts/check_latency.py --netlist $(LATENCY_NETLIST) --bench $(LATENCY_BENCH) \
 	    --cases $(LATENCY_CASES) --work $(CHECKS)/latency --report $(CHECKS)/latency.txt
 
-check-withdrawn: $(call check_inputs,$(WITHDRAWN_NETLIST))
+check-withdrawn: python-packages $(call check_inputs,$(WITHDRAWN_NETLIST))
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(WITHDRAWN_NETLIST) --gds $(WITHDRAWN_GDS) \
 	    --report $(CHECKS)/withdrawn.txt
 

@@ -16,11 +16,13 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 bench:
 	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
 
-# Python packages that the tests import, installed if missing
+# Python packages that the tests and the own checks import, installed if
+# missing: pytest, and KLayout's module for the withdrawn-shape check
 .PHONY: python-packages
 
 python-packages:
 	@$(PYTHON) -c "import pytest" 2> /dev/null || $(PYTHON) -m pip install --quiet pytest
+	@$(PYTHON) -c "import klayout.db" 2> /dev/null || $(PYTHON) -m pip install --quiet klayout
 
 model-test: python-packages
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_checks.py
