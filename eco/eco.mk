@@ -148,10 +148,14 @@ ECO_SIGNOFF_CONFIG := signoff/cgp_eco.toml
 
 .PHONY: eco-test eco-function eco-signoff
 
-# The patched model's tests and every testbench run, in the copy
+# The patched model's tests, every testbench run, the counter wrap test and
+# its hand-made counter mutants (sign-off's mutant 111 of release 1.1 is
+# mutant 110 of release 1.0), in the copy
 eco-test: $(ECO)/design.json python-packages
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
 	cd $(ECO_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
+	cd $(ECO_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/run_wrap.py
+	cd $(ECO_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/mutants.py
 
 eco-function: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench \
