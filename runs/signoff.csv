@@ -15,3 +15,19 @@ cgp,setup_slack_ns,0.010036
 cgp,synth_cells,63734
 cgp,timed_endpoints,101002
 cgp,wire_length_um,1.0592e+06
+cgp-eco,bench_event_to_request_cycles,6
+cgp-eco,bench_l2_requests_per_cycle,1
+cgp-eco,bench_l2_requests_per_cycle_slow_completion,0.889
+cgp-eco,cell_area_um2,14772.6
+cgp-eco,core_area_um2,57107.9
+cgp-eco,die_area_um2,59914.7
+cgp-eco,excepted_endpoints,2244
+cgp-eco,exceptions,14
+cgp-eco,hold_slack_ns,0.010116
+cgp-eco,max_delays_ns,14.869
+cgp-eco,period_ns,0.869565
+cgp-eco,power_mw,182.384
+cgp-eco,setup_slack_ns,0.009904
+cgp-eco,synth_cells,63893
+cgp-eco,timed_endpoints,101066
+cgp-eco,wire_length_um,1.06541e+06
