@@ -12,7 +12,8 @@ ECO_PREFIX    := eco11
 ECO_SOURCES   := design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.py tests/cases/*.* \
                    tests/wrap/*.py tests/xprop/*.sv tests/scan/*.sv)
 ECO_RTL        = $(ECO_SRC)/rtl/cgp_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
-ECO_LIBS      := $(wildcard $(KIT)/lib/asap7sc7p5t_*_SS_nldm_*.lib) $(KIT)/lib/fakeram_256x64.lib \
+# Expanded when used, since the kit is built by the same make run
+ECO_LIBS       = $(wildcard $(KIT)/lib/asap7sc7p5t_*_SS_nldm_*.lib) $(KIT)/lib/fakeram_256x64.lib \
                  $(KIT)/lib/fakeram7_256x34.lib
 
 .PHONY: eco-src eco-synth eco-layout eco-gds
