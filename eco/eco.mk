@@ -162,7 +162,7 @@ eco-function: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_function
 
-eco-signoff: eco-gds eco-frozen-check eco-own-checks eco-views
+eco-signoff: $(ECO)/design.json eco-gds eco-frozen-check eco-own-checks eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp_eco
 
 # Faults of the change, each put into a copy of the patched RTL, against
