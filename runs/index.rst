@@ -30,4 +30,9 @@ R26    global routing without slack weights         ECO           +4.2    0     
 full6  sign-off of R26                              sign-off      +10.04  -           +4.94   -         0    79,413   14,754     R09
 clean  make signoff from a clean checkout           sign-off      +10.04  -           +4.94   -         0    79,413   14,754     R10
 rel    release run on the clean build               sign-off      +10.04  -           +4.94   -         0    79,413   14,754     R10
+E1     release 1.1 functional ECO on R26            ECO           +0.82   0           +12.99  -         0    79,597   14,773     R11
+se2    partial sign-off of E1                       sign-off      +9.90   -           +10.12  -         -    79,597   14,773     R11
+F1     faults of the change, patched bench          testbench     -       -           -       -         -    -        -          R11
+eco1   sign-off of E1                               sign-off      +9.90   -           +10.12  -         0    79,597   14,773     R11
+cln2   clean make signoff: 1.0 pass, ECO stopped    sign-off      +10.04  -           +4.94   -         0    79,413   14,754     R11
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======
