@@ -96,7 +96,7 @@ Worst slack (ps)               Setup, SS    Hold
 1.0, layout session            +4.16        +10.66
 1.0, sign-off ``clean``        +10.04       +4.94 (FF)
 1.1, layout session            +0.82        +12.99
-1.1, sign-off ``eco1``       +9.90        +10.12 (FF)
+1.1, sign-off ``eco1``         +9.90        +10.12 (FF)
 ============================== ============ ============
 
 The layout session's figures are those of the stage's own timing on the
