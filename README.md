@@ -42,7 +42,7 @@ Its sign-off configuration, `signoff/cgp_eco.toml`, takes the same limits
 holds the ECO layout to the released one.
 
 The whole sign-off `eco1` of the ECO layout (`signoff run signoff/cgp_eco.toml
---record`, commit `03cce6f` and its build) printed
+--record`, on the build of commit `985ee23`) printed
 
     SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna, levels, faults, record
 
