@@ -235,10 +235,17 @@ byte those of ``E1``'s build. The ECO's sign-off then failed every check at
 once with "there is no file build/eco/design.json": ``eco-signoff`` did not
 depend on the patched copy's design description, which only ``eco-test`` and
 ``eco-function`` had made in the working build. Commit ``d0cbd90`` adds the
-prerequisite. ``make eco-signoff SIGNOFF_FLAGS=--record`` was restarted on the
-clean build with that fix; its verdict is not part of this record. One clean
-``make signoff`` that prints SIGNOFF PASS for both configurations therefore
-remains to be shown.
+prerequisite. ``make eco-signoff SIGNOFF_FLAGS=--record`` was then rerun on the clean
+build with that fix (75 minutes) and printed
+
+.. code-block:: text
+
+   SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+writing the same 16 figures to ``runs/signoff.csv`` as ``eco1``. Both
+configurations are signed off and recorded from one clean build, in two make
+calls; a single uninterrupted ``make signoff`` at commit ``d0cbd90`` or later
+has not been run.
 
 CI from an empty ``build/`` and HOME (``.ci/run`` at commit ``b2111b6``)
 passed in 23 minutes, the ECO stage included. Its first run, at ``03cce6f``,

@@ -53,9 +53,12 @@ frozen, antenna, levels, faults, record`, with the recorded 1.0 figures unchange
 It then rebuilt the ECO layout, byte for byte the DEF that `eco1` signed off,
 and passed its own checks, but its ECO sign-off stopped at once: no target had
 made `build/eco/design.json`. Commit `d0cbd90` makes `eco-signoff` build it.
-One `make signoff` from a clean checkout that prints SIGNOFF PASS for both
-configurations has therefore not been shown yet (`runs/r11_eco.rst`,
-section 7). The figures below come from `eco1` and, where marked, from the
+`make eco-signoff SIGNOFF_FLAGS=--record`, rerun on that clean build with the
+fix, then printed `SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna,
+levels, faults, record` (75 minutes) and recorded the same 16 figures as
+`eco1`. Both configurations are thus signed off and recorded from a clean
+checkout, though in two make calls; a single uninterrupted `make signoff` at
+commit `d0cbd90` or later has not been run (`runs/r11_eco.rst`, section 7). The figures below come from `eco1` and, where marked, from the
 own checks on the same layout (`make eco-own-checks`).
 
 | Target | Limit | Release 1.1 | Status |
