@@ -244,8 +244,29 @@ build with that fix (75 minutes) and printed
 
 writing the same 16 figures to ``runs/signoff.csv`` as ``eco1``. Both
 configurations are signed off and recorded from one clean build, in two make
-calls; a single uninterrupted ``make signoff`` at commit ``d0cbd90`` or later
-has not been run.
+calls.
+
+One uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` then ran from a
+clean clone of commit ``353d0b4`` (run ``cln3``), with an empty ``build/`` and
+after ``pytest`` had been uninstalled again; make installed it. It rebuilt
+release 1.0 and the ECO, ran the own checks on both layouts and built both
+sets of views, and printed, in this order,
+
+.. code-block:: text
+
+   SIGNOFF PASS cgp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+and exited 0 after 3 h 3 min of wall time (14:07 to 17:10 UTC, 15 cores and
+48 GiB, eight threads a layout step, four sign-off jobs, nothing else
+running). The 1.0 part ended after 93 minutes. ``runs/signoff.csv`` stayed
+byte for byte as committed: both verdicts recorded the figures already in it
+(1.0: setup +10.04 ps, hold +4.94 ps; 1.1: setup +9.90 ps, hold +10.12 ps,
+cell area 14,773 um2, power 182.38 mW). The ECO's own checks (scan shift of
+every chain, four-state reset, layout figures, withdrawn shape, latency on the
+ECO netlist, views of 1.1) each printed PASS. The DEFs of both releases were
+byte for byte those of ``E1``'s build, as in ``cln2``. The ``routing``
+check alone took 44 minutes in the 1.0 run and 56 in the ECO run.
 
 CI from an empty ``build/`` and HOME (``.ci/run`` at commit ``b2111b6``)
 passed in 23 minutes, the ECO stage included. Its first run, at ``03cce6f``,

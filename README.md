@@ -12,7 +12,7 @@ pairs of 256x64 macros, because the current memory release withdraws the
 
 ![Floorplan of the cgp block, release 1.1, with cells coloured by unit](doc/images/cgp_layout_1.1.png)
 *The layout of release 1.1: the ECO layout that `make eco-gds` builds on the routed
-database of release 1.0 (sign-off runs `eco1` and `cln2`), drawn by `flow/picture.py`
+database of release 1.0 (sign-off runs `eco1`, `cln2` and `cln3`), drawn by `flow/picture.py`
 through `make eco-picture`. Standard cells are coloured by unit, and a gate outside the
 named registers takes the unit of the registers it connects to. Routing and the supply mesh are not drawn.
 The picture of release 1.0 is `doc/images/cgp_layout.png`.*
@@ -46,20 +46,23 @@ The whole sign-off `eco1` of the ECO layout (`signoff run signoff/cgp_eco.toml
 
     SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna, levels, faults, record
 
-and recorded its figures in `runs/signoff.csv`. `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit `4018d19`, with an empty `build/` (run `cln2`),
-rebuilt release 1.0 and printed `SIGNOFF PASS cgp: 29 passed; not applicable:
-frozen, antenna, levels, faults, record`, with the recorded 1.0 figures unchanged.
-It then rebuilt the ECO layout, byte for byte the DEF that `eco1` signed off,
-and passed its own checks, but its ECO sign-off stopped at once: no target had
-made `build/eco/design.json`. Commit `d0cbd90` makes `eco-signoff` build it.
-`make eco-signoff SIGNOFF_FLAGS=--record`, rerun on that clean build with the
-fix, then printed `SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna,
-levels, faults, record` (75 minutes) and recorded the same 16 figures as
-`eco1`. Both configurations are thus signed off and recorded from a clean
-checkout, though in two make calls; a single uninterrupted `make signoff` at
-commit `d0cbd90` or later has not been run (`runs/r11_eco.rst`, section 7). The figures below come from `eco1` and, where marked, from the
-own checks on the same layout (`make eco-own-checks`).
+and recorded its figures in `runs/signoff.csv`. One `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit `353d0b4`, with an empty
+`build/` and `pytest` not installed (run `cln3`), rebuilt release 1.0 and the
+ECO, passed the own checks on both layouts, built both sets of views and
+printed
+
+    SIGNOFF PASS cgp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+leaving `runs/signoff.csv` as committed, since both runs recorded the figures
+already in it. The DEFs of both releases were byte for byte those of the
+working build in which the ECO layout `E1` was made. An earlier clean run,
+`cln2` at commit `4018d19`, had stopped at the ECO's sign-off for a missing prerequisite, fixed in
+`d0cbd90` (`runs/r11_eco.rst`, section 7).
+
+The figures below come from `eco1` and, where marked, from the own checks
+on the same layout (`make eco-own-checks`).
 
 | Target | Limit | Release 1.1 | Status |
 |---|---|---|---|
@@ -163,14 +166,14 @@ each with `python3 -m pip install` when `python3` cannot import it (target
 Make redoes a stage when the content of one of its inputs changes. `build/`
 may be a link to a folder elsewhere.
 
-Run `cln2`, on a machine of 15 cores and 48 GiB with eight threads for each
-layout step and four sign-off jobs: `make gds` rebuilt the 1.0 database and
-GDS in about 8 minutes, and the 1.0 part of `make signoff` (layout, own
-checks, views and the sign-off command) took about 85 minutes. The ECO's
-synthesis and layout took about 4 minutes, and its whole sign-off `eco1` 69
-minutes with other runs beside it. A full clean `make signoff` of both
-releases is therefore about 2 h 45 min on such a machine; the clean run of
-release 1.0 alone had taken 89 minutes. Times on other machines differ. The
+Run `cln3`, on a machine of 15 cores and 48 GiB with eight threads for each
+layout step, four sign-off jobs and nothing else running: the whole clean
+`make signoff` of both releases took 3 h 3 min of wall time, 93 minutes of it
+up to the 1.0 verdict (layout, own checks, views and the sign-off command) and
+90 minutes for the ECO (synthesis, layout, own checks, views and its sign-off).
+In run `cln2` on the same machine, `make gds` rebuilt the 1.0 database and GDS
+in about 8 minutes; the ECO's synthesis and layout take about 4. The clean run
+of release 1.0 alone had taken 89 minutes. Times on other machines differ. The
 flow is deterministic at its pinned thread count and seed: the clean build
 gave byte-identical DEFs of both releases.
 
