@@ -272,3 +272,6 @@ CI from an empty ``build/`` and HOME (``.ci/run`` at commit ``b2111b6``)
 passed in 23 minutes, the ECO stage included. Its first run, at ``03cce6f``,
 failed in the cone finder: the kit's Liberty list in ``eco/eco.mk`` was
 expanded before the kit existed (fixed in ``b2111b6``).
+
+``.ci/run`` passed again at commit ``8f522af``, from an empty ``build/``
+and HOME, in 27 minutes (17:29 to 17:57 UTC), with nothing else running.

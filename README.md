@@ -181,8 +181,9 @@ CI (`make ci`, called by `.ci/run`) runs the tests, `signoff run --only
 lock,design,bench,coverage,mutants` on `signoff/cgp.toml` and `--only
 lock,design,bench` on `signoff/cgp_eco.toml`, the 1.0 layout with its flow
 checks, early sign-off and equivalence, and the ECO stage with its frozen-table
-check. From an empty `build/` and an empty HOME it passed in 23 minutes
-(commit `b2111b6`, beside a sign-off run on the same machine).
+check. From an empty `build/` and an empty HOME it passed in 27 minutes at
+commit `8f522af`, alone on the machine of run `cln3` (23 minutes at commit
+`b2111b6`, beside a sign-off run).
 
 ## Repository
 
