@@ -78,7 +78,7 @@ check-scan: $(call check_inputs,$(SCAN_NETLIST))
 check-xprop: $(call check_inputs,$(XPROP_NETLIST) $(XPROP_FINAL))
 	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) scripts/check_xprop.py --netlist $(XPROP_NETLIST) \
 	    --bench $(XPROP_BENCH) --work $(CHECKS)/xprop \
-	    --optional $(XPROP_FINAL) --report $(CHECKS)/xprop.txt
+	    --netlist $(XPROP_FINAL) --report $(CHECKS)/xprop.txt
 
 check-layout: $(CHECKS)/clock_$(CLOCK_STAGE).rpt
 	$(PYTHON) scripts/check_layout.py --def $(LAYOUT_DEF) \

@@ -62,7 +62,7 @@ $(ECO_FLOW)/0_released.odb: $(call stamp,$(FLOW)/6_eco.odb)
 	@mkdir -p $(ECO_FLOW)/reports
 	cp $(FLOW)/6_eco.odb $@
 
-$(ECO_FLOW)/patch.json: $(call stamp,eco/cone_patch.py $(FLOW)/cgp_final.v) $(ECO_SYNTH)/cgp.v
+$(ECO_FLOW)/patch.json: $(call stamp,eco/cone_patch.py scripts/gatesim.py scripts/report.py $(FLOW)/cgp_final.v) $(ECO_SYNTH)/cgp.v
 	@mkdir -p $(ECO_FLOW)/reports
 	$(PYTHON) eco/cone_patch.py --new $(ECO_SYNTH)/cgp.v --layout $(FLOW)/cgp_final.v \
 	    $(addprefix --lib ,$(ECO_LIBS)) --inserted 'scan_out*' --prefix $(ECO_PREFIX) \

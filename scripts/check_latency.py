@@ -11,7 +11,8 @@ import time
 from pathlib import Path
 
 import gatesim
-from gatesim import CheckError
+import report
+from report import CheckError
 
 # ----------------------------------------------------------------------
 # Limits
@@ -133,17 +134,8 @@ def main():
     parser.add_argument("--report", default=str(gatesim.ROOT / "build" / "checks" / "latency.txt"))
     arguments = parser.parse_args()
 
-    lines = [f"Latency check of {arguments.netlist}", ""]
-    try:
-        failed = check(arguments, lines)
-    except (CheckError, OSError, ValueError) as error:
-        lines.append(f"error: {error}")
-        failed = True
-    lines += ["", "FAIL" if failed else "PASS"]
-    Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(arguments.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 1 if failed else 0
+    return report.run(f"Latency check of {arguments.netlist}", arguments.report,
+                      lambda lines: check(arguments, lines))
 
 
 if __name__ == "__main__":

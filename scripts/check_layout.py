@@ -10,6 +10,9 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import report
+from report import CheckError
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # ----------------------------------------------------------------------
@@ -32,10 +35,6 @@ PIN_EDGES = [
 PIN_LAYERS = {"north": "M5", "south": "M5", "west": "M4", "east": "M4"}
 # M8 and M9 carry power only
 TOP_SIGNAL_LAYER = 7
-
-
-class CheckError(Exception):
-    pass
 
 
 # ----------------------------------------------------------------------
@@ -394,17 +393,8 @@ def main():
     parser.add_argument("--report", default=str(ROOT / "build" / "checks" / "layout.txt"))
     arguments = parser.parse_args()
 
-    lines = ["Layout figures", ""]
-    try:
-        failed = check(arguments, lines)
-    except (CheckError, OSError, ValueError) as error:
-        lines.append(f"error: {error}")
-        failed = True
-    lines += ["", "FAIL" if failed else "PASS"]
-    Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(arguments.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 1 if failed else 0
+    return report.run("Layout figures", arguments.report,
+                      lambda lines: check(arguments, lines))
 
 
 if __name__ == "__main__":

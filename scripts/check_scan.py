@@ -12,7 +12,8 @@ import time
 from pathlib import Path
 
 import gatesim
-from gatesim import CheckError
+import report
+from report import CheckError
 
 CHAINS = 16
 FABRIC_CHAIN = 15
@@ -112,18 +113,8 @@ def main():
 
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    lines = [f"Scan shift check of {arguments.netlist}", ""]
-    failed = False
-    try:
-        failed = check(arguments, work, lines)
-    except (CheckError, OSError, ValueError) as error:
-        lines.append(f"error: {error}")
-        failed = True
-    lines += ["", "FAIL" if failed else "PASS"]
-    Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(arguments.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 1 if failed else 0
+    return report.run(f"Scan shift check of {arguments.netlist}", arguments.report,
+                      lambda lines: check(arguments, work, lines))
 
 
 def check(arguments, work, lines):

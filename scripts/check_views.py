@@ -12,6 +12,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+import report
+from report import CheckError
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # ----------------------------------------------------------------------
@@ -23,10 +26,6 @@ PORT_GROUPS = ["ev_*", "miss_*", "l2_*"]
 TRANSITION_PS = 20.0
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
-
-
-class CheckError(Exception):
-    pass
 
 
 def shown(path):
@@ -568,17 +567,9 @@ def main():
     parser.add_argument("--report", default=str(ROOT / "build" / "checks" / "views.txt"))
     arguments = parser.parse_args()
 
-    lines = ["Hand-off views", ""]
-    try:
-        failed = check(arguments, lines)
-    except (CheckError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
-        lines.append(f"error: {error}")
-        failed = True
-    lines += ["", "FAIL" if failed else "PASS"]
-    Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(arguments.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 1 if failed else 0
+    return report.run("Hand-off views", arguments.report,
+                      lambda lines: check(arguments, lines),
+                      errors=(KeyError, tomllib.TOMLDecodeError,))
 
 
 if __name__ == "__main__":

@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+import report
+
 WITHDRAWN = "fakeram_256x128"
 
 
@@ -65,11 +67,8 @@ def main():
             lines.append(f"{kind:8s} {path}: {count}")
             failed = failed or count > 0
 
-    lines += ["", "FAIL" if failed else "PASS"]
-    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 1 if failed else 0
+    lines.append("")
+    return report.finish(lines, failed, args.report)
 
 
 if __name__ == "__main__":

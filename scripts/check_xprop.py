@@ -13,7 +13,8 @@ import time
 from pathlib import Path
 
 import gatesim
-from gatesim import CheckError
+import report
+from report import CheckError
 
 CONTROL = ["ev_ready", "miss_ready", "l2_valid", "hreadyout", "hresp"]
 DATA = ["l2_addr", "l2_thread", "l2_prefetch", "l2_tag", "hrdata", "scan_out"]
@@ -90,10 +91,7 @@ def check(netlist, work, lines, bench=BENCH):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", action="append", required=True,
-                        help="netlist to run; a missing optional one is skipped with --optional")
-    parser.add_argument("--optional", action="append", default=[],
-                        help="netlist that is run only when it exists")
+    parser.add_argument("--netlist", action="append", required=True, help="netlist to run")
     parser.add_argument("--bench", default=str(BENCH), help="four-state reset testbench")
     parser.add_argument("--work", default=str(gatesim.ROOT / "build" / "checks" / "xprop"))
     parser.add_argument("--report", default=str(gatesim.ROOT / "build" / "checks" / "xprop.txt"))
@@ -105,23 +103,13 @@ def main():
              "Every register starts unknown. rst_n is low for 16 clk cycles and hresetn for 4 hclk",
              "cycles, both from time 0. Outputs are sampled from edge 4 of their clock on.", ""]
     failed = False
-    netlists = list(arguments.netlist)
-    for optional in arguments.optional:
-        if Path(optional).exists():
-            netlists.append(optional)
-        else:
-            lines += [f"Netlist {optional} does not exist yet and was not run", ""]
-    for netlist in netlists:
+    for netlist in arguments.netlist:
         try:
             failed = check(netlist, work, lines, Path(arguments.bench)) or failed
         except (CheckError, OSError, ValueError) as error:
             lines += [f"error: {error}", ""]
             failed = True
-    lines.append("FAIL" if failed else "PASS")
-    Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(arguments.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 1 if failed else 0
+    return report.finish(lines, failed, arguments.report)
 
 
 if __name__ == "__main__":

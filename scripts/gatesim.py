@@ -9,14 +9,12 @@ import shlex
 import subprocess
 from pathlib import Path
 
+from report import CheckError
+
 ROOT = Path(__file__).resolve().parent.parent
 KIT = ROOT / "build" / "kit"
 MODELS = ROOT / "tb" / "models"
 OWN_MODELS = sorted(MODELS.glob("*.v"))
-
-
-class CheckError(Exception):
-    pass
 
 
 # ----------------------------------------------------------------------

@@ -27,7 +27,7 @@ def run(script, *arguments):
 # ----------------------------------------------------------------------
 
 def write_gds(path, macro):
-    db = pytest.importorskip("klayout.db")
+    import klayout.db as db
     layout = db.Layout()
     top = layout.create_cell("cgp")
     child = layout.create_cell(macro)
@@ -108,3 +108,23 @@ def test_flow_bars(tmp_path, overflow, eco_line, electrical, code):
     result = run("check_flow.py", "--reports", reports, "--log", tmp_path / "7_checks.log",
                  "--pending", tmp_path / "pending")
     assert result.returncode == code, result.stdout + result.stderr
+
+
+# ----------------------------------------------------------------------
+# Missing inputs
+# ----------------------------------------------------------------------
+
+@pytest.mark.parametrize("script, arguments", [
+    ("check_scan.py", ["--netlist", "absent.v", "--work", "work"]),
+    ("check_xprop.py", ["--netlist", "absent.v", "--work", "work"]),
+    ("check_latency.py", ["--netlist", "absent.v", "--work", "work"]),
+    ("check_layout.py", ["--def", "absent.def", "--clock-report", "absent.rpt"]),
+    ("check_views.py", ["--liberty", "absent.lib", "--lef", "absent.lef"]),
+])
+def test_missing_input(tmp_path, script, arguments):
+    paths = [argument if argument.startswith("--") else tmp_path / argument for argument in arguments]
+    report = tmp_path / "report.txt"
+    result = run(script, *paths, "--report", report)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert report.read_text().splitlines()[-1] == "FAIL"
+    assert "error:" in report.read_text()
