@@ -511,18 +511,37 @@ foreach inst $new_registers {
 # Placement of the new cells
 # ----------------------------------------------------------------------
 
+proc place_with_held {held} {
+    foreach inst $held {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+proc unchanged_since {reference} {
+    global block
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $reference $name]
+                && [dict get $reference $name] eq [instance_state $inst]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend unchanged $inst
+        }
+    }
+    return $unchanged
+}
+
 set held {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
         lappend held $inst
     }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+place_with_held $held
 
 # ----------------------------------------------------------------------
 # Repair
@@ -532,27 +551,17 @@ check_placement
 # the new cells in place. Repair finds only what the change broke, since
 # the released layout met every limit. Cells that repair adds or resizes
 # are placed like the new ones, with every other cell held.
+proc repair_setup_hold {} {
+    global setup_margin hold_margin hold_cells dont_use
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $dont_use
+}
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use
+repair_setup_hold
 
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $instances_before $name]
-            && [dict get $instances_before $name] eq [instance_state $inst]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+place_with_held [unchanged_since $instances_before]
 
 # ----------------------------------------------------------------------
 # Routing
@@ -621,25 +630,8 @@ hook_extract
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $instances_routed $name]
-            && [dict get $instances_routed $name] eq [instance_state $inst]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+repair_setup_hold
+place_with_held [unchanged_since $instances_routed]
 route_changed $instances_routed $nets_routed
 check_antennas -report_file $reports/eco_antenna.rpt
 hook_check_wiring
