@@ -24,7 +24,7 @@ prefetching for one thread, such as a thread that streams through code and
 pollutes the L2, while the other seven keep prefetching. CTRL gains
 `thread_prefetch_enable` in bits 15:8, one bit per thread, each reset to 1, so
 CTRL resets to 0x0000_FF13. A hit enters the burst generator only when
-`prefetch_enable` and its thread's bit are both set; entries already queued are
+`prefetch_enable` and its thread's bit are both set. Entries already queued are
 still issued, and demand misses, learning, updates and every counter behave as
 in release 1.0. `doc/interface.rst` (sections 3.2 and 4) gives the field, the
 outcome of a write that lands at the edge of a hit, and what HITS and
@@ -107,7 +107,7 @@ eco-faults`, were run against the patched bench: eight are caught, and one
 (both enables taking effect one edge late) behaves as a write performed at
 the fourth core edge, which the specification allows (`runs/r11_eco.rst`).
 
-The hand-off views of release 1.1 are in `views/1.1/` and are current; those
+The hand-off views of release 1.1 are in `views/1.1/` and are current. Those
 of release 1.0 stay in `views/` (`doc/integration.rst`, section 8).
 
 ## Release 1.0
@@ -115,7 +115,7 @@ of release 1.0 stay in `views/` (`doc/integration.rst`, section 8).
 Release 1.0 is commit `bab846e`. Its sign-off (`signoff/cgp.toml`) still
 passes, its `record` check included, and `make gds` still rebuilds its
 database. Its targets and figures are in `runs/r10_release.rst`. The
-repository carries no release tag; releases are named by commit.
+repository carries no release tag, and releases are named by commit.
 
 ## Open points
 
@@ -125,9 +125,9 @@ None of these is a sign-off item.
 - The bump array is assumed and must be confirmed by the chip's bump plan (`doc/integration.rst`).
 - The LEF and Liberty views have not been read by a chip-level router or timer, and their arcs carry no on-chip-variation derate.
 - The equivalence proofs run with the control rule off, so glitches and the `clk`/`hclk` paths are left to the crossing check and the testbench.
-- The first global route of the routing stage of release 1.0, used only for repair's estimates, still ends with 2 overflowed edges; the routes that detailed routing follows end with none.
+- The first global route of the routing stage of release 1.0, used only for repair's estimates, still ends with 2 overflowed edges, while the routes that detailed routing follows end with none.
 - Release 1.1 lengthens scan chain 0 to 1,595 flip-flops, so one load takes 1,595 shift cycles instead of 1,588.
-- The bench sees only the ports, so it cannot tell a design that performs a CTRL write at the third core edge after the first wait state from one that performs it at the fourth; the specification allows both.
+- The bench sees only the ports, so it cannot tell a design that performs a CTRL write at the third core edge after the first wait state from one that performs it at the fourth. The specification allows both.
 - Two sign-off mutants of release 1.0 survive with written arguments (`runs/r08_mutants.rst`). Release 1.1's sign-off leaves the same two alive, as mutants 15 and 111, and `make eco-test` runs the wrap test that kills mutant 111.
 
 RTL freeze of release 1.0 is at commit `8c17db0`, with the outline fixed in
@@ -137,7 +137,7 @@ RTL freeze of release 1.0 is at commit `8c17db0`, with the outline fixed in
 
 The installed `signoff` command is the project's sign-off and a tool that the
 project needs. The synthesis, layout, simulation and equivalence tools, their
-versions and which step each runs are listed in `tools/README.rst`; KLayout
+versions and which step each runs are listed in `tools/README.rst`. KLayout
 and GNU make come with the machine. Only the ASAP7 kit is used. `make kit`
 builds the reduced copy of it under `build/` without the withdrawn shape, and
 every flow step reads macros from that copy.
@@ -154,7 +154,7 @@ each with `python3 -m pip install` when `python3` cannot import it (target
 | `make gds` | release 1.0: synthesis, every layout stage, its timing ECO stage and the GDS, from committed files |
 | `make eco-gds` | release 1.1: the patched copy, its synthesis and the functional ECO on the 1.0 database, in `build/eco/` |
 | `make views`, `make eco-views` | hand-off views of release 1.0 in `build/views` and of 1.1 in `build/eco/views` (`views-commit` and `eco-views-commit` copy the LEF and Liberty into `views/` and `views/1.1/`) |
-| `make test`, `make eco-test` | the reference model's tests, the tests of the own checks, every testbench run and the counter wrap test; the patched model and bench |
+| `make test`, `make eco-test` | the reference model's tests, the tests of the own checks, every testbench run and the counter wrap test, for each release |
 | `make own-checks`, `make eco-own-checks` | scan shift, four-state reset, layout figures, netlist latency and L2 rate, withdrawn shape, views against the port budgets |
 | `make equiv`, `make equiv-eco` | equivalence of each release's final netlist with its RTL |
 | `make eco-faults` | the faults of the change against the patched bench |
@@ -172,7 +172,7 @@ layout step, four sign-off jobs and nothing else running: the whole clean
 up to the 1.0 verdict (layout, own checks, views and the sign-off command) and
 90 minutes for the ECO (synthesis, layout, own checks, views and its sign-off).
 In run `cln2` on the same machine, `make gds` rebuilt the 1.0 database and GDS
-in about 8 minutes; the ECO's synthesis and layout take about 4. The clean run
+in about 8 minutes, and the ECO's synthesis and layout take about 4. The clean run
 of release 1.0 alone had taken 89 minutes. Times on other machines differ. The
 flow is deterministic at its pinned thread count and seed: the clean build
 gave byte-identical DEFs of both releases.
