@@ -37,4 +37,5 @@ eco1   sign-off of E1                               sign-off      +9.90   -     
 cln2   clean make signoff: 1.0 pass, ECO stopped    sign-off      +10.04  -           +4.94   -         0    79,413   14,754     R11
 cln2e  ECO sign-off rerun on the cln2 build         sign-off      +9.90   -           +10.12  -         0    79,597   14,773     R11
 cln3   one clean make signoff, both pass (1.1)      sign-off      +9.90   -           +10.12  -         0    79,597   14,773     R11
+cln4   make signoff at dce4c53, both pass (1.1)     sign-off      +9.90   -           +10.12  -         0    79,597   14,773     R11
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

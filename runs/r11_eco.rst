@@ -268,6 +268,22 @@ ECO netlist, views of 1.1) each printed PASS. The DEFs of both releases were
 byte for byte those of ``E1``'s build, as in ``cln2``. The ``routing``
 check alone took 44 minutes in the 1.0 run and 56 in the ECO run.
 
+After ``cln3`` the own checks were given one shared report writer, the
+four-state reset check lost its option to skip a missing netlist, and the
+ECO stage's repeated re-placement and repair lines became procs (commits
+``9820eb4`` and ``1ce2d5a``). The ECO stage rerun on the working build gave
+a DEF and netlist equal byte for byte to ``E1``'s, and a GDS that differs only
+in its dates. ``make signoff SIGNOFF_FLAGS=--record`` then ran from a clean
+clone of commit ``dce4c53`` with an empty ``build/`` (run ``cln4``, with
+``pytest`` installed). It printed the same two verdicts and exited 0 after
+3 h 24 min (19:40 to 23:04 UTC on the same machine, nothing else running),
+103 minutes of it up to the 1.0 verdict. ``runs/signoff.csv`` stayed as
+committed, every own check printed PASS on both layouts, and the DEFs of
+both releases were again byte for byte those of ``E1``'s build.
+
+CI from an empty ``build/`` and HOME at commit ``cf7f776`` passed in 26
+minutes, alone on the machine.
+
 CI from an empty ``build/`` and HOME (``.ci/run`` at commit ``b2111b6``)
 passed in 23 minutes, the ECO stage included. Its first run, at ``03cce6f``,
 failed in the cone finder: the kit's Liberty list in ``eco/eco.mk`` was

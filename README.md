@@ -59,7 +59,10 @@ leaving `runs/signoff.csv` as committed, since both runs recorded the figures
 already in it. The DEFs of both releases were byte for byte those of the
 working build in which the ECO layout `E1` was made. An earlier clean run,
 `cln2` at commit `4018d19`, had stopped at the ECO's sign-off for a missing prerequisite, fixed in
-`d0cbd90` (`runs/r11_eco.rst`, section 7).
+`d0cbd90` (`runs/r11_eco.rst`, section 7). Run `cln4` repeated the whole clean
+`make signoff SIGNOFF_FLAGS=--record` at commit `dce4c53`, after the own
+checks and the ECO stage had been rewritten without a change of function,
+and gave the same two verdicts, the same recorded figures and the same DEFs.
 
 The figures below come from `eco1` and, where marked, from the own checks
 on the same layout (`make eco-own-checks`).
@@ -172,8 +175,9 @@ layout step, four sign-off jobs and nothing else running: the whole clean
 up to the 1.0 verdict (layout, own checks, views and the sign-off command) and
 90 minutes for the ECO (synthesis, layout, own checks, views and its sign-off).
 In run `cln2` on the same machine, `make gds` rebuilt the 1.0 database and GDS
-in about 8 minutes, and the ECO's synthesis and layout take about 4. The clean run
-of release 1.0 alone had taken 89 minutes. Times on other machines differ. The
+in about 8 minutes, and the ECO's synthesis and layout take about 4. Run `cln4` took
+3 h 24 min on the same machine. The clean run of release 1.0 alone had taken
+89 minutes. Times on other machines differ. The
 flow is deterministic at its pinned thread count and seed: the clean build
 gave byte-identical DEFs of both releases.
 
@@ -181,9 +185,8 @@ CI (`make ci`, called by `.ci/run`) runs the tests, `signoff run --only
 lock,design,bench,coverage,mutants` on `signoff/cgp.toml` and `--only
 lock,design,bench` on `signoff/cgp_eco.toml`, the 1.0 layout with its flow
 checks, early sign-off and equivalence, and the ECO stage with its frozen-table
-check. From an empty `build/` and an empty HOME it passed in 27 minutes at
-commit `8f522af`, alone on the machine of run `cln3` (23 minutes at commit
-`b2111b6`, beside a sign-off run).
+check. From an empty `build/` and an empty HOME it passed in 26 minutes at
+commit `cf7f776`, alone on the machine of run `cln3`.
 
 ## Repository
 
