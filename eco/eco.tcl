@@ -14,6 +14,16 @@ set dbu   [$block getDbUnitsPerMicron]
 source $::env(ECO_PATCH)
 set prefix $::env(ECO_PREFIX)
 
+# A later release adds steps of its own as procs named eco_STEP
+proc eco_hook {step} {
+    if {[info commands eco_$step] ne ""} {
+        eco_$step
+    }
+}
+if {[info exists ::env(ECO_STEPS)]} {
+    source $::env(ECO_STEPS)
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} [dict merge $route_adjust $global_route_adjust] {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -161,7 +171,7 @@ foreach cell [dict get $patch new_cells] {
     if {$master eq "NULL"} {
         error "no master [dict get $cell master]"
     }
-    set inst [odb::dbInst_create $block $master [dict get $cell name]]
+    set inst [odb::dbInst_create $block $master [layout_name [dict get $cell name]]]
     dict for {pin reference} [dict get $cell pins] {
         [$inst findITerm $pin] connect [reference_net $reference]
     }
@@ -535,6 +545,8 @@ proc unchanged_since {reference} {
     return $unchanged
 }
 
+eco_hook placement
+
 set held {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -558,8 +570,10 @@ proc repair_setup_hold {} {
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $dont_use
 }
+eco_hook before_repair
 repair_design -slew_margin $slew_margin
 repair_setup_hold
+eco_hook after_repair
 
 place_with_held [unchanged_since $instances_before]
 
@@ -630,7 +644,9 @@ hook_extract
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+eco_hook before_repair
 repair_setup_hold
+eco_hook after_repair
 place_with_held [unchanged_since $instances_routed]
 route_changed $instances_routed $nets_routed
 check_antennas -report_file $reports/eco_antenna.rpt
@@ -716,6 +732,7 @@ foreach name $removed_fill {
 foreach name [lsort [dict keys $rerouted]] {
     puts $record "rerouted $name"
 }
+eco_hook record
 close $record
 
 # Chain record in the layout flow's form, for the scan shift check
