@@ -211,7 +211,8 @@ clears.
 ====== ========================= ====== ============= ===========================================
 Offset Name                      Access Reset         Fields
 ====== ========================= ====== ============= ===========================================
-0x000  ID                        RO     0x4347_5001   [31:0] block identifier
+0x000  ID                        RO     0x4347_5012   [31:8] block identifier 0x43_4750,
+                                                      [7:0] revision (section 3.4)
 0x004  CTRL                      RW     0x0000_FF13   [0] prefetch_enable, [1] learn_enable,
                                                       [5:4] threshold, [15:8]
                                                       thread_prefetch_enable, other bits read 0
@@ -313,6 +314,33 @@ HITS counts the hits of a thread whose ``thread_prefetch_enable`` bit is clear
 as before. Such a hit is not a qualifying hit, so it never joins the hit queue
 and is never counted in HITS_DROPPED. The same holds for every hit while
 ``prefetch_enable`` is clear.
+
+
+3.4 Revision field
+------------------
+
+ID bits 7:0 hold the revision of the layout. Each bit is read from a revision
+cell, a pair of tie-high and tie-low cells placed side by side, of which one
+drives the read logic. The value therefore belongs to the layout and not to a
+register, and a write to ID has no effect.
+
+The following table gives the value of each release.
+
+======= ============= ==================================================
+Release ID            Revision field
+======= ============= ==================================================
+1.0     0x4347_5001   0x01, held in logic, before the field was defined
+1.1     0x4347_5001   0x01, held in logic, before the field was defined
+1.2     0x4347_5012   0x12, from the revision cells
+======= ============= ==================================================
+
+From release 1.2 the field reads the release number in two hexadecimal
+digits, the major number in bits 7:4 and the minor number in bits 3:0. A
+later release that is made in metal only changes the field by moving the
+output connection of each bit that differs from the tie-low cell to the
+tie-high cell of its pair, or back, and sets ``REVISION`` in ``cgp_pkg`` to
+the same value, so that the RTL and the layout stay equivalent. Software
+can tell every release from 1.2 on by this field.
 
 4 Meeting requests and error cases
 ==================================
