@@ -98,6 +98,9 @@ cts:       $(FLOW)/3_cts.odb
 route:     $(FLOW)/4_2_detail_route.odb
 eco:       $(FLOW)/6_eco.odb
 
+# The ECO stage writes the final DEF and netlist beside its database
+$(FLOW)/6_final.def $(FLOW)/cgp_final.v: $(FLOW)/6_eco.odb ;
+
 # ----------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------
@@ -235,4 +238,5 @@ clean:
 include tools/equiv.mk
 include checks.mk
 include eco/eco.mk
+include eco/eco_12.mk
 include ci.mk

@@ -50,7 +50,8 @@ flow-check: $(FLOW)/reports/7_checks.rpt
 	$(PYTHON) scripts/check_flow.py --reports $(FLOW)/reports \
 	    --log $(FLOW)/7_checks.log --pending signoff/pending
 
-ci: test function eco flow-check equiv early check eco-function eco-layout eco-frozen-check
+ci: test function eco flow-check equiv early check eco-function eco-layout eco-frozen-check \
+    eco12-function eco12-layout eco12-frozen-check
 
 # ----------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS
@@ -60,7 +61,12 @@ ci: test function eco flow-check equiv early check eco-function eco-layout eco-f
 # with them. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 first, then the ECO of release 1.1 on its routed database
-signoff: gds own-checks views
+# The three releases, each on the routed database of the one before. With
+# make -j3 the sign-off runs of the three go side by side once their layouts
+# are built.
+.PHONY: base-signoff
+
+signoff: base-signoff eco-signoff eco12-signoff
+
+base-signoff: gds own-checks views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp
-	$(MAKE) eco-signoff

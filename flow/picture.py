@@ -18,6 +18,8 @@ import klayout.lay as lay
 kit = globals()["kit"]
 def_file = globals()["def_file"]
 out = globals()["out"]
+# spares=1, or PICTURE_SPARES=1 in the environment, marks the spare cells
+show_spares = str(globals().get("spares", os.environ.get("PICTURE_SPARES", "0"))) not in ("", "0")
 
 
 # klayout exits with 0 on a SystemExit that carries a message
@@ -53,6 +55,8 @@ UNIT_COLORS = [
 SPARE_COLORS = [0x8CD17D, 0xBAB0AC, 0x86BCB6, 0xF1CE63, 0xD37295, 0x499894]
 CLOCK_COLOR      = 0x3C3C3C
 UNASSIGNED_COLOR = 0xC8C8C8
+SPARE_CELL       = (0xFFE600, 0x000000)
+SPARE_MARK_PX    = 5
 
 TABLE_MACRO  = (0xF7CDCE, 0xB03A3C)
 FILTER_MACRO = (0xF6E6B0, 0x8F6C0A)
@@ -282,7 +286,12 @@ for name in logic:
     if name not in unit:
         unit[name] = "unassigned"
 
-counts = collections.Counter(unit[name] for name in logic if not masters[components[name]["master"]]["block"])
+# Spare cells are left out of the units, and many have no net at all
+spare_cells = set()
+if show_spares:
+    spare_cells = {name for name in components if name.startswith("spare_")}
+drawn = logic - spare_cells
+counts = collections.Counter(unit[name] for name in drawn if not masters[components[name]["master"]]["block"])
 colors = dict(UNIT_COLORS)
 spare = iter(SPARE_COLORS)
 for owner in sorted(counts):
@@ -379,6 +388,8 @@ scale = (IMAGE_WIDTH - left_px - right_px) / die_width
 um = 1.0 / scale
 
 legend_entries = [(owner, colors[owner], counts[owner]) for owner, _ in counts.most_common()]
+if spare_cells:
+    legend_entries.append(("spare cells", SPARE_CELL, len(spare_cells)))
 macro_styles = {macro_label(name)[1] for name, component in components.items()
                 if masters[component["master"]]["block"]}
 for style, string in ((TABLE_MACRO, "table macro"), (FILTER_MACRO, "filter macro"), (OTHER_MACRO, "other macro")):
@@ -394,6 +405,9 @@ notes = [
     "over the netlist. Table macros are labelled b<bank>w<way> with their low or high half, filter macros f<number>.",
     "Routing and the supply mesh are not drawn. The ticks on the edges are the ports.",
 ]
+if spare_cells:
+    notes.append("Each spare-cell cluster is marked by a box around its cells, at least %d pixels wide."
+                 % SPARE_MARK_PX)
 
 top_px = PAD_PX + LINE_PX + PAD_PX + TICK_PX + PAD_PX + LINE_PX
 bottom_labels_px = PAD_PX + TICK_PX + PAD_PX + LINE_PX
@@ -430,7 +444,7 @@ def text(shapes, string, x, y, halign=db.HAlign.HAlignLeft, valign=db.VAlign.VAl
 layer(0xF4F4F4, 0x9A9A9A, 1).insert(db.DBox(die_left, die_bottom, die_right, die_top))
 
 cell_shapes = {owner: layer(colors[owner]) for owner in colors}
-for name in logic:
+for name in drawn:
     component = components[name]
     master = masters[component["master"]]
     if master["block"]:
@@ -462,6 +476,34 @@ for name, component in sorted(components.items()):
     for row, string in enumerate(lines):
         offset = ((len(lines) - 1) / 2 - row) * LINE_PX * um
         text(label_text, string, middle.x, middle.y + offset, db.HAlign.HAlignCenter, db.VAlign.VAlignCenter)
+
+# Spare clusters, each box grown to a visible size around its cells
+if spare_cells:
+    spare_groups = collections.defaultdict(list)
+    for name in spare_cells:
+        group = re.match(r"(spare_\d+)_", name)
+        spare_groups[group.group(1) if group else name].append(name)
+    spare_shapes = layer(SPARE_CELL[0], SPARE_CELL[1], 1)
+    least = SPARE_MARK_PX * um
+    for group, names in sorted(spare_groups.items()):
+        boxes = []
+        for name in names:
+            component = components[name]
+            width, height = masters[component["master"]]["size"]
+            x, y, orientation = component["place"]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((x / units_per_um, y / units_per_um, x / units_per_um + width, y / units_per_um + height))
+        low_x = min(box[0] for box in boxes)
+        low_y = min(box[1] for box in boxes)
+        high_x = max(box[2] for box in boxes)
+        high_y = max(box[3] for box in boxes)
+        middle_x, middle_y = (low_x + high_x) / 2, (low_y + high_y) / 2
+        half_width = max(high_x - low_x, least) / 2
+        half_height = max(high_y - low_y, least) / 2
+        spare_shapes.insert(db.DBox(middle_x - half_width, middle_y - half_height,
+                                    middle_x + half_width, middle_y + half_height))
+    print("%d spare cells in %d clusters" % (len(spare_cells), len(spare_groups)))
 
 # Ticks outward from the die edge, at least two pixels wide
 tick_length = TICK_PX * um
@@ -506,7 +548,7 @@ for edge in "EW":
 # Title above, legend and notes below
 macro_count = sum(1 for component in components.values() if masters[component["master"]]["block"])
 title = "%s   die %.3f x %.3f um   %s standard cells   %d macros" % (
-    design, die_width, die_height, format(sum(counts.values()), ","), macro_count)
+    design, die_width, die_height, format(sum(counts.values()) + len(logic & spare_cells), ","), macro_count)
 text(label_text, title, die_left, die_top + top_px * um - PAD_PX * um, valign=db.VAlign.VAlignTop)
 
 legend_top = die_bottom - bottom_labels_px * um - PAD_PX * um

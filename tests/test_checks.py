@@ -128,3 +128,125 @@ def test_missing_input(tmp_path, script, arguments):
     assert result.returncode == 1, result.stdout + result.stderr
     assert report.read_text().splitlines()[-1] == "FAIL"
     assert "error:" in report.read_text()
+
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+SPARE_LEF = """MACRO {name}
+  CLASS {kind} ;
+  SIZE {width} BY 0.27 ;
+{pins}END {name}
+"""
+SPARE_MASTERS = {
+    "SDFHx1_ASAP7_75t_L": ("CORE", 1.35, {"CLK": "INPUT", "D": "INPUT", "SE": "INPUT", "SI": "INPUT",
+                                          "QN": "OUTPUT"}),
+    "BUFx2_ASAP7_75t_L": ("CORE", 0.27, {"A": "INPUT", "Y": "OUTPUT"}),
+    "ICGx1_ASAP7_75t_L": ("CORE", 0.972, {"CLK": "INPUT", "ENA": "INPUT", "SE": "INPUT", "GCLK": "OUTPUT"}),
+    "NAND2x1_ASAP7_75t_L": ("CORE", 0.324, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
+    "TIELOx1_ASAP7_75t_L": ("CORE TIELOW", 0.162, {"L": "OUTPUT"}),
+}
+SPARE_DEF = """VERSION 5.8 ;
+DESIGN cgp ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 20000 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 N DO 1800 BY 1 STEP 54 0 ;
+COMPONENTS 8 ;
+    - clkbuf BUFx2_ASAP7_75t_L + PLACED ( 1000 0 ) N ;
+    - clock_gate ICGx1_ASAP7_75t_L + PLACED ( 2000 0 ) N ;
+    - u_regs.first SDFHx1_ASAP7_75t_L + PLACED ( 10000 0 ) N ;
+    - u_regs.second SDFHx1_ASAP7_75t_L + PLACED ( 14000 0 ) N ;
+    - u_regs.gated SDFHx1_ASAP7_75t_L + PLACED ( {gated_x} 0 ) N ;
+    - spare_00_nand2_0 NAND2x1_ASAP7_75t_L + PLACED ( 11000 0 ) N ;
+    - spare_00_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 12000 0 ) N ;
+    - spare_00_tie_source TIELOx1_ASAP7_75t_L + PLACED ( 13500 0 ) N ;
+END COMPONENTS
+NETS 11 ;
+    - clk ( PIN clk ) ( clkbuf A ) + USE CLOCK ;
+    - leaf ( clkbuf Y ) ( u_regs.first CLK ) ( u_regs.second CLK ) ( spare_00_flop_0 CLK )
+      ( clock_gate CLK ) + USE CLOCK ;
+    - gated_leaf ( clock_gate GCLK ) ( u_regs.gated CLK ) + USE CLOCK ;
+    - scan_en ( PIN scan_en ) ( u_regs.first SE ) ( u_regs.second SE ) ( u_regs.gated SE )
+      ( spare_00_flop_0 SE ) ( clock_gate SE ) + USE SIGNAL ;
+    - scan_in ( PIN scan_in[0] ) ( u_regs.first SI ) + USE SIGNAL ;
+    - first_q ( u_regs.first QN ) ( spare_00_flop_0 SI ) ( u_regs.second D ) + USE SIGNAL ;
+    - spare_q ( spare_00_flop_0 QN ) ( u_regs.second SI ) + USE SIGNAL ;
+    - second_q ( u_regs.second QN ) ( u_regs.gated SI ) ( u_regs.first D ) ( u_regs.gated D ) + USE SIGNAL ;
+    - gated_q ( u_regs.gated QN ) ( PIN scan_out[0] ) ( clock_gate ENA ) + USE SIGNAL ;
+    - tie ( spare_00_tie_source L ) ( spare_00_nand2_0 A ) ( spare_00_nand2_0 B )
+      ( spare_00_flop_0 D ) + USE SIGNAL ;
+    - nand_y ( spare_00_nand2_0 Y ) + USE SIGNAL ;
+END NETS
+END DESIGN
+"""
+SPARE_FAULTS = {
+    "untied_input": [("( spare_00_nand2_0 B )\n", "\n"), ("( u_regs.second D )", "( u_regs.second D ) "
+                                                                                "( spare_00_nand2_0 B )")],
+    "gated_clock": [("( spare_00_flop_0 CLK )", ""), ("( u_regs.gated CLK )", "( u_regs.gated CLK ) "
+                                                                            "( spare_00_flop_0 CLK )")],
+    "driving_output": [("( spare_00_nand2_0 Y )", "( spare_00_nand2_0 Y ) ( clock_gate ENA )"),
+                       ("( PIN scan_out[0] ) ( clock_gate ENA )", "( PIN scan_out[0] )")],
+    "missing_cell": [("    - spare_00_nand2_0 NAND2x1_ASAP7_75t_L + PLACED ( 11000 0 ) N ;\n", "")],
+    "far_register": [("{gated_x}", "60000")],
+    "unstitched_flop": [("( spare_00_flop_0 SI ) ", ""), ("( spare_00_flop_0 D )", "( spare_00_flop_0 D ) "
+                                                                                 "( spare_00_flop_0 SI )")],
+    "wrong_clock": [("( PIN clk )", "( PIN hclk )")],
+    "looped_flop": [("( spare_00_flop_0 SI ) ", ""), ("( spare_00_flop_0 QN ) ( u_regs.second SI )",
+                                                      "( spare_00_flop_0 QN ) ( u_regs.second SI ) "
+                                                      "( spare_00_flop_0 SI )")],
+}
+
+
+def write_spares(folder, faults=()):
+    import json
+    lef = folder / "lef"
+    lef.mkdir(parents=True)
+    text = ""
+    for name, (kind, width, pins) in SPARE_MASTERS.items():
+        pin_text = "".join(f"  PIN {pin}\n    DIRECTION {direction} ;\n  END {pin}\n"
+                           for pin, direction in pins.items())
+        text += SPARE_LEF.format(name=name, kind=kind, width=width, pins=pin_text)
+    (lef / "asap7sc7p5t_spares.lef").write_text(text + "END LIBRARY\n")
+
+    layout = SPARE_DEF
+    for old, new in faults:
+        assert old in layout, old
+        layout = layout.replace(old, new)
+    (folder / "cgp.def").write_text(layout.replace("{gated_x}", "16000"))
+
+    cells = [{"name": "spare_00_nand2_0", "master": "NAND2x1_ASAP7_75t_L", "kind": "gate"},
+             {"name": "spare_00_flop_0", "master": "SDFHx1_ASAP7_75t_L", "kind": "flop", "clock": "clk"},
+             {"name": "spare_00_tie_source", "master": "TIELOx1_ASAP7_75t_L", "kind": "source"}]
+    plan = {"reach_um": 20.0, "clusters": [{"name": "spare_00", "unit": "regs", "x_um": 12.0, "y_um": 0.135,
+                                            "cells": cells}]}
+    (folder / "plan.json").write_text(json.dumps(plan))
+
+
+def run_spares(folder):
+    return run("check_spares.py", "--def", folder / "cgp.def", "--plan", folder / "plan.json",
+               "--lef-dir", folder / "lef", "--report", folder / "report.txt")
+
+
+def test_spares_good(tmp_path):
+    import re
+    write_spares(tmp_path)
+    result = run_spares(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert re.search(r"spare cells found\s+3\s+3\n", result.stdout), result.stdout
+
+
+@pytest.mark.parametrize("fault", sorted(SPARE_FAULTS))
+def test_spares_bad(tmp_path, fault):
+    write_spares(tmp_path, SPARE_FAULTS[fault])
+    result = run_spares(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "miss:" in result.stdout
+
+
+def test_spares_missing_input(tmp_path):
+    write_spares(tmp_path)
+    (tmp_path / "plan.json").unlink()
+    result = run_spares(tmp_path)
+    assert result.returncode == 1
+    assert "error: no plan" in result.stdout
