@@ -47,3 +47,12 @@ equiv-eco: SYNTH_OUT = $(BUILD)/eco/synth
 equiv-eco: $(BUILD)/eco/synth/cgp.v
 	@test -f $(BUILD)/eco/flow/cgp_final.v || { echo "equiv: no $(BUILD)/eco/flow/cgp_final.v"; exit 1; }
 	$(EQUIV_RUN) --scan --netlist $(BUILD)/eco/flow/cgp_final.v --name eco_final $(ECO_RTL)
+
+# The release 1.2 netlist, with its revision and spare cells, against the
+# RTL patched for release 1.2
+.PHONY: equiv-eco12
+
+equiv-eco12: SYNTH_OUT = $(BUILD)/eco12/synth
+equiv-eco12: $(BUILD)/eco12/synth/cgp.v
+	@test -f $(BUILD)/eco12/flow/cgp_final.v || { echo "equiv: no $(BUILD)/eco12/flow/cgp_final.v"; exit 1; }
+	$(EQUIV_RUN) --scan --netlist $(BUILD)/eco12/flow/cgp_final.v --name eco12_final $(ECO12_RTL)
