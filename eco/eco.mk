@@ -177,3 +177,19 @@ eco-faults: $(ECO)/design.json
 
 eco-picture: $(ECO_FLOW)/6_final.gds
 	$(MAKE) picture PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE=$(ECO_FLOW)/cgp.png
+
+# Trace of the cells that the stage's repair added: the net each was put
+# on, its loads and worst hold path, and the same endpoints' hold slack on
+# the database that the stage started from (runs/r11_eco.rst, section 9)
+.PHONY: eco-trace
+
+eco-trace: $(ECO_FLOW)/6_eco.odb
+	FLOW_DIR=$(ECO_FLOW) TRACE_DB=6_eco TRACE_RECORD=$(ECO_FLOW)/reports/eco_changes.txt \
+	    TRACE_REPORT=$(ECO_FLOW)/reports/repair_trace.txt \
+	    $(PNR) $(PNR_FLAGS) -log $(ECO_FLOW)/trace.log scripts/trace_repair.tcl > /dev/null \
+	    || { tail -20 $(ECO_FLOW)/trace.log; exit 1; }
+	FLOW_DIR=$(ECO_FLOW) TRACE_DB=0_released TRACE_RECORD=$(ECO_FLOW)/reports/eco_changes.txt \
+	    TRACE_ENDPOINTS=$(ECO_FLOW)/reports/repair_trace.txt \
+	    TRACE_REPORT=$(ECO_FLOW)/reports/repair_released.txt \
+	    $(PNR) $(PNR_FLAGS) -log $(ECO_FLOW)/trace_released.log scripts/trace_repair.tcl > /dev/null \
+	    || { tail -20 $(ECO_FLOW)/trace_released.log; exit 1; }

@@ -38,4 +38,5 @@ cln2   clean make signoff: 1.0 pass, ECO stopped    sign-off      +10.04  -     
 cln2e  ECO sign-off rerun on the cln2 build         sign-off      +9.90   -           +10.12  -         0    79,597   14,773     R11
 cln3   one clean make signoff, both pass (1.1)      sign-off      +9.90   -           +10.12  -         0    79,597   14,773     R11
 cln4   make signoff at dce4c53, both pass (1.1)     sign-off      +9.90   -           +10.12  -         0    79,597   14,773     R11
+tr1    repair cells of E1 traced, stage rerun       ECO           +0.82   0           +12.99  -         0    79,597   14,773     R11
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

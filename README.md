@@ -2,70 +2,26 @@
 
 Roseg-CGP is the call-graph instruction prefetcher of an eight-thread server
 core. It follows each thread's calls and returns, learns which instruction
-lines miss after a function is entered from a given call site, and issues
-those lines to the L2 on the next entry into that context. Demand misses share
-its L2 request port and always come first. The block is one flat level, `cgp`,
-in SystemVerilog, closed on ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with about
-80,000 placed cells and 36 SRAM macros. Its call-graph table is rebanked on
-pairs of 256x64 macros, because the current memory release withdraws the
-256x128 shape (`doc/rebanked_table.rst`).
+lines miss after a function is entered from a given call site, and issues those
+lines to the L2 on the next entry into that context, behind the demand misses
+that share its L2 request port. The block is one flat SystemVerilog level,
+`cgp`, closed on ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with about 80,000 placed
+cells and 36 SRAM macros. Its call-graph table is rebanked on pairs of 256x64
+macros, because the current memory release withdraws the 256x128 shape
+(`doc/rebanked_table.rst`).
 
 ![Floorplan of the cgp block, release 1.1, with cells coloured by unit](doc/images/cgp_layout_1.1.png)
-*The layout of release 1.1: the ECO layout that `make eco-gds` builds on the routed
-database of release 1.0 (sign-off runs `eco1`, `cln2` and `cln3`), drawn by `flow/picture.py`
-through `make eco-picture`. Standard cells are coloured by unit, and a gate outside the
-named registers takes the unit of the registers it connects to. Routing and the supply mesh are not drawn.
-The picture of release 1.0 is `doc/images/cgp_layout.png`.*
+*Release 1.1, drawn by `flow/picture.py` (`make eco-picture`) with cells coloured
+by unit, without routing and supply mesh. Release 1.0 is `doc/images/cgp_layout.png`.*
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds a prefetch enable for each thread. Software can now stop
-prefetching for one thread, such as a thread that streams through code and
-pollutes the L2, while the other seven keep prefetching. CTRL gains
-`thread_prefetch_enable` in bits 15:8, one bit per thread, each reset to 1, so
-CTRL resets to 0x0000_FF13. A hit enters the burst generator only when
-`prefetch_enable` and its thread's bit are both set. Entries already queued are
-still issued, and demand misses, learning, updates and every counter behave as
-in release 1.0. `doc/interface.rst` (sections 3.2 and 4) gives the field, the
-outcome of a write that lands at the edge of a hit, and what HITS and
-HITS_DROPPED count for a masked thread. A write of 1.0's reset value
-0x0000_0013 now masks every thread, so software must write bits 15:8 back.
+Release 1.2 is in progress.
 
-The change was made as a functional ECO on the routed database of release
-1.0, whose RTL, constraints and layout scripts are unchanged. `eco/` holds the
-RTL change and the test change as patches, which make applies to a copy under
-`build/eco/src`, and the scripted ECO stage (`doc/eco.rst`): synthesis of the
-patched RTL, the changed cones found by simulation against the layout
-netlist, only the new and resized cells placed, only the changed nets rerouted.
-Its sign-off configuration, `signoff/cgp_eco.toml`, takes the same limits
-(`signoff/cgp.limits.toml`), the patched bench, and a `[frozen]` table that
-holds the ECO layout to the released one.
+## Targets
 
-The whole sign-off `eco1` of the ECO layout (`signoff run signoff/cgp_eco.toml
---record`, on the build of commit `985ee23`) printed
-
-    SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna, levels, faults, record
-
-and recorded its figures in `runs/signoff.csv`. One `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit `353d0b4`, with an empty
-`build/` and `pytest` not installed (run `cln3`), rebuilt release 1.0 and the
-ECO, passed the own checks on both layouts, built both sets of views and
-printed
-
-    SIGNOFF PASS cgp: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna, levels, faults, record
-
-leaving `runs/signoff.csv` as committed, since both runs recorded the figures
-already in it. The DEFs of both releases were byte for byte those of the
-working build in which the ECO layout `E1` was made. An earlier clean run,
-`cln2` at commit `4018d19`, had stopped at the ECO's sign-off for a missing prerequisite, fixed in
-`d0cbd90` (`runs/r11_eco.rst`, section 7). Run `cln4` repeated the whole clean
-`make signoff SIGNOFF_FLAGS=--record` at commit `dce4c53`, after the own
-checks and the ECO stage had been rewritten without a change of function,
-and gave the same two verdicts, the same recorded figures and the same DEFs.
-
-The figures below come from `eco1` and, where marked, from the own checks
-on the same layout (`make eco-own-checks`).
+Release 1.1 meets every target in sign-off run `eco1` or, where marked, in
+its own checks.
 
 | Target | Limit | Release 1.1 | Status |
 |---|---|---|---|
@@ -93,32 +49,25 @@ on the same layout (`make eco-own-checks`).
 | Frozen layout | ports, pins, pin order, outline, placement, clock tree kept | 0 changes beyond the 92 listed cells | met |
 | Power, workload at TT | none | 182.4 mW | - |
 
-The ECO's own figures, from sign-off `frozen` and `goals` (`runs/r11_eco.rst`):
+## Release 1.1
 
-| Figure | Ceiling | Release 1.1 |
-|---|---|---|
-| Cells of the synthesized change | - | 182 (166 logic cells, 16 registers) on 373 nets |
-| Cells added | 364 | 259 (166 logic, 8 port buffers, 16 registers, 69 hold buffers) |
-| Cells removed | 166 | 75 |
-| Cells resized, moved | - | 16, 1 |
-| Nets rerouted | 1,119 | 774 |
-| Ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | 0 changes |
-| Worst setup and hold, layout session | - | +0.82 and +12.99 ps (1.0: +4.16 and +10.66) |
-
-Nine faults of the change, put into copies of the patched RTL by `make
-eco-faults`, were run against the patched bench: eight are caught, and one
-(both enables taking effect one edge late) behaves as a write performed at
-the fourth core edge, which the specification allows (`runs/r11_eco.rst`).
-
-The hand-off views of release 1.1 are in `views/1.1/` and are current. Those
-of release 1.0 stay in `views/` (`doc/integration.rst`, section 8).
+Release 1.1 adds `thread_prefetch_enable` to CTRL in bits 15:8, one bit per
+thread, each reset to 1, so CTRL resets to 0x0000_FF13. A hit enters the burst
+generator only when `prefetch_enable` and its thread's bit are both set. A
+write of 1.0's reset value 0x0000_0013 masks every thread (`doc/interface.rst`,
+sections 3.2 and 4). The change is a functional ECO on the routed 1.0 database,
+made by the scripted stage in `eco/` (`doc/eco.rst`) and held to that database
+by the `[frozen]` table of `signoff/cgp_eco.toml`. Runs `eco1`, `cln3` and
+`cln4` signed it off, the last two each in one clean `make signoff` of both
+releases (`runs/r11_eco.rst`). Its repair added 42 hold buffers and 27 slew
+buffers, 48 of them outside the change (section 9 of that record).
 
 ## Release 1.0
 
-Release 1.0 is commit `bab846e`. Its sign-off (`signoff/cgp.toml`) still
-passes, its `record` check included, and `make gds` still rebuilds its
-database. Its targets and figures are in `runs/r10_release.rst`. The
-repository carries no release tag, and releases are named by commit.
+Release 1.0 is commit `bab846e`, signed off by run `clean` and the release run
+(`runs/r10_release.rst`, with its targets). Its sign-off (`signoff/cgp.toml`)
+still passes, `record` included, and `make gds` still rebuilds its database.
+RTL freeze is at commit `8c17db0`. Releases are named by commit, without tags.
 
 ## Open points
 
@@ -133,73 +82,30 @@ None of these is a sign-off item.
 - The bench sees only the ports, so it cannot tell a design that performs a CTRL write at the third core edge after the first wait state from one that performs it at the fourth. The specification allows both.
 - Two sign-off mutants of release 1.0 survive with written arguments (`runs/r08_mutants.rst`). Release 1.1's sign-off leaves the same two alive, as mutants 15 and 111, and `make eco-test` runs the wrap test that kills mutant 111.
 
-RTL freeze of release 1.0 is at commit `8c17db0`, with the outline fixed in
-`flow/settings.tcl`.
-
 ## Building
 
 The installed `signoff` command is the project's sign-off and a tool that the
 project needs. The synthesis, layout, simulation and equivalence tools, their
-versions and which step each runs are listed in `tools/README.rst`. KLayout
-and GNU make come with the machine. Only the ASAP7 kit is used. `make kit`
-builds the reduced copy of it under `build/` without the withdrawn shape, and
-every flow step reads macros from that copy.
-
-Python 3.11 or later runs the model, the tests and the own checks. They import
-two packages beyond the standard library: `pytest` (model tests and view
-check) and KLayout's module `klayout` (withdrawn-shape check). Make installs
-each with `python3 -m pip install` when `python3` cannot import it (target
-`python-packages`, a prerequisite of every target that needs them), and
-`.ci/run` installs `pytest` and GNU make itself.
+versions and their steps are listed in `tools/README.rst`. KLayout and GNU make
+come with the machine. Only the ASAP7 kit is used, and `make kit` builds a copy
+of it without the withdrawn shape, from which every step reads macros. Python
+3.11 or later runs the model, tests and own checks, which import `pytest` and
+KLayout's `klayout`. Make installs either with `python3 -m pip install` when it
+is missing (`python-packages`).
 
 | Command | Result |
 |---|---|
-| `make gds` | release 1.0: synthesis, every layout stage, its timing ECO stage and the GDS, from committed files |
-| `make eco-gds` | release 1.1: the patched copy, its synthesis and the functional ECO on the 1.0 database, in `build/eco/` |
+| `make gds`, `make eco-gds` | release 1.0 (synthesis, every layout stage, its timing ECO stage and the GDS, from committed files), and release 1.1 (the patched copy, its synthesis and the functional ECO on the 1.0 database, in `build/eco/`) |
 | `make views`, `make eco-views` | hand-off views of release 1.0 in `build/views` and of 1.1 in `build/eco/views` (`views-commit` and `eco-views-commit` copy the LEF and Liberty into `views/` and `views/1.1/`) |
 | `make test`, `make eco-test` | the reference model's tests, the tests of the own checks, every testbench run and the counter wrap test, for each release |
 | `make own-checks`, `make eco-own-checks` | scan shift, four-state reset, layout figures, netlist latency and L2 rate, withdrawn shape, views against the port budgets |
-| `make equiv`, `make equiv-eco` | equivalence of each release's final netlist with its RTL |
-| `make eco-faults` | the faults of the change against the patched bench |
-| `make ci` | the test command: what CI runs, and what `.ci/run` calls |
+| `make equiv`, `make equiv-eco`, `make eco-faults` | equivalence of each release's final netlist with its RTL, and the faults of the change against the patched bench |
 | `make signoff` | the whole sign-off of release 1.0 and then of release 1.1, after the layouts, own checks and views (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `make flow-check` | the flow's own bars: overflow, router markers, limits, unconstrained paths |
-| `make correlate` | the layout session's timing against a sign-off run's parasitics |
+| `make ci`, `make flow-check`, `make correlate` | the test command that `.ci/run` calls, the flow's own bars (overflow, router markers, limits, unconstrained paths), and the layout session's timing against a sign-off run's parasitics |
 
-Make redoes a stage when the content of one of its inputs changes. `build/`
-may be a link to a folder elsewhere.
-
-Run `cln3`, on a machine of 15 cores and 48 GiB with eight threads for each
-layout step, four sign-off jobs and nothing else running: the whole clean
-`make signoff` of both releases took 3 h 3 min of wall time, 93 minutes of it
-up to the 1.0 verdict (layout, own checks, views and the sign-off command) and
-90 minutes for the ECO (synthesis, layout, own checks, views and its sign-off).
-In run `cln2` on the same machine, `make gds` rebuilt the 1.0 database and GDS
-in about 8 minutes, and the ECO's synthesis and layout take about 4. Run `cln4` took
-3 h 24 min on the same machine. The clean run of release 1.0 alone had taken
-89 minutes. Times on other machines differ. The
-flow is deterministic at its pinned thread count and seed: the clean build
-gave byte-identical DEFs of both releases.
-
-CI (`make ci`, called by `.ci/run`) runs the tests, `signoff run --only
-lock,design,bench,coverage,mutants` on `signoff/cgp.toml` and `--only
-lock,design,bench` on `signoff/cgp_eco.toml`, the 1.0 layout with its flow
-checks, early sign-off and equivalence, and the ECO stage with its frozen-table
-check. From an empty `build/` and an empty HOME it passed in 26 minutes at
-commit `cf7f776`, alone on the machine of run `cln3`.
-
-## Repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | one module per file, top `cgp`, as frozen for release 1.0 |
-| `eco/` | release 1.1: RTL and test patches, the ECO stage, its make rules and scripts |
-| `tb/`, `tests/`, `model/` | testbench, cases and their generator, Python reference model |
-| `constraints/` | SDC by mode, `func` and `shift` |
-| `flow/` | one layout script per stage, settings by stage |
-| `scripts/` | kit set-up and the own checks |
-| `signoff/` | sign-off configurations of both releases, shared settings, locked limits, pending items |
-| `doc/` | specification, interface, ECO plan, review table, rebanked table, integration notes |
-| `runs/` | run table, run records and recorded sign-off figures |
-| `tools/` | tool-specific scripts and notes |
-| `views/`, `views/1.1/` | committed hand-off views (abstract LEF, Liberty at SS and FF) of release 1.0 and 1.1 |
+Make redoes a stage when the content of one of its inputs changes, and `build/`
+may be a link. CI (`make ci`) runs the tests, the function groups of both sign-
+off configurations, the 1.0 layout with its flow checks, early sign-off and
+equivalence, and the ECO stage with its frozen-table check. It leaves out the
+GDS, the own checks, the views and the sign-off of the routed layouts, which
+only `make signoff` runs.
