@@ -70,13 +70,16 @@ $(ECO12_FLOW)/patch.json: $(call stamp,eco/cone_patch.py scripts/gatesim.py scri
 	    --prefix $(ECO12_PREFIX) --out $@ --report $(ECO12_FLOW)/reports/cone.txt
 
 # The spare plan is derived from the layout of release 1.1 (doc/spares.rst)
-$(ECO12_FLOW)/spares.json: $(call stamp,eco/spare_plan.py scripts/check_spares.py $(ECO_FLOW)/6_final.def)
+$(ECO12_FLOW)/spares.json: $(call stamp,eco/spare_plan.py scripts/check_spares.py scripts/check_scan.py \
+        scripts/gatesim.py scripts/report.py $(ECO_FLOW)/6_final.def)
 	@mkdir -p $(ECO12_FLOW)/reports
 	$(PYTHON) eco/spare_plan.py --def $(ECO_FLOW)/6_final.def --lef-dir $(KIT)/lef \
 	    --out $@ --tcl $(ECO12_FLOW)/spares.tcl --report $(ECO12_FLOW)/reports/spare_plan.txt
 
-$(ECO12_FLOW)/6_eco.odb: $(call stamp,eco/eco.tcl eco/eco_12.tcl flow/scan.tcl $(FLOW_COMMON)) \
-        $(ECO12_FLOW)/patch.json $(ECO12_FLOW)/spares.json $(ECO12_FLOW)/0_released.odb
+# The patch and the plan are judged by content, since a change of a script
+# that they import rewrites them unchanged
+$(ECO12_FLOW)/6_eco.odb: $(call stamp,eco/eco.tcl eco/eco_12.tcl flow/scan.tcl $(FLOW_COMMON) \
+        $(ECO12_FLOW)/patch.json $(ECO12_FLOW)/spares.json $(ECO12_FLOW)/0_released.odb)
 	FLOW_DIR=$(ECO12_FLOW) ECO_PATCH=$(ECO12_FLOW)/patch.tcl ECO_PREFIX=$(ECO12_PREFIX) \
 	    ECO_STEPS=eco/eco_12.tcl ECO_SPARE_PLAN=$(ECO12_FLOW)/spares.tcl \
 	    $(PNR) $(PNR_FLAGS) -log $(ECO12_FLOW)/eco.log eco/eco.tcl > /dev/null \
@@ -141,9 +144,10 @@ eco12-frozen-table: $(ECO12_FLOW)/6_eco.odb
 eco12-frozen-check: $(ECO12_FLOW)/6_eco.odb
 	$(ECO12_FROZEN)
 
-check-spares: $(ECO12_FLOW)/6_eco.odb
+check-spares:
 	@mkdir -p $(ECO12)/checks
 	$(PYTHON) scripts/check_spares.py --def $(ECO12_FLOW)/6_final.def --plan $(ECO12_FLOW)/spares.json \
+	    --chains $(ECO12_FLOW)/reports/scan_chains.txt --revision 0x12 \
 	    --lef-dir $(KIT)/lef --report $(ECO12)/checks/spares.txt
 
 eco12-own-checks: $(ECO12_FLOW)/6_final.gds check-spares
@@ -177,3 +181,22 @@ eco12-signoff: $(ECO12)/design.json eco12-gds eco12-frozen-check eco12-own-check
 # colour of their own
 eco12-picture: $(ECO12_FLOW)/6_final.gds
 	$(MAKE) picture PICTURE_DEF=$(ECO12_FLOW)/6_final.def PICTURE=$(ECO12_FLOW)/cgp.png PICTURE_SPARES=1
+
+# Slack of the control registers, clocks and chain links of the spare
+# flops, revision read paths and tie nets. The run on release 1.1 writes
+# the register table that the run on release 1.2 is compared against.
+ECO12_TIMING := $(ECO12)/timing
+
+.PHONY: eco12-spare-timing
+
+eco12-spare-timing:
+	@mkdir -p $(ECO12_TIMING)
+	FLOW_DIR=$(ECO_FLOW) TIMING_DB=6_eco TIMING_REPORT=$(ECO12_TIMING)/spare_timing_1.1.txt \
+	    TIMING_REGISTERS=$(ECO12_TIMING)/registers_1.1.tsv \
+	    $(PNR) $(PNR_FLAGS) -log $(ECO12_TIMING)/spare_timing_1.1.log scripts/spare_timing.tcl > /dev/null \
+	    || { tail -20 $(ECO12_TIMING)/spare_timing_1.1.log; exit 1; }
+	FLOW_DIR=$(ECO12_FLOW) TIMING_DB=6_eco TIMING_REPORT=$(ECO12_TIMING)/spare_timing.txt \
+	    TIMING_BASE=$(ECO12_TIMING)/registers_1.1.tsv \
+	    $(PNR) $(PNR_FLAGS) -log $(ECO12_TIMING)/spare_timing.log scripts/spare_timing.tcl > /dev/null \
+	    || { tail -20 $(ECO12_TIMING)/spare_timing.log; exit 1; }
+	@sed -n '/^Spare flops:/,/^Largest change/p' $(ECO12_TIMING)/spare_timing.txt

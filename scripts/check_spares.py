@@ -12,6 +12,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 import report
+from check_scan import listed_chains
 from report import CheckError
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -24,6 +25,23 @@ PASS_CELL = re.compile(r"^(BUF|HB|INV)")
 SPARE_PREFIX = "spare_"
 CLOCK_PORTS = ("clk", "hclk")
 KINDS = ("gate", "flop", "tie", "source", "source_high")
+
+# The plan keeps a centre only where the free area within 3.24 um holds
+# four clusters, and the stage fills the sites nearest the centre first.
+# Every cell should thus land within 3.24 um of its planned centre, and the
+# centroid within the plan's legalization margin of 2.16 um, so a cell may
+# lie 5.40 um from the centroid.
+MARGIN_UM = 2.16
+WINDOW_UM = 3.24
+SPREAD_UM = WINDOW_UM + MARGIN_UM
+
+REVISION_CELL = re.compile(r"^u_regs\.g_revision\[(\d+)\]\.u_cell\.u_(high|low)$")
+REVISION_MASTER = {"high": re.compile(r"^TIEHI"), "low": re.compile(r"^TIELO")}
+REVISION_BITS = 8
+READ_DATA = re.compile(r"^u_regs\.read_data\[(\d+)\]\$_DFFE_PP_$")
+# The layout of release 1.2 reaches each read_data D at level 6 or 7
+CONE_LEVELS = 16
+CONE_CELLS = 2000
 
 
 # ----------------------------------------------------------------------
@@ -159,10 +177,13 @@ class Netlist:
         self.layout = layout
         self.masters = masters
         self.pin_net = {}
+        self.port_net = {}
         for net, connections in layout["nets"].items():
             for inst, pin in connections:
                 if inst != "PIN":
                     self.pin_net[(inst, pin)] = net
+                else:
+                    self.port_net[pin] = net
 
     def direction(self, inst, pin):
         master = self.layout["components"][inst]["master"]
@@ -250,6 +271,76 @@ class Netlist:
                 return None
         return None
 
+    # The DEF gives ports no direction here, so of the ports on a chain
+    # net only scan_in is taken as a driver.
+    def chain_drivers(self, net):
+        found = []
+        for inst, pin in self.layout["nets"].get(net, ()):
+            if inst == "PIN":
+                if pin.startswith("scan_in"):
+                    found.append(("PIN", pin))
+            elif inst in self.layout["components"] and self.direction(inst, pin) == "OUTPUT":
+                found.append((inst, pin))
+        return found
+
+    # Flops of a chain in shift order, or the reason it cannot be traced
+    def chain(self, number):
+        net = self.port_net.get(f"scan_out[{number}]")
+        if net is None:
+            return None, f"chain {number}: no port scan_out[{number}]"
+        flops = []
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            drivers = self.chain_drivers(net)
+            if len(drivers) != 1:
+                return None, f"chain {number}: net {net} has {len(drivers)} drivers"
+            inst, pin = drivers[0]
+            if inst == "PIN":
+                if pin != f"scan_in[{number}]":
+                    return None, f"chain {number}: starts at port {pin}"
+                flops.reverse()
+                return flops, None
+            master = self.master(inst)
+            if PASS_CELL.match(master):
+                net = self.input_of(inst)
+            elif REGISTER.match(master) and pin == "QN":
+                flops.append(inst)
+                net = self.pin_net.get((inst, "SI"))
+            else:
+                return None, f"chain {number}: {inst}/{pin} drives the chain"
+            if net is None:
+                return None, f"chain {number}: {inst} has no input net"
+        return None, f"chain {number}: loops at net {net}"
+
+    # Register pins in the forward cone of a net, with the level at which
+    # each is first reached, and whether the cone ended within the bounds
+    def cone(self, net, levels, limit):
+        reached = {}
+        seen = set()
+        frontier = [net]
+        for level in range(1, levels + 1):
+            following = []
+            for net in frontier:
+                for inst, pin in self.loads(net):
+                    master = self.master(inst)
+                    if REGISTER.match(master):
+                        reached.setdefault((inst, pin), level)
+                        continue
+                    if (inst in seen or CLOCK_GATE.match(master)
+                            or not self.masters[master]["class"].startswith("CORE")):
+                        continue
+                    seen.add(inst)
+                    following += [self.pin_net[(inst, output)]
+                                  for output, direction in self.masters[master]["pins"].items()
+                                  if direction == "OUTPUT" and (inst, output) in self.pin_net]
+            if len(seen) > limit:
+                return reached, False
+            frontier = following
+            if not frontier:
+                return reached, True
+        return reached, False
+
 
 # ----------------------------------------------------------------------
 # Distances
@@ -295,11 +386,193 @@ def read_plan(path):
 
 
 # ----------------------------------------------------------------------
+# Chain record and revision
+# ----------------------------------------------------------------------
+
+def read_chains(path):
+    if path is None:
+        raise CheckError("no chain record given (--chains)")
+    if not Path(path).exists():
+        raise CheckError(f"no chain record {path}")
+    chains = listed_chains(path)
+    if not chains:
+        raise CheckError(f"{path}: no chains")
+    return chains
+
+
+def read_revision(value):
+    if value is None:
+        raise CheckError("no revision given (--revision)")
+    revision = int(value, 0)
+    if not 0 <= revision < 1 << REVISION_BITS:
+        raise CheckError(f"revision {value} does not fit in {REVISION_BITS} bits")
+    return revision
+
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+def check_chains(netlist, record, planned, faults):
+    components = netlist.layout["components"]
+    ports = set()
+    for port in netlist.port_net:
+        match = re.match(r"^scan_out\[(\d+)\]$", port)
+        if match:
+            ports.add(int(match.group(1)))
+    if ports != set(record):
+        faults["chains of the DEF and the record differ"].append(
+            f"DEF {sorted(ports)}, record {sorted(record)}")
+
+    # Layout chains against their record lines
+    position = {}
+    clocks = {}
+    for number in sorted(record):
+        flops, problem = netlist.chain(number)
+        if problem:
+            faults["chain not traced"].append(problem)
+            continue
+        count, first, last = record[number]
+        plain = [name.replace("\\", "") for name in flops]
+        if not flops or (len(flops), plain[0], plain[-1]) != (count, first, last):
+            faults["chain differs from its record"].append(
+                f"chain {number}: {len(flops)} flops in the DEF, {count} in the record")
+        found = Counter(netlist.root(netlist.pin_net.get((name, "CLK")))[0]
+                        for name in flops if not name.startswith(SPARE_PREFIX))
+        if len(found) == 1 and None not in found:
+            clocks[number] = next(iter(found))
+        else:
+            faults["chain of mixed or untraced clocks"].append(f"chain {number}: {dict(found)}")
+        for index, name in enumerate(flops):
+            position[name] = (number, index, flops)
+
+    # Spare flops and their neighbours
+    linked = 0
+    for name, (_, cell) in planned.items():
+        if cell["kind"] != "flop" or name not in components:
+            continue
+        if name not in position:
+            faults["flop not in a chain of the record"].append(name)
+            continue
+        number, index, flops = position[name]
+        if clocks.get(number) != cell["clock"]:
+            faults["flop in a chain of another clock"].append(
+                f"{name} in chain {number} of {clocks.get(number)}")
+            continue
+        following = (flops[index + 1], "SI") if index + 1 < len(flops) else ("PIN", f"scan_out[{number}]")
+        net = netlist.pin_net.get((name, "QN"))
+        sinks = netlist.sinks(net) if net else []
+        if sinks != [following]:
+            faults["flop QN not on the next SI alone"].append(
+                f"{name} drives {', '.join('/'.join(sink) for sink in sinks) or 'nothing'}")
+            continue
+        preceding = (flops[index - 1], "QN") if index else ("PIN", f"scan_in[{number}]")
+        net = netlist.pin_net.get((name, "SI"))
+        source = netlist.scan_source(net) if net else None
+        if source != preceding:
+            faults["flop SI not from the previous flop"].append(
+                f"{name} from {'/'.join(source) if source else 'nothing'}")
+            continue
+        linked += 1
+    return linked, clocks
+
+
+# ----------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------
+
+def output_net(netlist, name):
+    pins = netlist.masters[netlist.master(name)]["pins"]
+    outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+    if len(outputs) != 1:
+        raise CheckError(f"{name} has {len(outputs)} outputs")
+    return netlist.pin_net.get((name, outputs[0]))
+
+
+def check_revision(netlist, revision, faults):
+    layout = netlist.layout
+    masters = netlist.masters
+    cells = defaultdict(dict)
+    read_data = {}
+    for name, component in layout["components"].items():
+        plain = name.replace("\\", "")
+        match = REVISION_CELL.match(plain)
+        if match:
+            if component["master"] not in masters:
+                raise CheckError(f"no LEF for {component['master']} ({name})")
+            cells[int(match.group(1))][match.group(2)] = name
+        match = READ_DATA.match(plain)
+        if match:
+            read_data[(name, "D")] = int(match.group(1))
+    count = sum(len(halves) for halves in cells.values())
+    faults["revision cell of an unknown bit"] += [f"bit {bit}" for bit in sorted(cells) if bit >= REVISION_BITS]
+
+    rows = []
+    value = 0
+    tolerance = 0.5 / layout["scale"]
+    for bit in range(REVISION_BITS):
+        halves = cells.get(bit, {})
+        wanted = "high" if revision >> bit & 1 else "low"
+        missing = [half for half in ("high", "low") if half not in halves]
+        if missing:
+            faults["revision cell missing"] += [f"bit {bit} u_{half}" for half in missing]
+            rows.append((bit, wanted, "-", "missing", "-"))
+            continue
+        for half, name in halves.items():
+            if not REVISION_MASTER[half].match(netlist.master(name)):
+                faults["revision cell of another master"].append(f"{name} {netlist.master(name)}")
+
+        # Pair in one row, side by side
+        if any(layout["components"][name]["place"] is None for name in halves.values()):
+            faults["revision cell not placed"].append(f"bit {bit}")
+            pair = "unplaced"
+        else:
+            high = cell_box(layout, masters, halves["high"])
+            low = cell_box(layout, masters, halves["low"])
+            abutting = abs(high[1] - low[1]) < tolerance and (abs(high[2] - low[0]) < tolerance
+                                                              or abs(low[2] - high[0]) < tolerance)
+            pair = "abutting" if abutting else "apart"
+            if not abutting:
+                faults["revision pair not abutting in one row"].append(
+                    f"bit {bit} at ({high[0]:.3f}, {high[1]:.3f}) and ({low[0]:.3f}, {low[1]:.3f})")
+
+        # Connected half and its cone
+        nets = {half: output_net(netlist, name) for half, name in halves.items()}
+        connected = [half for half in ("high", "low") if nets[half]]
+        if len(connected) != 1:
+            faults["revision pair without exactly one output connected"].append(
+                f"bit {bit}: {len(connected)} connected")
+            rows.append((bit, wanted, "both" if connected else "none", pair, "-"))
+            continue
+        half = connected[0]
+        value |= (half == "high") << bit
+        if half != wanted:
+            faults["revision bit on the wrong tie cell"].append(f"bit {bit} on u_{half}, wanted u_{wanted}")
+        reached, complete = netlist.cone(nets[half], CONE_LEVELS, CONE_CELLS)
+        bits = {}
+        for pin, level in reached.items():
+            if pin in read_data:
+                bits[read_data[pin]] = level
+        if not complete:
+            faults["revision cone beyond the search bounds"].append(f"bit {bit}")
+        if bit not in bits:
+            faults["revision net not reaching its read_data D"].append(f"bit {bit} from {nets[half]}")
+        others = sorted(other for other in bits if other != bit)
+        if others:
+            faults["revision net reaching another read_data bit"].append(f"bit {bit} reaches {others}")
+        reach = f"level {bits[bit]}" if bit in bits else "not reached"
+        rows.append((bit, wanted, half, pair, reach))
+    return count, value, rows
+
+
+# ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
 
 def check(arguments, lines):
     plan = read_plan(arguments.plan)
+    record = read_chains(arguments.chains)
+    revision = read_revision(arguments.revision)
     masters = read_masters(cell_lefs(arguments.lef_dir))
     layout = read_layout(arguments.def_file)
     netlist = Netlist(layout, masters)
@@ -313,9 +586,13 @@ def check(arguments, lines):
     by_unit = Counter()
     by_kind = Counter()
     centroids = {}
-    cluster_cells = {cluster["name"]: cluster["cells"] for cluster in plan["clusters"]}
+    spread = (0.0, "none")
+    flop_spread = (0.0, "none")
+    drift = (0.0, "none")
+    fanout = (0, "none", "none")
+    flop_points = defaultdict(list)
     for cluster in plan["clusters"]:
-        boxes = []
+        points = {}
         for cell in cluster["cells"]:
             name = cell["name"]
             component = components.get(name)
@@ -329,15 +606,35 @@ def check(arguments, lines):
             if component["place"] is None:
                 faults["spare not placed"].append(name)
                 continue
-            boxes.append(cell_box(layout, masters, name))
+            points[name] = centre(cell_box(layout, masters, name))
             by_unit[cluster["unit"]] += 1
             by_kind[cell["kind"]] += 1
-        if boxes:
-            centroids[cluster["name"]] = (sum(centre(box)[0] for box in boxes) / len(boxes),
-                                          sum(centre(box)[1] for box in boxes) / len(boxes))
+
+        # Spread of the cells about their centroid
+        if points:
+            x = sum(point[0] for point in points.values()) / len(points)
+            y = sum(point[1] for point in points.values()) / len(points)
+            centroids[cluster["name"]] = (x, y)
+            moved = abs(x - cluster["x_um"]) + abs(y - cluster["y_um"])
+            drift = max(drift, (moved, cluster["name"]))
+            if moved > MARGIN_UM:
+                faults["centroid off its planned centre"].append(f"{cluster['name']} by {moved:.2f} um")
+            for cell in cluster["cells"]:
+                if cell["name"] not in points:
+                    continue
+                distance = abs(points[cell["name"]][0] - x) + abs(points[cell["name"]][1] - y)
+                spread = max(spread, (distance, cell["name"]))
+                if cell["kind"] == "flop":
+                    flop_spread = max(flop_spread, (distance, cell["name"]))
+                if distance > SPREAD_UM:
+                    faults["spare cell far from its centroid"].append(f"{cell['name']} at {distance:.2f} um")
 
         # Tie nets and open outputs
         tie_cells = [cell["name"] for cell in cluster["cells"] if cell["kind"].startswith("source")]
+        for name in tie_cells:
+            if name in components:
+                net = output_net(netlist, name)
+                fanout = max(fanout, (len(netlist.loads(net)) if net else 0, cluster["name"], net or "none"))
         for cell in cluster["cells"]:
             name = cell["name"]
             if name not in components:
@@ -369,7 +666,7 @@ def check(arguments, lines):
                 if wrong:
                     faults["spare output with a load"].append(f"{name}/{pin} -> {wrong[0][0]}/{wrong[0][1]}")
 
-            # Clock, scan enable and chain of a flop
+            # Clock and scan enable of a flop
             if cell["kind"] != "flop":
                 continue
             net = netlist.pin_net.get((name, "CLK"))
@@ -378,26 +675,14 @@ def check(arguments, lines):
                 faults["flop clock wrong or untraced"].append(f"{name} on {port}, wanted {cell['clock']}")
             elif gated:
                 faults["flop on a gated leaf"].append(name)
+            if port in CLOCK_PORTS and name in points:
+                flop_points[port].append(points[name])
             net = netlist.pin_net.get((name, "SE"))
             if not net or netlist.root(net)[0] != "scan_en":
                 faults["flop SE not on scan_en"].append(name)
-            net = netlist.pin_net.get((name, "SI"))
-            source = netlist.scan_source(net) if net else None
-            if source is None:
-                faults["flop SI not stitched"].append(name)
-                continue
-            if source[0] == "PIN":
-                continue
-            if source[0] == name:
-                faults["flop SI on its own QN"].append(name)
-                continue
-            if source[1] != "QN" or not REGISTER.match(netlist.master(source[0])):
-                faults["flop SI not stitched"].append(f"{name} from {source[0]}/{source[1]}")
-                continue
-            neighbour_net = netlist.pin_net.get((source[0], "CLK"))
-            neighbour_clock = netlist.root(neighbour_net)[0] if neighbour_net else None
-            if neighbour_clock != cell["clock"]:
-                faults["flop in a chain of another clock"].append(f"{name} after {source[0]} on {neighbour_clock}")
+
+    linked, chain_clocks = check_chains(netlist, record, planned, faults)
+    revision_cells, read_back, revision_rows = check_revision(netlist, revision, faults)
 
     # Registers to their nearest cluster
     registers = [name for name, component in components.items()
@@ -405,10 +690,11 @@ def check(arguments, lines):
                  and component["place"] is not None]
     if not registers:
         raise CheckError("no registers in the DEF")
+    register_points = {name: centre(cell_box(layout, masters, name)) for name in registers}
     worst = None
     if centroids:
-        points = [centre(cell_box(layout, masters, name)) for name in registers]
-        distances = [distance for distance, _ in nearest(points, list(centroids.values()))]
+        distances = [distance for distance, _ in nearest([register_points[name] for name in registers],
+                                                         list(centroids.values()))]
         worst = max(range(len(registers)), key=lambda index: distances[index])
         beyond = sum(1 for distance in distances if distance > plan["reach_um"])
         if beyond:
@@ -419,28 +705,30 @@ def check(arguments, lines):
     # Registers of each clock to the nearest spare flop of that clock
     flop_worst = {}
     clock_of = {name: netlist.root(netlist.pin_net.get((name, "CLK")))[0] for name in registers}
+    faults["register clock untraced"] += [name for name in registers if clock_of[name] not in CLOCK_PORTS]
     for clock in CLOCK_PORTS:
         members = [name for name in registers if clock_of[name] == clock]
-        flops = [point for cluster, point in centroids.items()
-                 if any(cell.get("clock") == clock and cell["name"] in components for cell in cluster_cells[cluster])]
         if not members:
             continue
-        if not flops:
+        if not flop_points[clock]:
             faults[f"no spare flop of {clock}"].append(f"{len(members)} registers")
             continue
-        reached = [distance for distance, _ in nearest([centre(cell_box(layout, masters, name))
-                                                        for name in members], flops)]
-        flop_worst[clock] = max(reached)
-        beyond = sum(1 for distance in reached if distance > plan["reach_um"])
+        reached = nearest([register_points[name] for name in members], flop_points[clock])
+        index = max(range(len(members)), key=lambda index: reached[index][0])
+        flop_worst[clock] = (reached[index][0], members[index])
+        beyond = sum(1 for distance, _ in reached if distance > plan["reach_um"])
         if beyond:
-            faults[f"{clock} register beyond the reach of a {clock} flop"].append(f"{beyond} registers")
+            faults[f"{clock} register beyond the reach of a {clock} flop"].append(
+                f"{beyond} registers, worst {members[index]}")
 
     # Report
     def row(item, value, limit=""):
         lines.append(f"{item:<44} {value:>12} {limit:>10}")
 
+    flops = sum(1 for _, cell in planned.values() if cell["kind"] == "flop")
     lines.append(f"layout: {arguments.def_file}")
     lines.append(f"plan:   {arguments.plan}")
+    lines.append(f"chains: {arguments.chains}")
     lines.append("")
     row("item", "value", "limit")
     lines.append("-" * 68)
@@ -453,17 +741,36 @@ def check(arguments, lines):
     for kind in KINDS:
         if by_kind[kind]:
             row(f"spare cells of kind {kind}", f"{by_kind[kind]}")
+    row("worst centroid to planned centre (um)", f"{drift[0]:.2f}", f"{MARGIN_UM:.2f}")
+    row("worst spare cell to its centroid (um)", f"{spread[0]:.2f}", f"{SPREAD_UM:.2f}")
+    row("worst spare flop to its centroid (um)", f"{flop_spread[0]:.2f}", f"{SPREAD_UM:.2f}")
+    lines.append(f"worst cell: {spread[1]}, worst flop: {flop_spread[1]}")
+    row("largest tie source fanout", f"{fanout[0]}")
+    lines.append(f"largest fanout: {fanout[1]}, net {fanout[2]}")
+    row("chains in the record", f"{len(record)}")
+    for clock in CLOCK_PORTS:
+        row(f"chains of {clock}", f"{sum(1 for found in chain_clocks.values() if found == clock)}")
+    row("spare flops linked in a chain of their clock", f"{linked}", f"{flops}")
     row("registers", f"{len(registers)}")
     if worst is not None:
         row("worst register to cluster (um, Manhattan)", f"{distances[worst]:.2f}", f"{plan['reach_um']:.2f}")
         lines.append(f"worst register: {registers[worst]}")
     else:
         row("worst register to cluster (um, Manhattan)", "none placed", f"{plan['reach_um']:.2f}")
-    for clock, distance in flop_worst.items():
-        row(f"worst {clock} register to its spare flops", f"{distance:.2f}", f"{plan['reach_um']:.2f}")
+    for clock, (distance, name) in flop_worst.items():
+        row(f"worst {clock} register to a {clock} spare flop", f"{distance:.2f}", f"{plan['reach_um']:.2f}")
+        lines.append(f"worst {clock} register: {name}")
+    row("revision cells", f"{revision_cells}", f"{2 * REVISION_BITS}")
+    row("revision read from the connected cells", f"0x{read_back:02x}", f"0x{revision:02x}")
+    lines.append("")
+    lines.append(f"{'bit':>3}  {'wanted':6}  {'connected':9}  {'pair':8}  read_data D")
+    for bit, wanted, half, pair, reach in revision_rows:
+        connected = f"u_{half}" if half in ("high", "low") else half
+        lines.append(f"{bit:>3}  u_{wanted:4}  {connected:9}  {pair:8}  {reach}")
     lines.append("")
     lines.append("Not checked: the dont-touch and size-only marks, which the DEF does not hold, the routing")
-    lines.append("of the tie nets, and whether a flop's leaf is the nearest ungated leaf of its clock.")
+    lines.append("of the tie nets, whether a flop's leaf is the nearest ungated leaf of its clock, the logic")
+    lines.append("function of the revision cones, and the scan shift itself (check_scan.py simulates it).")
     for item, names in faults.items():
         if names:
             lines.append(f"miss: {item}: {len(names)}, first {', '.join(names[:3])}")
@@ -474,6 +781,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--chains", help="chain record of the stage that wrote the DEF")
+    parser.add_argument("--revision", help="revision that the cells must read, such as 0x12")
     parser.add_argument("--lef-dir", default=str(ROOT / "build" / "kit" / "lef"))
     parser.add_argument("--report", default=str(ROOT / "build" / "checks" / "spares.txt"))
     arguments = parser.parse_args()

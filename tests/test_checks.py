@@ -146,6 +146,8 @@ SPARE_MASTERS = {
     "ICGx1_ASAP7_75t_L": ("CORE", 0.972, {"CLK": "INPUT", "ENA": "INPUT", "SE": "INPUT", "GCLK": "OUTPUT"}),
     "NAND2x1_ASAP7_75t_L": ("CORE", 0.324, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
     "TIELOx1_ASAP7_75t_L": ("CORE TIELOW", 0.162, {"L": "OUTPUT"}),
+    "TIEHIx1_ASAP7_75t_L": ("CORE TIEHIGH", 0.162, {"H": "OUTPUT"}),
+    "DFFHQNx1_ASAP7_75t_L": ("CORE", 1.08, {"CLK": "INPUT", "D": "INPUT", "QN": "OUTPUT"}),
 }
 SPARE_DEF = """VERSION 5.8 ;
 DESIGN cgp ;
@@ -198,7 +200,36 @@ SPARE_FAULTS = {
 }
 
 
-def write_spares(folder, faults=()):
+# Revision cells reading 0x12, each through a buffer to its read_data flop
+REVISION = 0x12
+
+
+def revision_text():
+    components = ""
+    nets = ""
+    clocks = ""
+    for bit in range(8):
+        stem = f"u_regs.g_revision\\[{bit}\\].u_cell"
+        flop = f"u_regs.read_data\\[{bit}\\]$_DFFE_PP_"
+        x = 20000 + 1000 * bit
+        components += (f"    - {stem}.u_high TIEHIx1_ASAP7_75t_L + FIXED ( {x} 2160 ) N ;\n"
+                       f"    - {stem}.u_low TIELOx1_ASAP7_75t_L + FIXED ( {x + 162} 2160 ) N ;\n"
+                       f"    - read_buffer_{bit} BUFx2_ASAP7_75t_L + PLACED ( {x} 1080 ) N ;\n"
+                       f"    - {flop} DFFHQNx1_ASAP7_75t_L + PLACED ( {5000 + 1500 * bit} 1080 ) N ;\n")
+        source = f"( {stem}.u_high H )" if REVISION >> bit & 1 else f"( {stem}.u_low L )"
+        nets += (f"    - revision_{bit} {source} ( read_buffer_{bit} A ) + USE SIGNAL ;\n"
+                 f"    - read_next_{bit} ( read_buffer_{bit} Y ) ( {flop} D ) + USE SIGNAL ;\n")
+        clocks += f" ( {flop} CLK )"
+    nets += f"    - read_leaf ( PIN clk ){clocks} + USE CLOCK ;\n"
+    return components, nets
+
+
+def chain_record(flops):
+    return (f"chain  0  {flops:5d} flops  first u_regs.first  last u_regs.gated\n"
+            "synchronizer first stages: 0, none at a chain end\n")
+
+
+def write_spares(folder, faults=(), record=chain_record(4)):
     import json
     lef = folder / "lef"
     lef.mkdir(parents=True)
@@ -209,7 +240,8 @@ def write_spares(folder, faults=()):
         text += SPARE_LEF.format(name=name, kind=kind, width=width, pins=pin_text)
     (lef / "asap7sc7p5t_spares.lef").write_text(text + "END LIBRARY\n")
 
-    layout = SPARE_DEF
+    components, nets = revision_text()
+    layout = SPARE_DEF.replace("END COMPONENTS", components + "END COMPONENTS").replace("END NETS", nets + "END NETS")
     for old, new in faults:
         assert old in layout, old
         layout = layout.replace(old, new)
@@ -221,10 +253,12 @@ def write_spares(folder, faults=()):
     plan = {"reach_um": 20.0, "clusters": [{"name": "spare_00", "unit": "regs", "x_um": 12.0, "y_um": 0.135,
                                             "cells": cells}]}
     (folder / "plan.json").write_text(json.dumps(plan))
+    (folder / "chains.txt").write_text(record)
 
 
 def run_spares(folder):
     return run("check_spares.py", "--def", folder / "cgp.def", "--plan", folder / "plan.json",
+               "--chains", folder / "chains.txt", "--revision", hex(REVISION),
                "--lef-dir", folder / "lef", "--report", folder / "report.txt")
 
 
@@ -250,3 +284,90 @@ def test_spares_missing_input(tmp_path):
     result = run_spares(tmp_path)
     assert result.returncode == 1
     assert "error: no plan" in result.stdout
+
+
+# ----------------------------------------------------------------------
+# Spare chains, spread and revision cells
+# ----------------------------------------------------------------------
+
+def revision_pin(bit, half):
+    return f"( u_regs.g_revision\\[{bit}\\].u_cell.u_{half} {'H' if half == 'high' else 'L'} )"
+
+
+OFF_CHAIN = [("( u_regs.first QN ) ( spare_00_flop_0 SI )",
+              "( u_regs.first QN ) ( spare_00_flop_0 SI ) ( u_regs.second SI )"),
+             ("( spare_00_flop_0 QN ) ( u_regs.second SI )", "( spare_00_flop_0 QN )")]
+HCLK_CHAIN = [("( clkbuf Y ) ( u_regs.first CLK ) ( u_regs.second CLK ) ( spare_00_flop_0 CLK )\n"
+               "      ( clock_gate CLK )", "( clkbuf Y ) ( spare_00_flop_0 CLK )"),
+              ("END NETS", "    - hleaf ( PIN hclk ) ( u_regs.first CLK ) ( u_regs.second CLK ) "
+                           "( clock_gate CLK ) + USE CLOCK ;\nEND NETS")]
+
+# Fault, record of the chain and the item that must fail
+SPARE_NEW_FAULTS = {
+    "flop_off_chain": (OFF_CHAIN, chain_record(3), "flop not in a chain of the record"),
+    "flop_left_out_of_record": ([], chain_record(3), "chain differs from its record"),
+    "flop_in_hclk_chain": (HCLK_CHAIN, chain_record(4), "flop in a chain of another clock"),
+    "flop_with_extra_load": ([("( spare_00_flop_0 QN ) ( u_regs.second SI )",
+                               "( spare_00_flop_0 QN ) ( u_regs.second SI ) ( u_regs.gated SI )"),
+                              ("( u_regs.second QN ) ( u_regs.gated SI )", "( u_regs.second QN )")],
+                             chain_record(3), "flop QN not on the next SI alone"),
+    "cell_far_from_centroid": ([("PLACED ( 11000 0 )", "PLACED ( 30000 0 )")], chain_record(4),
+                               "spare cell far from its centroid"),
+    "revision_apart": ([("FIXED ( 23162 2160 )", "FIXED ( 23216 2160 )")], chain_record(4),
+                       "revision pair not abutting in one row"),
+    "revision_other_row": ([("FIXED ( 23162 2160 )", "FIXED ( 23162 2430 )")], chain_record(4),
+                           "revision pair not abutting in one row"),
+    "revision_wrong_half": ([(revision_pin(2, "low"), revision_pin(2, "high"))], chain_record(4),
+                            "revision bit on the wrong tie cell"),
+    "revision_both_halves": ([(revision_pin(4, "high"), revision_pin(4, "high") + " " + revision_pin(4, "low"))],
+                             chain_record(4), "revision pair without exactly one output connected"),
+    "revision_cell_missing": ([("    - u_regs.g_revision\\[5\\].u_cell.u_high TIEHIx1_ASAP7_75t_L "
+                                "+ FIXED ( 25000 2160 ) N ;\n", "")], chain_record(4), "revision cell missing"),
+    "revision_cone_cut": ([("( u_regs.read_data\\[6\\]$_DFFE_PP_ D )", "")], chain_record(4),
+                          "revision net not reaching its read_data D"),
+    "revision_cone_crossed": ([("( read_buffer_0 A )", "( read_buffer_0 A ) ( read_buffer_1 A )")],
+                              chain_record(4), "revision net reaching another read_data bit"),
+}
+
+
+def test_spares_chain_and_revision_good(tmp_path):
+    import re
+    write_spares(tmp_path)
+    result = run_spares(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert re.search(r"spare flops linked in a chain of their clock\s+1\s+1\n", result.stdout), result.stdout
+    assert re.search(r"revision cells\s+16\s+16\n", result.stdout), result.stdout
+    assert re.search(r"revision read from the connected cells\s+0x12\s+0x12\n", result.stdout), result.stdout
+
+
+@pytest.mark.parametrize("fault", sorted(SPARE_NEW_FAULTS))
+def test_spares_chain_and_revision_bad(tmp_path, fault):
+    faults, record, item = SPARE_NEW_FAULTS[fault]
+    write_spares(tmp_path, faults, record)
+    result = run_spares(tmp_path)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert f"miss: {item}:" in result.stdout, result.stdout
+
+
+@pytest.mark.parametrize("dropped, message", [
+    ("--chains", "error: no chain record given"),
+    ("--revision", "error: no revision given"),
+])
+def test_spares_missing_option(tmp_path, dropped, message):
+    write_spares(tmp_path)
+    arguments = ["--def", tmp_path / "cgp.def", "--plan", tmp_path / "plan.json",
+                 "--chains", tmp_path / "chains.txt", "--revision", hex(REVISION), "--lef-dir", tmp_path / "lef"]
+    index = arguments.index(dropped)
+    del arguments[index:index + 2]
+    result = run("check_spares.py", *arguments, "--report", tmp_path / "report.txt")
+    assert result.returncode == 1
+    assert message in result.stdout
+    assert (tmp_path / "report.txt").read_text().splitlines()[-1] == "FAIL"
+
+
+def test_spares_missing_chain_record(tmp_path):
+    write_spares(tmp_path)
+    (tmp_path / "chains.txt").unlink()
+    result = run_spares(tmp_path)
+    assert result.returncode == 1
+    assert "error: no chain record" in result.stdout
