@@ -560,9 +560,10 @@ place_with_held $held
 # ----------------------------------------------------------------------
 
 # The new loads slow some kept drivers, so the design is repaired with
-# the new cells in place. Repair finds only what the change broke, since
-# the released layout met every limit. Cells that repair adds or resizes
-# are placed like the new ones, with every other cell held.
+# the new cells in place. Repair also pads endpoints outside the change
+# that lie near its margins, unless the steps of a later release hold
+# them. Cells that repair adds or resizes are placed like the new ones,
+# with every other cell held.
 proc repair_setup_hold {} {
     global setup_margin hold_margin hold_cells dont_use
     repair_timing -setup -setup_margin $setup_margin
