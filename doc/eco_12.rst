@@ -58,8 +58,9 @@ release 1.2 (``eco/eco_12.tcl``). Its steps are:
    gaps of the fill nearest to each cluster's centre. Every input of a spare
    gate and the D pin of every spare flop are tied to the cluster's own
    tie-low cell, and outputs are left open. Each spare flop takes the nearest
-   clock leaf of its clock that no clock gate drives, the scan enable of the
-   nearest scan flop, and the nearest link of a scan chain of its clock whose
+   clock net of its clock that no clock gate drives (a leaf of ungated
+   registers or a clock gate's input), a net that already has a spare flop
+   counting one reach farther away, the scan enable of the nearest scan flop, and the nearest link of a scan chain of its clock whose
    predecessor is neither a synchronizer's first stage nor the flop's
    functional source.
 6. Spare and revision cells are placed before the cells of the change are

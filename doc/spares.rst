@@ -93,6 +93,11 @@ cluster of an ``hclk`` register holds two ``hclk`` scan flops besides its
 ``clk`` flop, because release 1.1 needed one ``hclk`` flop for each bit that
 crossed to the core side. This variant has 21 cells in 2.7265 um2.
 
+A cluster holds a ``clk`` flop only where a register on an ungated ``clk``
+leaf lies within the reach of its centre, and ``hclk`` flops likewise. The
+ten clusters over the gated stacks at the east end have none (section 8), so
+they hold 18 cells in 1.6330 um2.
+
 3 Connections
 =============
 
@@ -106,9 +111,12 @@ left open.
 
 Each spare flop is connected as follows:
 
-- The clock is the nearest leaf net of its clock that no clock gate drives. A
-  gated leaf would only clock the flop when an unrelated enable is set, and a
-  fix that needs an enable builds it from spare gates.
+- The clock is the nearest net of its clock that no clock gate drives,
+  either a leaf that serves ungated registers or the clock input of a clock
+  gate. A net that already carries a spare flop counts as one reach farther
+  away, so that no net takes a second stub while a free one lies within the
+  reach. A gated leaf would only clock the flop when an unrelated enable is
+  set, and a fix that needs an enable builds it from spare gates.
 - D is tied low, so the flop holds a known value in functional mode and in
   capture.
 - SE is on the scan-enable buffer that serves the nearest scan flop.
@@ -119,7 +127,7 @@ Each spare flop is connected as follows:
 A later change thus moves only the D and QN connections in metal, and full
 scan still holds. A flop left out of the chains would have to be stitched in
 metal when it is used, which changes the chain order and the test patterns.
-The 136 spare flops lengthen the ``clk`` chains by 126 flops in all, and the
+The 126 spare flops lengthen the ``clk`` chains by 116 flops in all, and the
 ``hclk`` chain from 63 to 73 flops. Every spare is marked dont-touch, so
 repair neither removes nor resizes it.
 
@@ -248,10 +256,11 @@ The spares take the area below, against 14,772.65 um2 of standard cells
 
 .. code-block:: text
 
-   121 clusters x 1.9975 um2                    = 241.70 um2
+   111 clusters x 1.9975 um2                    = 221.72 um2
+    10 clusters x 1.6330 um2 (without flops)    =  16.33 um2
      5 clusters x 2.7265 um2 (with hclk flops)  =  13.63 um2
-   spares                                       = 255.32 um2
-   share = 255.32 / 14,772.65                   = 1.73%
+   spares                                       = 251.68 um2
+   share = 251.68 / 14,772.65                   = 1.70%
 
 7 Plan file, check and picture
 ==============================
@@ -278,9 +287,19 @@ name of their cluster, and the kinds are ``gate``, ``flop`` (with its
        {"name": "spare_000_flop_0", "master": "SDFHx1_ASAP7_75t_L", "kind": "flop", "clock": "clk"},
        {"name": "spare_000_tie_source", "master": "TIELOx1_ASAP7_75t_L", "kind": "source"}]}]}
 
-``scripts/check_spares.py --def DEF --plan JSON`` checks a final layout
-against the plan. It fails if any item below does not hold, or if an input is
-missing:
+``scripts/check_spares.py`` checks a final layout against the plan, the
+chain record that the stage wrote beside the layout and the revision that
+the layout must read. ``make check-spares`` runs it on the layout of
+release 1.2 as follows:
+
+.. code-block:: text
+
+   python3 scripts/check_spares.py --def build/eco12/flow/6_final.def \
+       --plan build/eco12/flow/spares.json --lef-dir build/kit/lef \
+       --chains build/eco12/flow/reports/scan_chains.txt --revision 0x12
+
+The check fails if an input is missing, ``--chains`` and ``--revision``
+included, or if any item below does not hold:
 
 - Every planned spare is in the DEF, placed, with its planned master, and
   no other ``spare_`` cell is there.
@@ -289,16 +308,63 @@ missing:
 - No spare output has a load, except a flop's QN, which may drive only SI
   pins (through buffers) or a ``scan_out`` port.
 - Every spare flop's CLK traces through buffers to its planned clock port
-  with no clock gate on the way, its SE traces to ``scan_en``, and its SI
-  traces to the QN of a register of the same clock.
-- Every register (SDFH or DFF, spares excluded) is within the reach of the
-  centroid of a placed cluster, and every register of each clock within the
-  reach of a cluster with a flop of that clock.
+  with no clock gate on the way, and its SE traces to ``scan_en``.
+- Every chain of the record, traced in the DEF from its ``scan_out`` port
+  back to its ``scan_in`` port, has the length and end flops that the
+  record gives. The flops of a chain other than spares must all trace to
+  one clock, which is taken as the chain's clock.
+- Every spare flop is in a chain of its own clock. Its SI is driven,
+  through buffers and inverters, by the previous flop of the chain (or the
+  ``scan_in`` port), and its QN drives the SI of the next flop alone (or
+  the ``scan_out`` port).
+- The centroid of every cluster is within the legalization margin of
+  section 5.1 of its planned centre, and every spare cell is within 5.40 um
+  of its centroid.
+- Every register (SDFH or DFF, spares excluded) traces to ``clk`` or
+  ``hclk``, is within the reach of the centroid of a placed cluster, and is
+  within the reach of a spare flop of its own clock, measured to the placed
+  flop.
+- There are exactly 16 revision cells, a TIEHI ``u_high`` and a TIELO
+  ``u_low`` for each bit of the field. The two cells of a bit are in one row
+  and abut. Exactly one of their outputs is on a net, that of ``u_high``
+  where the bit is set in the revision and that of ``u_low`` elsewhere. The
+  net must reach the D pin of ``u_regs.read_data[b]`` through at most 16
+  levels of combinational cells, and the D pin of no other ``read_data``
+  bit.
 
-The check does not see the dont-touch marks, which the DEF does not hold,
-nor the routing of the tie nets, nor whether a flop's leaf is the nearest
-ungated leaf of its clock. On the layout of release 1.1, which has no spares,
-it fails with every planned spare missing.
+The limit on the spread of a cluster is derived from the plan. A centre is
+kept only where the free area within 3.24 um holds four clusters, and the
+stage fills the free sites nearest the centre first, so every cell is
+expected within 3.24 um of its planned centre. The centroid may lie 2.16 um
+from that centre, which gives 5.40 um from cell to centroid. The fanout of
+each cluster's tie source is reported without a limit, because neither the
+Liberty files nor the constraints set a maximum fanout.
+
+The check gives the figures below on the layout of release 1.2, which
+passes. Distances are Manhattan, between cell centres.
+
+================================================ ===== ===== =====================================================
+Item                                             Value Limit Worst case
+================================================ ===== ===== =====================================================
+Centroid to planned centre (um)                  0.85  2.16  ``spare_113``
+Spare cell to its centroid (um)                  3.82  5.40  ``spare_110_flop_0``
+Spare flop to its centroid (um)                  3.82  5.40  ``spare_110_flop_0``
+Tie source fanout                                34    none  ``spare_089_tie``
+Spare flops linked in a chain of their clock     136   136
+Register to a cluster centroid (um)              22.00 23.80 ``gen_thread[0].u_stack.gen_checkpoint[2].value[12]``
+``clk`` register to a ``clk`` spare flop (um)    23.54 23.80 ``gen_thread[4].u_stack.top_copy[23]``
+``hclk`` register to an ``hclk`` spare flop (um) 8.75  23.80 ``u_regs.hrdata[3]``
+Revision read from the connected cells           0x12  0x12
+================================================ ===== ===== =====================================================
+
+Each revision net reaches its ``read_data`` flop through 5 or 6 cells. The
+check does not see the dont-touch marks, which the DEF does not hold, nor
+the routing of the tie nets, nor whether a flop's leaf is the nearest
+ungated leaf of its clock. It checks that each revision net reaches its
+``read_data`` flop, not the logic function on the way, and it does not
+shift the chains, which the scan check simulates. On the layout of release
+1.1, which has no spares, it fails with every planned spare and every
+revision cell missing.
 
 The picture of the layout marks each cluster by a yellow box of at least
 5 pixels when ``-rd spares=1`` is given to ``flow/picture.py`` (or
@@ -308,12 +374,32 @@ it, the picture is the same as before.
 8 Limits
 ========
 
+The clusters serve a fix of a few gates and one flop near any register, and
+up to about 30 gates where several clusters lie within the reach, on a path
+with at least one stage budget of slack. On the layout of release 1.2, 86% of
+the control endpoints have that slack and 63% have two budgets. The arbiter
+(median 38 ps) and the collector (median 55 ps) have the least, so a fix on
+one of their near-critical paths, or a wide one such as saturating a 32-bit
+counter on the counters' critical path, may need the base layers.
+
+A new crossing needs two flops of the destination clock in series, which two
+neighbouring clusters provide. A spare flop that becomes a synchronizer's
+first stage must have its chain link moved to the next flop in metal, since
+no chain may continue from a first stage.
+
 The stack entries in the east of the strip are all behind clock gates. For
 10 of the clusters there, the nearest register on an ungated ``clk`` leaf is
 farther than the reach, and at most 51.41 um away (``spare_124``, at the
-east end). Their flops take that leaf, with a longer clock wire than the
-other flops, and their latency is timed with the rest of the stage's
-changes.
+east end). A first layout gave these clusters flops, and hung seven of them
+on one such leaf, which raised the clock slew at their pins to 84 ps at SS
+and moved the 14 flops already on that leaf by 25 ps. The clock input of a
+nearby clock gate was tried next, but it is clocked about 100 ps ahead of
+the leaves, which cost hold buffers on every scan link. These clusters
+therefore hold no flop, and no leaf takes a second spare flop while a free
+leaf lies within the reach (``runs/r12_spares.rst``). A fix that needs a
+flop in the gated stacks uses one of the nearest clusters with a flop, up
+to 79 um away, or the base layers. Registers behind clock gates are
+measured against the spare flops but not judged.
 
 The plan places cluster centres only. Where the cells land depends on the
 stage's legalization, and the check measures the reach from the centroid of

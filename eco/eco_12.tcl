@@ -204,30 +204,51 @@ proc nearest_scan_enable {inst domain} {
     return [lindex $best 0]
 }
 
-proc nearest_ungated_leaf {inst domain} {
+# Registers on clock leaves that no clock gate drives
+proc ungated_sinks {domain} {
     global flops_by_domain leaf_ungated
-    lassign [cell_centre $inst] x y
-    set best {}
+    set result {}
     foreach entry [dict get $flops_by_domain $domain] {
         set flop [lindex $entry 0]
-        lassign [cell_centre $flop] flop_x flop_y
-        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$best ne {} && $distance >= [lindex $best 1]} {
-            continue
+        set net [[$flop findITerm CLK] getNet]
+        if {![dict exists $leaf_ungated [$net getName]]} {
+            dict set leaf_ungated [$net getName] [ungated $net]
         }
-        set leaf [[$flop findITerm CLK] getNet]
-        if {![dict exists $leaf_ungated [$leaf getName]]} {
-            dict set leaf_ungated [$leaf getName] [ungated $leaf]
+        if {[dict get $leaf_ungated [$net getName]]} {
+            lappend result [list $net {*}[cell_centre $flop]]
         }
-        if {[dict get $leaf_ungated [$leaf getName]]} {
-            set best [list $leaf $distance]
+    }
+    return $result
+}
+
+# Each spare flop takes the nearest ungated clock leaf, where a leaf that
+# already carries a spare flop counts one reach farther away. So no leaf
+# takes a second stub while a free one lies within the reach, and the few
+# leaves of the fabric clock are shared out evenly.
+proc nearest_ungated_leaf {inst domain} {
+    global ungated_by_domain taken_leaves spare_plan
+    if {![dict exists $ungated_by_domain $domain]} {
+        dict set ungated_by_domain $domain [ungated_sinks $domain]
+    }
+    set penalty [expr {round([dict get $spare_plan reach_um] * $::dbu)}]
+    lassign [cell_centre $inst] x y
+    set best {}
+    foreach entry [dict get $ungated_by_domain $domain] {
+        lassign $entry net sink_x sink_y
+        set taken [expr {[dict exists $taken_leaves [$net getName]] ? [dict get $taken_leaves [$net getName]] : 0}]
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y) + $taken * $penalty}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
         }
     }
     if {$best eq {}} {
         error "no ungated $domain leaf for [$inst getName]"
     }
+    dict incr taken_leaves [[lindex $best 0] getName]
     return [lindex $best 0]
 }
+set ungated_by_domain [dict create]
+set taken_leaves [dict create]
 
 # Chain predecessor of a scan flop, through buffers and inverters
 proc chain_predecessor {flop} {
@@ -308,7 +329,7 @@ proc kept_for_later {inst} {
 }
 proc eco_before_repair {} {
     global block instances_before nets_before reports repair_round repair_masters setup_margin hold_margin \
-        repair_frozen
+        repair_frozen revision_cells
     incr repair_round
     set frozen {}
     set repair_masters [dict create]
@@ -319,13 +340,25 @@ proc eco_before_repair {} {
             lappend frozen $name
         }
     }
+    # Tie nets of spares and revision cells stay as they are, so that a
+    # later release finds each spare input on its cluster's tie net
+    set tie_nets [dict create]
+    foreach inst $revision_cells {
+        foreach iterm [outputs_of $inst] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set tie_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
     set open_nets {}
     foreach net [$block getNets] {
         set name [$net getName]
         if {[$net isSpecial]} {
             continue
         }
-        if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
+        if {[string match spare_*_tie $name] || [dict exists $tie_nets $name]} {
+            lappend frozen $name
+        } elseif {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
             lappend frozen $name
         } else {
             lappend open_nets $name

@@ -219,6 +219,16 @@ def plan(arguments, masters, layout):
         register["distance"] = distance
         members[cluster].append(register)
 
+    # A cluster gets flops of a clock only where an ungated register of that
+    # clock lies within the reach, so that no flop hangs a long stub on a
+    # far leaf. The gated stacks in the east have none.
+    ungated = {}
+    for clock in check_spares.CLOCK_PORTS:
+        points = [(register["x"], register["y"]) for register in registers
+                  if register["clock"] == clock and not register["gated"]]
+        ungated[clock] = ([distance for distance, _ in check_spares.nearest(centres, points)]
+                          if points else [float("inf")] * len(centres))
+
     width = max(2, len(str(len(centres) - 1)))
     clusters = []
     for number, (x, y) in enumerate(centres):
@@ -226,8 +236,11 @@ def plan(arguments, masters, layout):
         if not units:
             units = Counter(register["unit"] for register in members[number])
         unit = min(units, key=lambda name: (-units[name], name)) if units else "none"
-        clocks = [("clk", FLOPS)]
-        if any(register["clock"] == "hclk" for register in members[number]):
+        clocks = []
+        if ungated["clk"][number] <= arguments.reach:
+            clocks.append(("clk", FLOPS))
+        if any(register["clock"] == "hclk" for register in members[number]) \
+                and ungated["hclk"][number] <= arguments.reach:
             clocks.append(("hclk", HCLK_FLOPS))
         name = f"spare_{number:0{width}d}"
         clusters.append({"name": name, "unit": unit, "x_um": round(x, 3), "y_um": round(y, 3),
@@ -285,6 +298,9 @@ def summary(arguments, result, registers, masters, layout):
         far = sum(1 for distance in distances if distance > arguments.reach)
         lines.append(f"{'ungated ' + clock + ' leaf, worst from a cluster (um)':<44} {max(distances):>12.2f}")
         lines.append(f"{'clusters with it beyond the reach':<44} {far:>12}")
+    without = sum(1 for cluster in result["clusters"]
+                  if not any(cell.get("clock") == "clk" for cell in cluster["cells"]))
+    lines.append(f"{'clusters without a clk flop':<44} {without:>12}")
     lines.append(f"{'worst register to cluster centre (um)':<44} {worst['distance']:>12.2f}")
     lines.append(f"worst register: {worst['name']}")
     if worst_control:
