@@ -388,7 +388,204 @@ columns as section 1.
      - The field row and the qualification paragraph say so.
      - ``+test=case +case=review,mask``
 
-3 Examined and not raised
+3 Release 1.2 change
+====================
+
+The plans of release 1.2 (the spare plan, the revision field and the ECO plan)
+were reviewed from those documents alone, without the scripts or the layout,
+by working three plausible metal-only fixes through them and by looking for
+what the stage could change unseen. The table lists each finding with the same
+columns as section 1. The runs named in the last column are recorded in
+``runs/r12_spares.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 33
+     - The reach of 23.8 um spends the whole stage budget of 28.4 ps on the
+       spare's output wire. A spare cut into a net also adds its own delay
+       and a second wire from the old driver, which leaves about 6 to 8 um
+       on a path with no slack.
+     - High
+     - No change to the reach. A metal fix goes onto paths with slack, and
+       the reach is the distance a spare can sit from the register whose
+       logic it changes on a typical control path. The measured slack of the
+       4,168 control endpoints supports that: 86% have more than one stage
+       budget and 63% more than two, with the median at 115 ps. The arbiter
+       (median 38 ps) and collector (55 ps) are the exceptions, and the plan
+       says that a fix on their near-critical paths may need the base
+       layers.
+     - ``make eco12-spare-timing``, control slack by unit (run P2)
+   * - 34
+     - A 32-bit counter that must saturate needs about 31 gates in five
+       levels near one counter, on the design's worst path.
+     - Medium
+     - The plan states the size of fix that it serves: a few gates and one
+       flop near any register, up to about 30 gates where several clusters
+       lie within the reach. A wide fix on a critical path needs the base
+       layers.
+     - ``doc/spares.rst``, section 8
+   * - 35
+     - A new CTRL enable bit with reset and read-back needs four inverters
+       against three in a cluster, and its wire to the consumer may run far.
+     - Low
+     - No change to the contents. The ten clusters of the register block lie
+       about 8 um apart, so such a fix takes two of them, and a long wire is
+       repeated with the buffers of the clusters along its way.
+     - ``make check-spares``, spares by unit (run P2)
+   * - 36
+     - A per-thread qualifier on a request valid needs two or three arbiter
+       clusters and adds two stages to a handshake path with little slack.
+     - Low
+     - Stated as a limit of the plan, together with finding 33.
+     - ``make eco12-spare-timing`` (arbiter slack, run P2)
+   * - 37
+     - Too few ``hclk`` flops for a new crossing, and a spare used as a
+       synchronizer's first stage would still drive its chain link.
+     - Medium
+     - The five clusters under the register block hold two ``hclk`` flops
+       each and every cluster one ``clk`` flop, so a new two-stage
+       synchronizer takes two neighbouring clusters. A spare that becomes a
+       first stage must have its link moved to the next flop in metal, which
+       the plan states.
+     - ``make check-spares``, flops by clock (run P2)
+   * - 38
+     - Inserting a spare flop moves the SI load on its predecessor's QN net,
+       which is functional, so that net is rerouted and the predecessor
+       loses slack.
+     - Medium
+     - Accepted and measured. No predecessor falls below 37 ps of setup
+       slack. The worst loss, 95 ps on ``u_regs.request_wdata[4]`` (an
+       ``hclk`` register with 454 ps left), comes from a 47 um SI wire.
+       Existing scan buffers keep their loads, because the spare takes the
+       net at the link's SI pin.
+     - ``make eco12-spare-timing``, predecessors (runs P1, P2); sign-off
+       ``slack``
+   * - 39
+     - Spare flops in the gated east stacks hang long stubs on one ungated
+       leaf. The first layout put seven on one leaf, which raised the slew
+       at their clock pins to 84 ps at SS and moved the 14 flops already on
+       it by 25 ps, where limited repair cannot mend the tree.
+     - High
+     - A cluster holds a flop only where an ungated leaf of its clock lies
+       within the reach, which leaves the ten clusters over the gated stacks
+       without one, and a leaf that already carries a spare flop counts one
+       reach farther away. A clock gate's input was tried as the clock and
+       dropped, because it runs about 100 ps ahead of the leaves.
+     - ``make eco12-spare-timing``, spare clocks (runs P1, P2); sign-off
+       ``clocks``; ``make check-spares``
+   * - 40
+     - A later fix that uses a spare flop on another leaf than the logic it
+       serves may see skew that needs a hold cell, and the clusters hold
+       none.
+     - Low
+     - No hold cell in the clusters. A buffer of the cluster serves as a
+       delay, and the skew of each spare flop against its 20 nearest
+       registers is reported.
+     - ``make eco12-spare-timing``, skew to neighbours (run P2)
+   * - 41
+     - The spare check passed a flop hanging off its chain or in a chain of
+       the other clock, measured only the cluster centroid, and did not look
+       at the revision cells.
+     - Medium
+     - The check traces every chain, places each spare flop between its
+       recorded neighbours in a chain of its clock, measures every spare
+       cell from its centroid and every register from the nearest spare flop
+       of its clock, and checks the 16 revision cells.
+     - ``tests/test_checks.py`` (twelve bad layouts), ``make check-spares``
+   * - 42
+     - Cells placed one by one can spread far from the cluster's centre.
+     - Low
+     - Bounded by the check at 5.40 um, the plan's window and legalization
+       margin.
+     - ``make check-spares`` (run P2)
+   * - 43
+     - The frozen exceptions are generated from the stage's own record, so a
+       wrong change would list itself.
+     - Medium
+     - The spare flops in the table are checked against the plan by
+       ``make check-spares``, which finds every planned flop in its chain and
+       no other, and the removed cells are counted against the cone's ceiling
+       by sign-off ``goals``. An unplanned change to an existing cell would
+       show as a ``changed_cell`` line, and there is none.
+     - Sign-off ``frozen`` and ``goals``, ``make check-spares`` (run P2)
+   * - 44
+     - The equivalence of the layout netlist, with 136 extra flops and about
+       2,300 open gates, is not planned.
+     - Medium
+     - The routed netlist is proved equal to the patched RTL with scan enable
+       held low and the scan outputs left out.
+     - ``make equiv-eco12``, sign-off ``equiv`` (runs P1, P2)
+   * - 45
+     - The unused half of each revision pair has no load and could be swept
+       away as a dead gate.
+     - Medium
+     - The stage adds the unused halves after the sweep and locks both
+       halves, and the check requires 16 cells in 8 abutting pairs.
+     - ``make check-spares``, revision cells (run P2)
+   * - 46
+     - The read path of a revision bit held at 0 is cut by the constant and
+       never timed, so a later flip makes an untimed path live.
+     - Low
+     - Accepted. The bits held at 1 read through the same select net, and
+       their paths meet setup with 59 ps or more. A later release times its
+       own flip at sign-off.
+     - ``make eco12-spare-timing``, revision paths (run P2)
+   * - 47
+     - "One connection in metal" is a cut and a new wire, on M1 to M2 at
+       least.
+     - Low
+     - The interface specification says that the output connection moves
+       from one cell of the pair to the other, which is a change of the
+       lowest metal and via layers only.
+     - Review of ``doc/interface.rst``, section 3.4
+   * - 48
+     - A tie net drives 32 to 34 inputs, and repair could buffer it.
+     - Low
+     - Tie nets of spares and revision cells are held from repair. No limit
+       applies to their fanout or capacitance, since neither the Liberty nor
+       the SDC sets one, and their slew is at most 16 ps.
+     - ``make eco12-spare-timing``, tie nets; ``make check-spares``, largest
+       tie fanout (run P2)
+   * - 49
+     - A later fix cannot add antenna diodes.
+     - Low
+     - No change. The kit has no antenna rules, and sign-off ``antenna``
+       finds nothing to judge.
+     - Sign-off ``antenna`` (not applicable)
+   * - 50
+     - The size ceilings are deferred to the run record.
+     - Low
+     - They are derived in the sign-off configuration's comment and in the
+       run record, before the stage first ran with the full plan.
+     - Sign-off ``goals`` (runs P1, P2)
+   * - 51
+     - The chain lengths grow unevenly and the spares add untestable faults.
+     - Low
+     - The scan check reports every chain's length, and the longest ``clk``
+       chain grows from 1,595 to 1,614 flops. The tied
+       spares' faults are left to the test program, which is outside the
+       block's hand-off.
+     - ``make eco12-own-checks``, scan (run P2)
+   * - 52
+     - ``BLOCK_ID`` is narrowed from 32 to 24 bits under the same name.
+     - Low
+     - Its only user is the ID read, which concatenates it with the revision
+       field.
+     - Sign-off ``design`` (lint), ``+test=registers``
+   * - 53
+     - The spare area adds to 255.33 um2, not 255.32 um2.
+     - Low
+     - A rounding of the sum of two rounded figures. The share stays 1.73%.
+     - None needed
+
+4 Examined and not raised
 =========================
 
 Two cases were examined and found to need no change. The update queue drops
