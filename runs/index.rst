@@ -39,4 +39,11 @@ cln2e  ECO sign-off rerun on the cln2 build         sign-off      +9.90   -     
 cln3   one clean make signoff, both pass (1.1)      sign-off      +9.90   -           +10.12  -         0    79,597   14,773     R11
 cln4   make signoff at dce4c53, both pass (1.1)     sign-off      +9.90   -           +10.12  -         0    79,597   14,773     R11
 tr1    repair cells of E1 traced, stage rerun       ECO           +0.82   0           +12.99  -         0    79,597   14,773     R11
+P0     trial of the 1.2 stage, two test clusters    ECO           +4.73   0           +12.99  -         0    -        -          R12
+P1     release 1.2 spares and revision on E1        ECO           +5.27   0           +12.22  -         0    82,235   15,044     R12
+e12a   sign-off of P1, no record row yet            sign-off      +9.76   -           +8.27   -         0    82,235   15,044     R12
+st1    spare timing of P1: stubs on one far leaf    timing        -       -           -       -         -    -        -          R12
+P2     spare flops only near ungated leaves         ECO           +4.77   0           +12.22  -         0    82,188   15,037     R12
+st2    spare timing of P2                           timing        -       -           -       -         -    -        -          R12
+e12b   sign-off of P2 with --record                 sign-off      +9.76   -           +7.61   -         0    82,188   15,037     R12
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

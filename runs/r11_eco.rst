@@ -441,6 +441,42 @@ endpoints and nets before and after each call. That wrapper is not kept. The
 rerun wrote a DEF, netlist and change record equal byte for byte to those of
 the build. Run ``tr1`` in the run table stands for this trace.
 
+
+10. Targets of release 1.1
+--------------------------
+
+Release 1.1 met every target below in sign-off run ``eco1`` or, where marked,
+in its own checks (``make eco-own-checks``). The table stood in the README
+until release 1.2.
+
+.. csv-table::
+   :header: "Target", "Limit", "Release 1.1", "Status"
+   :widths: 28, 24, 38, 10
+
+   "Core clock setup, SS, ``func``", "0.869565 ns, 26 ps uncertainty, 5% OCV", "+9.90 ps worst slack (1.0: +10.04)", "met"
+   "Hold, FF, TT and SS, both modes", "8 ps uncertainty", "+10.12 ps worst slack, FF (1.0: +4.94)", "met"
+   "Fabric clock", "2 ns, 60 ps uncertainty", "within the slack check", "met"
+   "Scan shift", "10 ns", "+3.83 ns setup at SS", "met"
+   "Port budgets, port-register skew", "at the mean clock arrival", "``sdc`` and ``clocks`` pass, port skew 13.9 ps", "met"
+   "Clock slew at registers", "60 ps at typical", "39.3 ps", "met"
+   "Slew, capacitance, fanout", "Liberty and SDC limits", "none over, worst slew 242 ps of 320", "met"
+   "Event-to-request latency, no contention", "at most 9 cycles", "6 on the patched RTL and on the routed netlist (``make eco-own-checks``)", "met"
+   "L2 requests per cycle, saturated window", "1.0", "1.000 on the RTL, 1.0 on the routed netlist (``make eco-own-checks``)", "met"
+   "Placed cells", "about 80,000", "79,597 (63,893 synthesized)", "met"
+   "Macros", "32 x 256x64, 4 x 256x34", "36 placed, 23,971.9 um2", "met"
+   "Withdrawn 256x128 shape", "0 in netlist and GDS", "0 and 0 (``make eco-own-checks``)", "met"
+   "Outline", "543.888 x 110.160 um die, fixed at RTL freeze", "unchanged, 68.3% placed", "met"
+   "Static IR drop at the assumed bump array", "at most 3% per rail", "2.28% (16.0 mV), an estimate on typical-only macro views", "met"
+   "SLVT share", "at most 32% of cells", "17.1% (``make eco-own-checks``)", "met"
+   "Signal layers", "M1 to M7, M8 and M9 power only", "none above M7", "met"
+   "DRC, router markers, LVS", "no error beyond a stock block's", "``drc``, ``routing``, ``lvs`` pass, 0 router markers after the ECO's routing", "met"
+   "Scan", "16 chains, full scan", "chain 0 of 1,595, 13 of 1,587 and 1 of 1,588 on ``clk``, 1 of 63 on ``hclk``, all shift (``make eco-own-checks``)", "met"
+   "Equivalence", "final netlist equal to the RTL", "proved by sign-off (``equiv``, ``rtl``) and by ``make equiv-eco``", "met"
+   "Testbench, coverage, mutants", "sign-off bars", "12 runs pass, 99.2% lines, 98.5% branches, 29 of 30 and 19 of 20 mutants caught", "met"
+   "Hand-off views", "committed LEF and Liberty equal the built ones", "``rebuilt`` passes on ``views/1.1``, port budgets held (``make eco-own-checks``)", "met"
+   "Frozen layout", "ports, pins, pin order, outline, placement, clock tree kept", "0 changes beyond the 92 listed cells", "met"
+   "Power, workload at TT", "none", "182.4 mW", "-"
+
 Appendix: repair cells
 ----------------------
 

@@ -31,3 +31,19 @@ cgp-eco,setup_slack_ns,0.009904
 cgp-eco,synth_cells,63893
 cgp-eco,timed_endpoints,101066
 cgp-eco,wire_length_um,1.06541e+06
+cgp-eco12,bench_event_to_request_cycles,6
+cgp-eco12,bench_l2_requests_per_cycle,1
+cgp-eco12,bench_l2_requests_per_cycle_slow_completion,0.889
+cgp-eco12,cell_area_um2,15037.4
+cgp-eco12,core_area_um2,57107.9
+cgp-eco12,die_area_um2,59914.7
+cgp-eco12,excepted_endpoints,2244
+cgp-eco12,exceptions,14
+cgp-eco12,hold_slack_ns,0.007607
+cgp-eco12,max_delays_ns,14.869
+cgp-eco12,period_ns,0.869565
+cgp-eco12,power_mw,182.653
+cgp-eco12,setup_slack_ns,0.009759
+cgp-eco12,synth_cells,64594
+cgp-eco12,timed_endpoints,101318
+cgp-eco12,wire_length_um,1.06893e+06

@@ -10,44 +10,56 @@ cells and 36 SRAM macros. Its call-graph table is rebanked on pairs of 256x64
 macros, because the current memory release withdraws the 256x128 shape
 (`doc/rebanked_table.rst`).
 
-![Floorplan of the cgp block, release 1.1, with cells coloured by unit](doc/images/cgp_layout_1.1.png)
-*Release 1.1, drawn by `flow/picture.py` (`make eco-picture`) with cells coloured
-by unit, without routing and supply mesh. Release 1.0 is `doc/images/cgp_layout.png`.*
+![Floorplan of the cgp block, release 1.2, with cells coloured by unit and the spare clusters marked](doc/images/cgp_layout_1.2.png)
+*Release 1.2, drawn by `flow/picture.py` (`make eco12-picture`) with cells coloured
+by unit and each spare cluster boxed in yellow, without routing and supply mesh.
+Releases 1.0 and 1.1 are `doc/images/cgp_layout.png` and `cgp_layout_1.1.png`.*
 
 ## Release 1.2
 
-Release 1.2 is in progress.
+Release 1.2 makes the released layout ready for changes in metal only. It
+adds 126 clusters of spare cells along the strip (2,394 cells, 1.70% of the
+standard-cell area, `doc/spares.rst`) and a revision field in ID bits 7:0,
+read from eight tie-cell pairs, so that ID reads 0x4347_5012
+(`doc/interface.rst`, section 3.4). No other function changes. The change is
+an ECO stage on the routed database of release 1.1 (`doc/eco_12.rst`), held to
+it by the `[frozen]` table of `signoff/cgp_eco12.toml`. Run `e12b` signed it
+off, and `runs/r12_spares.rst` records the stage, the spare timing and what
+changed on the way.
 
 ## Targets
 
-Release 1.1 meets every target in sign-off run `eco1` or, where marked, in
-its own checks.
+Release 1.2 meets every target in sign-off run `e12b` or, where marked, in
+its own checks (`make eco12-own-checks`).
 
-| Target | Limit | Release 1.1 | Status |
+| Target | Limit | Release 1.2 | Status |
 |---|---|---|---|
-| Core clock setup, SS, `func` | 0.869565 ns, 26 ps uncertainty, 5% OCV | +9.90 ps worst slack (1.0: +10.04) | met |
-| Hold, FF, TT and SS, both modes | 8 ps uncertainty | +10.12 ps worst slack, FF (1.0: +4.94) | met |
+| Core clock setup, SS, `func` | 0.869565 ns, 26 ps uncertainty, 5% OCV | +9.76 ps worst slack (1.1: +9.90) | met |
+| Hold, FF, TT and SS, both modes | 8 ps uncertainty | +7.61 ps worst slack, FF (1.1: +10.12) | met |
 | Fabric clock | 2 ns, 60 ps uncertainty | within the slack check | met |
 | Scan shift | 10 ns | +3.83 ns setup at SS | met |
-| Port budgets, port-register skew | at the mean clock arrival | `sdc` and `clocks` pass, port skew 13.9 ps | met |
+| Port budgets, port-register skew | at the mean clock arrival | `sdc` and `clocks` pass, port skew 12.4 ps | met |
 | Clock slew at registers | 60 ps at typical | 39.3 ps | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over, worst slew 242 ps of 320 | met |
-| Event-to-request latency, no contention | at most 9 cycles | 6 on the patched RTL and on the routed netlist (`make eco-own-checks`) | met |
-| L2 requests per cycle, saturated window | 1.0 | 1.000 on the RTL, 1.0 on the routed netlist (`make eco-own-checks`) | met |
-| Placed cells | about 80,000 | 79,597 (63,893 synthesized) | met |
+| Event-to-request latency, no contention | at most 9 cycles | 6 on the patched RTL and on the routed netlist (own check) | met |
+| L2 requests per cycle, saturated window | 1.0 | 1.000 on the RTL, 1.0 on the routed netlist (own check) | met |
+| Placed cells | about 80,000 | 82,188, with 2,394 spares (64,594 synthesized) | met |
 | Macros | 32 x 256x64, 4 x 256x34 | 36 placed, 23,971.9 um2 | met |
-| Withdrawn 256x128 shape | 0 in netlist and GDS | 0 and 0 (`make eco-own-checks`) | met |
-| Outline | 543.888 x 110.160 um die, fixed at RTL freeze | unchanged, 68.3% placed | met |
+| Withdrawn 256x128 shape | 0 in netlist and GDS | 0 and 0 (own check) | met |
+| Outline | 543.888 x 110.160 um die, fixed at RTL freeze | unchanged, 68.8% placed | met |
 | Static IR drop at the assumed bump array | at most 3% per rail | 2.28% (16.0 mV), an estimate on typical-only macro views | met |
-| SLVT share | at most 32% of cells | 17.1% (`make eco-own-checks`) | met |
+| SLVT share | at most 32% of cells | 16.6% (own check) | met |
 | Signal layers | M1 to M7, M8 and M9 power only | none above M7 | met |
-| DRC, router markers, LVS | no error beyond a stock block's | `drc`, `routing`, `lvs` pass, 0 router markers after the ECO's routing | met |
-| Scan | 16 chains, full scan | chain 0 of 1,595, 13 of 1,587 and 1 of 1,588 on `clk`, 1 of 63 on `hclk`, all shift (`make eco-own-checks`) | met |
-| Equivalence | final netlist equal to the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv-eco` | met |
-| Testbench, coverage, mutants | sign-off bars | 12 runs pass, 99.2% lines, 98.5% branches, 29 of 30 and 19 of 20 mutants caught | met |
-| Hand-off views | committed LEF and Liberty equal the built ones | `rebuilt` passes on `views/1.1`, port budgets held (`make eco-own-checks`) | met |
-| Frozen layout | ports, pins, pin order, outline, placement, clock tree kept | 0 changes beyond the 92 listed cells | met |
-| Power, workload at TT | none | 182.4 mW | - |
+| DRC, router markers, LVS | no error beyond a stock block's | `drc`, `routing`, `lvs` pass, 0 router markers | met |
+| Scan | 16 chains, full scan | longest `clk` chain 1,614, `hclk` chain 73, spare flops included, all shift (own check) | met |
+| Equivalence | final netlist equal to the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv-eco12` | met |
+| Testbench, coverage, mutants | sign-off bars | 12 runs pass, 99.2% lines, 98.6% branches, 29 of 30 and 19 of 20 mutants caught | met |
+| Hand-off views | committed LEF and Liberty equal the built ones | `rebuilt` passes on `views/1.2`, port budgets held (own check) | met |
+| Frozen layout | ports, pins, pin order, outline, placement, clock tree of 1.1 kept | 0 changes beyond the 199 listed cells (126 spare flops, 73 removed gates) | met |
+| ECO size | ceilings derived before the stage ran | 2,404 cells added of 2,742, 73 removed of 97, 1,454 nets rerouted of 3,480 | met |
+| Spare clusters | every register within the 23.8 um reach | 126 clusters, worst register 22.00 um from one (`make check-spares`) | met |
+| Revision field | ID bits 7:0 from the revision cells | reads 0x12 from 8 abutting pairs (`make check-spares`, bench) | met |
+| Power, workload at TT | none | 182.7 mW | - |
 
 ## Release 1.1
 
@@ -78,7 +90,10 @@ None of these is a sign-off item.
 - The LEF and Liberty views have not been read by a chip-level router or timer, and their arcs carry no on-chip-variation derate.
 - The equivalence proofs run with the control rule off, so glitches and the `clk`/`hclk` paths are left to the crossing check and the testbench.
 - The first global route of the routing stage of release 1.0, used only for repair's estimates, still ends with 2 overflowed edges, while the routes that detailed routing follows end with none.
-- Release 1.1 lengthens scan chain 0 to 1,595 flip-flops, so one load takes 1,595 shift cycles instead of 1,588.
+- The spare flops of release 1.2 lengthen the longest `clk` chain to 1,614 flip-flops (1,588 in release 1.0, 1,595 in 1.1), so one load takes 1,614 shift cycles.
+- The gated stacks at the east end have no spare flop within the reach, since spare flops take only ungated clock leaves. A metal fix there that needs a flop uses one up to 79 um away, or the base layers.
+- The read path of each revision bit held at 0 is cut by the constant and not timed. A later release that flips a bit times that path at its own sign-off.
+- The dont-touch marks of the spares and revision cells live in the database, which the DEF does not carry, so no check reads them.
 - The bench sees only the ports, so it cannot tell a design that performs a CTRL write at the third core edge after the first wait state from one that performs it at the fourth. The specification allows both.
 - Two sign-off mutants of release 1.0 survive with written arguments (`runs/r08_mutants.rst`). Release 1.1's sign-off leaves the same two alive, as mutants 15 and 111, and `make eco-test` runs the wrap test that kills mutant 111.
 
@@ -95,17 +110,19 @@ is missing (`python-packages`).
 
 | Command | Result |
 |---|---|
-| `make gds`, `make eco-gds` | release 1.0 (synthesis, every layout stage, its timing ECO stage and the GDS, from committed files), and release 1.1 (the patched copy, its synthesis and the functional ECO on the 1.0 database, in `build/eco/`) |
-| `make views`, `make eco-views` | hand-off views of release 1.0 in `build/views` and of 1.1 in `build/eco/views` (`views-commit` and `eco-views-commit` copy the LEF and Liberty into `views/` and `views/1.1/`) |
-| `make test`, `make eco-test` | the reference model's tests, the tests of the own checks, every testbench run and the counter wrap test, for each release |
-| `make own-checks`, `make eco-own-checks` | scan shift, four-state reset, layout figures, netlist latency and L2 rate, withdrawn shape, views against the port budgets |
-| `make equiv`, `make equiv-eco`, `make eco-faults` | equivalence of each release's final netlist with its RTL, and the faults of the change against the patched bench |
-| `make signoff` | the whole sign-off of release 1.0 and then of release 1.1, after the layouts, own checks and views (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make gds`, `make eco-gds`, `make eco12-gds` | release 1.0 (synthesis, every layout stage, its timing ECO stage and the GDS, from committed files), release 1.1 (the patched copy, its synthesis and the functional ECO on the 1.0 database, in `build/eco/`), and release 1.2 (spares and revision cells on the 1.1 database, in `build/eco12/`) |
+| `make views`, `make eco-views`, `make eco12-views` | hand-off views of each release in `build/views`, `build/eco/views` and `build/eco12/views` (the `-commit` targets copy the LEF and Liberty into `views/`, `views/1.1/` and `views/1.2/`) |
+| `make test`, `make eco-test`, `make eco12-test` | the reference model's tests, the tests of the own checks, every testbench run and the counter wrap test, for each release |
+| `make own-checks`, `make eco-own-checks`, `make eco12-own-checks` | scan shift, four-state reset, layout figures, netlist latency and L2 rate, withdrawn shape, views against the port budgets, and for release 1.2 the spares and revision cells against the plan (`make check-spares`) |
+| `make eco12-spare-timing` | control-endpoint slack, the spare flops' clocks and chain links, revision read paths and tie nets of release 1.2 against 1.1 |
+| `make equiv`, `make equiv-eco`, `make equiv-eco12`, `make eco-faults` | equivalence of each release's final netlist with its RTL, and the faults of the change against the patched bench |
+| `make signoff` | the whole sign-off of the three releases, after their layouts, own checks and views; with `make -j3` the three sign-off runs go side by side (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make ci`, `make flow-check`, `make correlate` | the test command that `.ci/run` calls, the flow's own bars (overflow, router markers, limits, unconstrained paths), and the layout session's timing against a sign-off run's parasitics |
 
 Make redoes a stage when the content of one of its inputs changes, and `build/`
-may be a link. CI (`make ci`) runs the tests, the function groups of both sign-
-off configurations, the 1.0 layout with its flow checks, early sign-off and
-equivalence, and the ECO stage with its frozen-table check. It leaves out the
-GDS, the own checks, the views and the sign-off of the routed layouts, which
-only `make signoff` runs.
+may be a link. CI (`make ci`) runs the tests, the function groups of the three
+sign-off configurations, the 1.0 layout with its flow checks, early sign-off
+and equivalence, and the ECO stages of releases 1.1 and 1.2 with their
+frozen-table checks. It leaves out the GDS, the own checks, the views, the
+spare timing, the equivalence of the ECO netlists and the sign-off of the
+routed layouts, which `make signoff` and the named targets run.
