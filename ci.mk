@@ -68,5 +68,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: base-signoff eco-signoff eco12-signoff
 
-base-signoff: gds own-checks views
+# The own checks never start a layout stage, so they follow the GDS here
+base-signoff: gds
+	$(MAKE) own-checks views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp

@@ -150,7 +150,8 @@ check-spares:
 	    --chains $(ECO12_FLOW)/reports/scan_chains.txt --revision 0x12 \
 	    --lef-dir $(KIT)/lef --report $(ECO12)/checks/spares.txt
 
-eco12-own-checks: $(ECO12_FLOW)/6_final.gds check-spares
+eco12-own-checks: $(ECO12_FLOW)/6_final.gds
+	$(MAKE) check-spares
 	$(MAKE) own-checks CHECKS=$(ECO12)/checks CLOCK_FLOW=$(ECO12_FLOW) XPROP_NETLIST=$(ECO12_SYNTH)/cgp.v \
 	    FINAL_NETLIST=$(ECO12_FLOW)/cgp_final.v FINAL_DEF=$(ECO12_FLOW)/6_final.def \
 	    FINAL_GDS=$(ECO12_FLOW)/6_final.gds SCAN_CHAINS=$(ECO12_FLOW)/reports/scan_chains.txt \
