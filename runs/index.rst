@@ -46,4 +46,5 @@ st1    spare timing of P1: stubs on one far leaf    timing        -       -     
 P2     spare flops only near ungated leaves         ECO           +4.77   0           +12.22  -         0    82,188   15,037     R12
 st2    spare timing of P2                           timing        -       -           -       -         -    -        -          R12
 e12b   sign-off of P2 with --record                 sign-off      +9.76   -           +7.61   -         0    82,188   15,037     R12
+cln5   make -j2 signoff at c16143c, three pass      sign-off      +9.76   -           +7.61   -         0    82,188   15,037     R12
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

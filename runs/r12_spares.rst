@@ -210,7 +210,35 @@ sign-off mutants leave the same two survivors as releases 1.0 and 1.1,
 mutants 15 and 111, with the arguments of R08 and R11, and none of the 50
 drawn mutants falls in the revision logic.
 
-7. What was not checked
+7. Clean run and CI
+-------------------
+
+Run ``cln5`` was one ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of commit ``c16143c`` with an empty ``build/``, on this machine. It
+rebuilt the three layouts, ran the own checks and built the views of each,
+and ran the three sign-offs two at a time, since one run takes about 15 GB
+and three side by side would come close to the machine's 47 GB. It printed
+
+.. code-block:: text
+
+   SIGNOFF PASS cgp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS cgp-eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+   SIGNOFF PASS cgp-eco12: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+and exited 0 after 1 h 57 min. ``lock`` had nothing to compare in that
+clone's folder, and passed in ``e12b`` from the working tree. Every own check
+of the three layouts passed, ``runs/signoff.csv`` and the committed views were
+left unchanged, and the DEFs of the three releases were byte for byte those
+of the working build. An earlier start of the same command at ``30115fa``
+stopped at once, because ``make -j2`` ran the own checks of release 1.0
+beside its layout; ``c16143c`` orders them after the GDS.
+
+CI (``.ci/run`` from a clean clone of ``30115fa``, with an empty ``build/``
+and HOME) passed in 14 min 29 s while ``cln5`` built its layouts beside it.
+It adds the function groups, the ECO stage and the frozen-table check of
+release 1.2 to those of the earlier releases.
+
+8. What was not checked
 -----------------------
 
 The dont-touch marks of the spares and revision cells are held in the

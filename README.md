@@ -24,8 +24,9 @@ read from eight tie-cell pairs, so that ID reads 0x4347_5012
 (`doc/interface.rst`, section 3.4). No other function changes. The change is
 an ECO stage on the routed database of release 1.1 (`doc/eco_12.rst`), held to
 it by the `[frozen]` table of `signoff/cgp_eco12.toml`. Run `e12b` signed it
-off, and `runs/r12_spares.rst` records the stage, the spare timing and what
-changed on the way.
+off, and run `cln5`, one clean `make -j2 signoff` of all three releases,
+passed each of them (`runs/r12_spares.rst`, which also records the stage, the
+spare timing and what changed on the way).
 
 ## Targets
 
