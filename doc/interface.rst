@@ -216,8 +216,10 @@ Offset Name                      Access Reset         Fields
 0x004  CTRL                      RW     0x0000_FF13   [0] prefetch_enable, [1] learn_enable,
                                                       [5:4] threshold, [15:8]
                                                       thread_prefetch_enable, other bits read 0
-0x008  STATUS                    RO     see text      [0] sweep, 1 while the reset sweep runs,
-                                                      other bits read 0
+0x008  STATUS                    RO     see text      [0] sweep, 1 while the reset sweep runs;
+                                                      [1] requests_outstanding, 1 while a
+                                                      tracker slot is outstanding (release
+                                                      1.3); other bits read 0
 0x010  EVENTS                    RC     0             [31:0] events accepted, all kinds
 0x014  LOOKUPS                   RC     0             [31:0] lookups made
 0x018  HITS                      RC     0             [31:0] lookups that hit, any confidence
@@ -243,6 +245,10 @@ Offset Name                      Access Reset         Fields
 STATUS reads 1 in bit 0 from the end of a core reset until the sweep of 256
 cycles has finished, and 0 afterwards. It cannot be read during the core reset
 itself, because such an access ends with ERROR.
+
+STATUS bit 1, ``requests_outstanding``, is part of release 1.3 and is made by
+the metal-only change in ``eco/`` (section 3.5). Releases 1.0 to 1.2 read it
+as 0.
 
 3.2 Control fields
 ------------------
@@ -332,6 +338,8 @@ Release ID            Revision field
 1.0     0x4347_5001   0x01, held in logic, before the field was defined
 1.1     0x4347_5001   0x01, held in logic, before the field was defined
 1.2     0x4347_5012   0x12, from the revision cells
+1.3     0x4347_5013   0x13, from the revision cells (bit 0 moved to its
+                      tie-high cell)
 ======= ============= ==================================================
 
 From release 1.2 the field reads the release number in two hexadecimal
@@ -341,6 +349,42 @@ output connection of each bit that differs from the tie-low cell to the
 tie-high cell of its pair, or back, and sets ``REVISION`` in ``cgp_pkg`` to
 the same value, so that the RTL and the layout stay equivalent. Software
 can tell every release from 1.2 on by this field.
+
+3.5 Requests outstanding
+------------------------
+
+STATUS bit 1 tells firmware whether a completion can still arrive from the
+L2. It reads 1 while at least one of the 16 tracker slots is outstanding and
+0 otherwise. Its reset value is 0.
+
+A tracker slot is taken at the ``clk`` edge that loads its request into the
+L2 output buffer, and freed at the edge that samples its completion (section
+2.3). The bit is a register beside the tracker that takes the OR of the 16
+slots at each edge, so it follows the slots one edge later, and a read
+returns the value that the bit holds in the cycle before the edge at which
+the read is performed:
+
+* A slot taken at edge L is first seen by a read performed at edge L + 2.
+* A slot freed at edge C is last seen by a read performed at edge C + 1. A
+  read performed at edge C + 2 or later returns 0 unless another slot is
+  outstanding.
+* A completion with a tag that is not outstanding frees nothing and leaves
+  the bit unchanged.
+* A slot freed and another taken at the same edge keep the bit at 1.
+
+A core reset clears every slot and the bit at each edge while
+``core_reset`` is high. An access during the core reset ends with ERROR
+(section 2.4), so the first read after a core reset returns 0 unless a slot
+was taken at least two edges before the edge at which the read is performed.
+A fabric reset alone leaves the bit and the slots unchanged. A write to
+STATUS ends with OKAY and leaves both bits unchanged.
+
+The bit covers only requests that hold a tracker slot. Demand misses that the
+instruction cache has not presented or that wait in the miss skid buffer, and
+prefetch lines in the hit queue, the burst generator, the filter stage or the
+prefetch queue, hold no slot yet: each sets the bit again when it is loaded.
+Section 10 of the integration notes gives the sequence that stops them before
+the bit is polled.
 
 4 Meeting requests and error cases
 ==================================
