@@ -56,3 +56,18 @@ equiv-eco12: SYNTH_OUT = $(BUILD)/eco12/synth
 equiv-eco12: $(BUILD)/eco12/synth/cgp.v
 	@test -f $(BUILD)/eco12/flow/cgp_final.v || { echo "equiv: no $(BUILD)/eco12/flow/cgp_final.v"; exit 1; }
 	$(EQUIV_RUN) --scan --netlist $(BUILD)/eco12/flow/cgp_final.v --name eco12_final $(ECO12_RTL)
+
+# Release 1.3 layout netlist, the spares that it uses included, against
+# its patched RTL. The spare flop that holds STATUS bit 1 is named as the
+# RTL register for the proof.
+ECO13_STATUS_REGISTER := u_arbiter.requests_outstanding$$_DFF_P_
+
+.PHONY: equiv-eco13
+
+equiv-eco13: SYNTH_OUT = $(BUILD)/eco13/synth
+equiv-eco13: $(BUILD)/eco13/synth/cgp.v
+	@test -f $(BUILD)/eco13/flow/cgp_final.v || { echo "equiv: no $(BUILD)/eco13/flow/cgp_final.v"; exit 1; }
+	$(EQUIV_RUN) --scan --netlist $(BUILD)/eco13/flow/cgp_final.v --name eco13_final \
+	    $(foreach flop,$(shell awk '$$1 == "used_spare" && $$4 == "flop" {print $$2}' \
+	        $(BUILD)/eco13/flow/reports/eco_changes.txt),--rename '$(flop)=$(ECO13_STATUS_REGISTER)') \
+	    $(ECO13_RTL)

@@ -28,6 +28,8 @@ parser.add_argument("--lib", action="append", required=True)
 parser.add_argument("--scan", action="store_true")
 parser.add_argument("--threads", type=int, default=MAX_THREADS)
 parser.add_argument("--wall", type=int, default=MAX_WALL)
+parser.add_argument("--rename", action="append", default=[],
+                    help="INSTANCE=REGISTER: a register of the netlist that implements a register of the RTL")
 parser.add_argument("rtl", nargs="+")
 args = parser.parse_args()
 
@@ -92,6 +94,17 @@ if args.scan:
                          count=1, flags=re.MULTILINE)
     if ports != 1 or nets != 1:
         sys.exit("equiv: scan_out is not the last port of the netlist")
+
+# A spare flop that a metal change takes keeps its layout name, so the
+# copy gives it the name of the RTL register that it implements, and the
+# checker pairs the two by name.
+for pair in args.rename:
+    instance, register = pair.split("=", 1)
+    text, count = re.subn(r"^(\s*SDFH\w+\s+)" + re.escape(instance) + r"(\s)",
+                          lambda match: match.group(1) + "\\" + register + " " + match.group(2), text,
+                          flags=re.MULTILINE)
+    if count != 1:
+        sys.exit(f"equiv: {instance} is not one register of the netlist")
 
 with open(os.path.join(inputs, "net.v"), "w") as copy:
     copy.write(text)
