@@ -20,6 +20,9 @@ def_file = globals()["def_file"]
 out = globals()["out"]
 # spares=1, or PICTURE_SPARES=1 in the environment, marks the spare cells
 show_spares = str(globals().get("spares", os.environ.get("PICTURE_SPARES", "0"))) not in ("", "0")
+# used=<change record>, or PICTURE_USED, marks the spares that a metal
+# change used and draws the nets that it rerouted
+used_record = str(globals().get("used", os.environ.get("PICTURE_USED", "")))
 
 
 # klayout exits with 0 on a SystemExit that carries a message
@@ -57,6 +60,10 @@ CLOCK_COLOR      = 0x3C3C3C
 UNASSIGNED_COLOR = 0xC8C8C8
 SPARE_CELL       = (0xFFE600, 0x000000)
 SPARE_MARK_PX    = 5
+USED_CELL        = (0xFF00FF, 0xA000A0)
+USED_MARK_PX     = 5
+REROUTED_WIRE    = 0xFF0000
+VIA_MARK_PX      = 2
 
 TABLE_MACRO  = (0xF7CDCE, 0xB03A3C)
 FILTER_MACRO = (0xF6E6B0, 0x8F6C0A)
@@ -101,6 +108,25 @@ def read_masters(paths):
     return masters
 
 
+# ----------------------------------------------------------------------
+# Change record
+# ----------------------------------------------------------------------
+
+used_cells = set()
+rerouted = set()
+if used_record:
+    if not os.path.exists(used_record):
+        fail("no change record %s" % used_record)
+    with open(used_record) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["used_spare"] and len(words) == 6:
+                used_cells.add(words[1])
+            elif words[:1] == ["rerouted_net"] and len(words) == 2:
+                rerouted.add(words[1])
+    if not used_cells:
+        fail("%s has no used_spare lines" % used_record)
+
 lefs = sorted(glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
 lefs += sorted(glob.glob(os.path.join(kit, "lef", "fakeram*.lef")))
 if not lefs:
@@ -134,12 +160,14 @@ nets = []
 cell_nets = collections.defaultdict(list)
 clock_cells = set()
 sections = set()
+route_text = collections.defaultdict(list)
 
 with open(def_file) as handle:
     section = None
     pin = None
     net = None
     in_connections = False
+    routed_net = None
     for line in handle:
         if section is None:
             if line.startswith("DESIGN "):
@@ -185,6 +213,12 @@ with open(def_file) as handle:
                 pin["place"].append((int(placed.group(1)), int(placed.group(2)), placed.group(3)))
 
         elif section == "NETS":
+            if rerouted and line.startswith("    - ") and line.split()[1] in rerouted:
+                routed_net = line.split()[1]
+            if routed_net:
+                route_text[routed_net].append(line)
+                if line.rstrip().endswith(";"):
+                    routed_net = None
             if line.startswith("    - "):
                 net = {"cells": [], "clock": False}
                 nets.append(net)
@@ -218,6 +252,85 @@ if unknown:
 unplaced = [name for name, c in components.items() if c["place"] is None]
 if unplaced:
     fail("%d components without a placement, first %s" % (len(unplaced), unplaced[0]))
+missing = sorted(used_cells - set(components))
+if missing:
+    fail("used spares missing from the DEF: %s" % " ".join(missing[:5]))
+
+
+def placed_box(component):
+    width, height = masters[component["master"]]["size"]
+    x, y, orientation = component["place"]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x /= units_per_um
+    y /= units_per_um
+    return db.DBox(x, y, x + width, y + height)
+
+
+# Box grown about its centre to a visible size
+def grown(box, least):
+    middle = box.center()
+    half_width = max(box.width(), least) / 2
+    half_height = max(box.height(), least) / 2
+    return db.DBox(middle.x - half_width, middle.y - half_height, middle.x + half_width, middle.y + half_height)
+
+
+def at(point):
+    return db.DPoint(point[0] / units_per_um, point[1] / units_per_um)
+
+
+# ----------------------------------------------------------------------
+# Wiring of the rerouted nets
+# ----------------------------------------------------------------------
+
+# Segments and via points of a net's regular wiring, in DEF units. A patch
+# (RECT) is too small to show, and a VIRTUAL point is reached without a wire.
+def route_shapes(lines):
+    statement = " ".join(" ".join(lines).replace("(", " ( ").replace(")", " ) ").replace(";", " ").split())
+    if " + ROUTED " not in statement:
+        return None
+    wiring = statement.split(" + ROUTED ", 1)[1].split(" + ")[0]
+    segments = []
+    vias = []
+    for part in wiring.split(" NEW "):
+        tokens = part.split()[1:]
+        point = None
+        virtual = False
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                x, y = tokens[index + 1:index + 3]
+                following = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
+                if point is not None and not virtual and following != point:
+                    segments.append((point, following))
+                point = following
+                virtual = False
+                index = close + 1
+            elif token == "RECT":
+                index = tokens.index(")", index) + 1
+            elif token == "VIRTUAL":
+                virtual = True
+                index += 1
+            elif token in ("MASK", "STYLE", "TAPERRULE"):
+                index += 2
+            elif token in ("TAPER", "N", "S", "E", "W", "FN", "FS", "FE", "FW") or point is None:
+                index += 1
+            else:
+                vias.append(point)
+                index += 1
+    return segments, vias
+
+
+wires = {}
+for name in sorted(rerouted):
+    if name not in route_text:
+        fail("rerouted net %s is not in %s" % (name, def_file))
+    shapes = route_shapes(route_text[name])
+    if shapes is None:
+        fail("rerouted net %s has no routing" % name)
+    wires[name] = shapes
 
 
 # ----------------------------------------------------------------------
@@ -290,7 +403,7 @@ for name in logic:
 spare_cells = set()
 if show_spares:
     spare_cells = {name for name in components if name.startswith("spare_")}
-drawn = logic - spare_cells
+drawn = logic - spare_cells - used_cells
 counts = collections.Counter(unit[name] for name in drawn if not masters[components[name]["master"]]["block"])
 colors = dict(UNIT_COLORS)
 spare = iter(SPARE_COLORS)
@@ -389,7 +502,12 @@ um = 1.0 / scale
 
 legend_entries = [(owner, colors[owner], counts[owner]) for owner, _ in counts.most_common()]
 if spare_cells:
-    legend_entries.append(("spare cells", SPARE_CELL, len(spare_cells)))
+    legend_entries.append(("free spare cells" if used_cells else "spare cells", SPARE_CELL,
+                           len(spare_cells - used_cells)))
+if used_cells:
+    legend_entries.append(("used spare cells", USED_CELL, len(used_cells)))
+if wires:
+    legend_entries.append(("rerouted nets", (REROUTED_WIRE, REROUTED_WIRE), len(wires)))
 macro_styles = {macro_label(name)[1] for name, component in components.items()
                 if masters[component["master"]]["block"]}
 for style, string in ((TABLE_MACRO, "table macro"), (FILTER_MACRO, "filter macro"), (OTHER_MACRO, "other macro")):
@@ -405,9 +523,17 @@ notes = [
     "over the netlist. Table macros are labelled b<bank>w<way> with their low or high half, filter macros f<number>.",
     "Routing and the supply mesh are not drawn. The ticks on the edges are the ports.",
 ]
+if wires:
+    notes[-1] = ("Only the routing of the rerouted nets is drawn, and the supply mesh is not. The ticks on the "
+                 "edges are the ports.")
 if spare_cells:
     notes.append("Each spare-cell cluster is marked by a box around its cells, at least %d pixels wide."
                  % SPARE_MARK_PX)
+if used_cells:
+    notes.append("Each spare cell that the change used has a box of its own, at least %d pixels wide."
+                 % USED_MARK_PX)
+if wires:
+    notes.append("The rerouted nets are drawn as their routed segments, one pixel wide, with a dot at each via.")
 
 top_px = PAD_PX + LINE_PX + PAD_PX + TICK_PX + PAD_PX + LINE_PX
 bottom_labels_px = PAD_PX + TICK_PX + PAD_PX + LINE_PX
@@ -446,16 +572,9 @@ layer(0xF4F4F4, 0x9A9A9A, 1).insert(db.DBox(die_left, die_bottom, die_right, die
 cell_shapes = {owner: layer(colors[owner]) for owner in colors}
 for name in drawn:
     component = components[name]
-    master = masters[component["master"]]
-    if master["block"]:
+    if masters[component["master"]]["block"]:
         continue
-    width, height = master["size"]
-    x, y, orientation = component["place"]
-    if orientation in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    x /= units_per_um
-    y /= units_per_um
-    cell_shapes[unit[name]].insert(db.DBox(x, y, x + width, y + height))
+    cell_shapes[unit[name]].insert(placed_box(component))
 
 macro_fill = {}
 label_text = layer(0x000000, is_text=True)
@@ -466,16 +585,23 @@ for name, component in sorted(components.items()):
     lines, style = macro_label(name)
     if style not in macro_fill:
         macro_fill[style] = layer(style[0], style[1], 1)
-    width, height = master["size"]
-    x, y, orientation = component["place"]
-    if orientation in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    box = db.DBox(x / units_per_um, y / units_per_um, x / units_per_um + width, y / units_per_um + height)
+    box = placed_box(component)
     macro_fill[style].insert(box)
     middle = box.center()
     for row, string in enumerate(lines):
         offset = ((len(lines) - 1) / 2 - row) * LINE_PX * um
         text(label_text, string, middle.x, middle.y + offset, db.HAlign.HAlignCenter, db.VAlign.VAlignCenter)
+
+# Rerouted wires, one pixel wide, under the spare marks
+if wires:
+    wire_shapes = layer(REROUTED_WIRE)
+    for segments, vias in wires.values():
+        for start, end in segments:
+            wire_shapes.insert(db.DPath([at(start), at(end)], um))
+        for point in vias:
+            wire_shapes.insert(grown(db.DBox(at(point), at(point)), VIA_MARK_PX * um))
+    print("%d rerouted nets, %d segments, %d vias" % (len(wires), sum(len(wire[0]) for wire in wires.values()),
+                                                      sum(len(wire[1]) for wire in wires.values())))
 
 # Spare clusters, each box grown to a visible size around its cells
 if spare_cells:
@@ -486,24 +612,17 @@ if spare_cells:
     spare_shapes = layer(SPARE_CELL[0], SPARE_CELL[1], 1)
     least = SPARE_MARK_PX * um
     for group, names in sorted(spare_groups.items()):
-        boxes = []
-        for name in names:
-            component = components[name]
-            width, height = masters[component["master"]]["size"]
-            x, y, orientation = component["place"]
-            if orientation in ("E", "W", "FE", "FW"):
-                width, height = height, width
-            boxes.append((x / units_per_um, y / units_per_um, x / units_per_um + width, y / units_per_um + height))
-        low_x = min(box[0] for box in boxes)
-        low_y = min(box[1] for box in boxes)
-        high_x = max(box[2] for box in boxes)
-        high_y = max(box[3] for box in boxes)
-        middle_x, middle_y = (low_x + high_x) / 2, (low_y + high_y) / 2
-        half_width = max(high_x - low_x, least) / 2
-        half_height = max(high_y - low_y, least) / 2
-        spare_shapes.insert(db.DBox(middle_x - half_width, middle_y - half_height,
-                                    middle_x + half_width, middle_y + half_height))
+        boxes = [placed_box(components[name]) for name in names]
+        spare_shapes.insert(grown(db.DBox(min(box.left for box in boxes), min(box.bottom for box in boxes),
+                                          max(box.right for box in boxes), max(box.top for box in boxes)), least))
     print("%d spare cells in %d clusters" % (len(spare_cells), len(spare_groups)))
+
+# Used spares over their clusters
+if used_cells:
+    used_shapes = layer(USED_CELL[0], USED_CELL[1], 1)
+    for name in sorted(used_cells):
+        used_shapes.insert(grown(placed_box(components[name]), USED_MARK_PX * um))
+    print("%d used spare cells" % len(used_cells))
 
 # Ticks outward from the die edge, at least two pixels wide
 tick_length = TICK_PX * um
@@ -548,7 +667,8 @@ for edge in "EW":
 # Title above, legend and notes below
 macro_count = sum(1 for component in components.values() if masters[component["master"]]["block"])
 title = "%s   die %.3f x %.3f um   %s standard cells   %d macros" % (
-    design, die_width, die_height, format(sum(counts.values()) + len(logic & spare_cells), ","), macro_count)
+    design, die_width, die_height, format(sum(counts.values()) + len(logic & (spare_cells | used_cells)), ","),
+    macro_count)
 text(label_text, title, die_left, die_top + top_px * um - PAD_PX * um, valign=db.VAlign.VAlignTop)
 
 legend_top = die_bottom - bottom_labels_px * um - PAD_PX * um

@@ -409,11 +409,38 @@ def read_revision(value):
     return revision
 
 
+# Spares that a metal change put to use, from the used_spare lines of its
+# change record. Every other kind of line is left to other readers.
+def read_used(path):
+    if path is None:
+        return {}
+    if not Path(path).exists():
+        raise CheckError(f"no change record {path}")
+    used = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0] != "used_spare":
+            continue
+        if len(words) != 6:
+            raise CheckError(f"{path}:{number}: used_spare takes five fields, not {len(words) - 1}")
+        name, master, function, net, distance = words[1:]
+        if name in used:
+            raise CheckError(f"{path}:{number}: {name} is listed twice")
+        try:
+            distance = float(distance)
+        except ValueError:
+            raise CheckError(f"{path}:{number}: distance {distance} is not a number") from None
+        used[name] = {"master": master, "function": function, "net": net, "distance": distance}
+    if not used:
+        raise CheckError(f"{path}: no used_spare lines")
+    return used
+
+
 # ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
 
-def check_chains(netlist, record, planned, faults):
+def check_chains(netlist, record, planned, used, faults):
     components = netlist.layout["components"]
     ports = set()
     for port in netlist.port_net:
@@ -462,9 +489,13 @@ def check_chains(netlist, record, planned, faults):
         following = (flops[index + 1], "SI") if index + 1 < len(flops) else ("PIN", f"scan_out[{number}]")
         net = netlist.pin_net.get((name, "QN"))
         sinks = netlist.sinks(net) if net else []
-        if sinks != [following]:
-            faults["flop QN not on the next SI alone"].append(
-                f"{name} drives {', '.join('/'.join(sink) for sink in sinks) or 'nothing'}")
+        # A used flop drives logic besides its next scan link
+        if name in used:
+            stitched, item = following in sinks, "used flop QN not on the next SI"
+        else:
+            stitched, item = sinks == [following], "flop QN not on the next SI alone"
+        if not stitched:
+            faults[item].append(f"{name} drives {', '.join('/'.join(sink) for sink in sinks) or 'nothing'}")
             continue
         preceding = (flops[index - 1], "QN") if index else ("PIN", f"scan_in[{number}]")
         net = netlist.pin_net.get((name, "SI"))
@@ -475,6 +506,35 @@ def check_chains(netlist, record, planned, faults):
             continue
         linked += 1
     return linked, clocks
+
+
+# ----------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------
+
+def scan_link(load):
+    return load[1].startswith("scan_out") if load[0] == "PIN" else load[1] == "SI"
+
+
+# Every input driven, and a load besides the scan link, on the recorded net
+def check_used(netlist, name, cell, entry, faults):
+    pins = netlist.masters[netlist.master(name)]["pins"]
+    for pin in sorted(pin for pin, direction in pins.items() if direction == "INPUT"):
+        net = netlist.pin_net.get((name, pin))
+        if not net or not netlist.drivers(net):
+            faults["used spare input undriven"].append(f"{name}/{pin}")
+    net = output_net(netlist, name)
+    loads = netlist.sinks(net) if net else []
+    if cell["kind"] == "flop":
+        loads = [load for load in loads if not scan_link(load)]
+    if not loads:
+        faults["used spare output without a load"].append(f"{name} on {net or 'no net'}")
+    if net != entry["net"]:
+        faults["used spare output net differs from the record"].append(
+            f"{name} on {net or 'no net'}, recorded {entry['net']}")
+    if entry["master"] != cell["master"]:
+        faults["used spare master differs from the record"].append(f"{name} recorded {entry['master']}")
+    return len(loads)
 
 
 # ----------------------------------------------------------------------
@@ -536,9 +596,12 @@ def check_revision(netlist, revision, faults):
                 faults["revision pair not abutting in one row"].append(
                     f"bit {bit} at ({high[0]:.3f}, {high[1]:.3f}) and ({low[0]:.3f}, {low[1]:.3f})")
 
-        # Connected half and its cone
+        # Connected half and its cone. A metal change that moves a bit to
+        # the other half can leave the old output on a net without loads,
+        # so only a net with a load or port counts as connected.
         nets = {half: output_net(netlist, name) for half, name in halves.items()}
-        connected = [half for half in ("high", "low") if nets[half]]
+        connected = [half for half in ("high", "low")
+                     if nets[half] and (netlist.loads(nets[half]) or netlist.ports(nets[half]))]
         if len(connected) != 1:
             faults["revision pair without exactly one output connected"].append(
                 f"bit {bit}: {len(connected)} connected")
@@ -582,6 +645,12 @@ def check(arguments, lines):
     planned = {cell["name"]: (cluster, cell) for cluster in plan["clusters"] for cell in cluster["cells"]}
     extra = sorted(name for name in components if name.startswith(SPARE_PREFIX) and name not in planned)
     faults["spare in the DEF but not in the plan"] += extra
+
+    # Spares of the change record
+    used = read_used(arguments.used)
+    faults["used spare not in the plan"] += sorted(name for name in used if name not in planned)
+    used_loads = {}
+    unrecorded = "spare used without a used_spare line" if used else "spare output with a load"
 
     by_unit = Counter()
     by_kind = Counter()
@@ -642,7 +711,12 @@ def check(arguments, lines):
             pins = masters[components[name]["master"]]["pins"]
             inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
             outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
-            tied = {"gate": inputs, "flop": ["D"]}.get(cell["kind"], [])
+            # A used spare is judged by its loads instead of its ties
+            if name in used:
+                used_loads[name] = check_used(netlist, name, cell, used[name], faults)
+                tied, outputs = [], []
+            else:
+                tied = {"gate": inputs, "flop": ["D"]}.get(cell["kind"], [])
             for pin in tied:
                 net = netlist.pin_net.get((name, pin))
                 drivers = netlist.drivers(net) if net else []
@@ -657,14 +731,13 @@ def check(arguments, lines):
                     continue
                 loads = netlist.sinks(net)
                 if cell["kind"] == "flop":
-                    wrong = [load for load in loads if not (load[0] != "PIN" and load[1] == "SI")
-                             and not (load[0] == "PIN" and load[1].startswith("scan_out"))]
+                    wrong = [load for load in loads if not scan_link(load)]
                 elif cell["kind"].startswith("source"):
                     wrong = [load for load in loads if not load[0].startswith(SPARE_PREFIX)]
                 else:
                     wrong = loads
                 if wrong:
-                    faults["spare output with a load"].append(f"{name}/{pin} -> {wrong[0][0]}/{wrong[0][1]}")
+                    faults[unrecorded].append(f"{name}/{pin} -> {wrong[0][0]}/{wrong[0][1]}")
 
             # Clock and scan enable of a flop
             if cell["kind"] != "flop":
@@ -681,7 +754,7 @@ def check(arguments, lines):
             if not net or netlist.root(net)[0] != "scan_en":
                 faults["flop SE not on scan_en"].append(name)
 
-    linked, chain_clocks = check_chains(netlist, record, planned, faults)
+    linked, chain_clocks = check_chains(netlist, record, planned, used, faults)
     revision_cells, read_back, revision_rows = check_revision(netlist, revision, faults)
 
     # Registers to their nearest cluster
@@ -740,6 +813,8 @@ def check(arguments, lines):
     lines.append(f"layout: {arguments.def_file}")
     lines.append(f"plan:   {arguments.plan}")
     lines.append(f"chains: {arguments.chains}")
+    if used:
+        lines.append(f"change: {arguments.used}")
     lines.append("")
     row("item", "value", "limit")
     lines.append("-" * 68)
@@ -756,6 +831,12 @@ def check(arguments, lines):
     row("worst spare cell to its centroid (um)", f"{spread[0]:.2f}", f"{SPREAD_UM:.2f}")
     row("worst spare flop to its centroid (um)", f"{flop_spread[0]:.2f}", f"{SPREAD_UM:.2f}")
     lines.append(f"worst cell: {spread[1]}, worst flop: {flop_spread[1]}")
+    if used:
+        row("spare cells recorded as used", f"{len(used)}")
+        used_kinds = Counter(planned[name][1]["kind"] for name in used if name in planned)
+        for kind in KINDS:
+            if used_kinds[kind]:
+                row(f"used spare cells of kind {kind}", f"{used_kinds[kind]}")
     row("largest tie source fanout", f"{fanout[0]}")
     lines.append(f"largest fanout: {fanout[1]}, net {fanout[2]}")
     row("chains in the record", f"{len(record)}")
@@ -781,10 +862,20 @@ def check(arguments, lines):
     for bit, wanted, half, pair, reach in revision_rows:
         connected = f"u_{half}" if half in ("high", "low") else half
         lines.append(f"{bit:>3}  u_{wanted:4}  {connected:9}  {pair:8}  {reach}")
+    if used:
+        lines.append("")
+        lines.append(f"{'used spare':24}  {'master':20}  {'function':8}  {'loads':>5}  {'um':>7}  output net")
+        for name, entry in sorted(used.items()):
+            loads = used_loads.get(name, "-")
+            lines.append(f"{name:24}  {entry['master']:20}  {entry['function']:8}  {loads:>5}  "
+                         f"{entry['distance']:7.2f}  {entry['net']}")
     lines.append("")
     lines.append("Not checked: the dont-touch and size-only marks, which the DEF does not hold, the routing")
     lines.append("of the tie nets, whether a flop's leaf is the nearest ungated leaf of its clock, the logic")
     lines.append("function of the revision cones, and the scan shift itself (check_scan.py simulates it).")
+    if used:
+        lines.append("Nor are the function and recorded distance of a used spare, which equivalence and the")
+        lines.append("change record cover.")
     for item, names in faults.items():
         if names:
             lines.append(f"miss: {item}: {len(names)}, first {', '.join(names[:3])}")
@@ -797,6 +888,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains", help="chain record of the stage that wrote the DEF")
     parser.add_argument("--revision", help="revision that the cells must read, such as 0x12")
+    parser.add_argument("--used", help="change record of a metal change, whose used_spare lines are read")
     parser.add_argument("--lef-dir", default=str(ROOT / "build" / "kit" / "lef"))
     parser.add_argument("--report", default=str(ROOT / "build" / "checks" / "spares.txt"))
     arguments = parser.parse_args()

@@ -256,9 +256,10 @@ def write_spares(folder, faults=(), record=chain_record(4)):
     (folder / "chains.txt").write_text(record)
 
 
-def run_spares(folder):
+def run_spares(folder, revision=REVISION, used=None):
+    arguments = ["--used", used] if used else []
     return run("check_spares.py", "--def", folder / "cgp.def", "--plan", folder / "plan.json",
-               "--chains", folder / "chains.txt", "--revision", hex(REVISION),
+               "--chains", folder / "chains.txt", "--revision", hex(revision), *arguments,
                "--lef-dir", folder / "lef", "--report", folder / "report.txt")
 
 
@@ -371,3 +372,75 @@ def test_spares_missing_chain_record(tmp_path):
     result = run_spares(tmp_path)
     assert result.returncode == 1
     assert "error: no chain record" in result.stdout
+
+
+# ----------------------------------------------------------------------
+# Spares used by a metal change
+# ----------------------------------------------------------------------
+
+# NAND2 on first_q with B left on the tie net, driving the gated D
+NAND_INPUT = [("( spare_00_tie_source L ) ( spare_00_nand2_0 A )", "( spare_00_tie_source L )"),
+              ("( u_regs.second D )", "( u_regs.second D ) ( spare_00_nand2_0 A )")]
+NAND_OUTPUT = [("( u_regs.first D ) ( u_regs.gated D )", "( u_regs.first D )"),
+               ("( spare_00_nand2_0 Y )", "( spare_00_nand2_0 Y ) ( u_regs.gated D )")]
+# Flop on second_q, driving the clock gate enable besides its scan link
+FLOP_USE = [("\n      ( spare_00_flop_0 D ) + USE SIGNAL", " + USE SIGNAL"),
+            ("( u_regs.second QN ) ( u_regs.gated SI )", "( u_regs.second QN ) ( u_regs.gated SI ) "
+                                                         "( spare_00_flop_0 D )"),
+            ("( PIN scan_out[0] ) ( clock_gate ENA )", "( PIN scan_out[0] )"),
+            ("( spare_00_flop_0 QN ) ( u_regs.second SI )", "( spare_00_flop_0 QN ) ( u_regs.second SI ) "
+                                                            "( clock_gate ENA )")]
+# Bit 0 read from u_high, with u_low left on a net without loads
+REVISION_13 = [(revision_pin(0, "low"), revision_pin(0, "high")),
+               ("END NETS", f"    - revision_0_low {revision_pin(0, 'low')} + USE SIGNAL ;\nEND NETS")]
+USED_LAYOUT = NAND_INPUT + NAND_OUTPUT + FLOP_USE + REVISION_13
+
+USED_NAND = "used_spare spare_00_nand2_0 NAND2x1_ASAP7_75t_L nand2 nand_y 1.62\n"
+USED_FLOP = "used_spare spare_00_flop_0 SDFHx1_ASAP7_75t_L flop spare_q 0.81\n"
+USED_OTHER = ("rewired spare_00_nand2_0/A tie first_q\n"
+              "rerouted_net nand_y\n"
+              "revision_bit 0 0 1\n"
+              "added_cell eco13_0 INVx1_ASAP7_75t_L\n")
+
+# Layout, record, chain record, revision and the item that must fail
+USED_FAULTS = {
+    "used_open_output": (NAND_INPUT + FLOP_USE + REVISION_13, USED_NAND + USED_FLOP, chain_record(4), 0x13,
+                         "used spare output without a load"),
+    "unrecorded_use": (USED_LAYOUT, USED_FLOP, chain_record(4), 0x13, "spare used without a used_spare line"),
+    "used_not_in_plan": (USED_LAYOUT, USED_NAND + USED_FLOP + "used_spare spare_01_inv_0 INVx1_ASAP7_75t_L inv "
+                                                              "spare_01_y 2.43\n",
+                         chain_record(4), 0x13, "used spare not in the plan"),
+    "revision_bit_on_low": (NAND_INPUT + NAND_OUTPUT + FLOP_USE, USED_NAND + USED_FLOP, chain_record(4), 0x13,
+                            "revision bit on the wrong tie cell"),
+    "used_flop_off_chain": (USED_LAYOUT + OFF_CHAIN, USED_NAND + USED_FLOP, chain_record(3), 0x13,
+                            "flop not in a chain of the record"),
+}
+
+
+def test_spares_used_good(tmp_path):
+    import re
+    write_spares(tmp_path, USED_LAYOUT)
+    (tmp_path / "changes.txt").write_text(USED_NAND + USED_FLOP + USED_OTHER)
+    result = run_spares(tmp_path, 0x13, tmp_path / "changes.txt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert re.search(r"spare cells recorded as used\s+2\s+\n", result.stdout), result.stdout
+    assert re.search(r"spare flops linked in a chain of their clock\s+1\s+1\n", result.stdout), result.stdout
+    assert re.search(r"revision read from the connected cells\s+0x13\s+0x13\n", result.stdout), result.stdout
+    assert re.search(r"spare_00_nand2_0 +NAND2x1_ASAP7_75t_L +nand2 +1 +1.62 +nand_y\n", result.stdout), result.stdout
+
+
+@pytest.mark.parametrize("fault", sorted(USED_FAULTS))
+def test_spares_used_bad(tmp_path, fault):
+    faults, changes, record, revision, item = USED_FAULTS[fault]
+    write_spares(tmp_path, faults, record)
+    (tmp_path / "changes.txt").write_text(changes + USED_OTHER)
+    result = run_spares(tmp_path, revision, tmp_path / "changes.txt")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert f"miss: {item}:" in result.stdout, result.stdout
+
+
+def test_spares_used_without_record(tmp_path):
+    write_spares(tmp_path, USED_LAYOUT)
+    result = run_spares(tmp_path, 0x13, tmp_path / "changes.txt")
+    assert result.returncode == 1
+    assert "error: no change record" in result.stdout
