@@ -239,4 +239,5 @@ include tools/equiv.mk
 include checks.mk
 include eco/eco.mk
 include eco/eco_12.mk
+include eco/eco_13.mk
 include ci.mk

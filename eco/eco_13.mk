@@ -1,0 +1,204 @@
+# ----------------------------------------------------------------------
+# eco_13.mk
+# Release 1.3, a metal-only change on release 1.2: STATUS bit 1 and
+# revision 0x13, made from the spare cells
+# ----------------------------------------------------------------------
+
+ECO13          := $(BUILD)/eco13
+ECO13_SRC      := $(ECO13)/src
+ECO13_SYNTH    := $(ECO13)/synth
+ECO13_FLOW     := $(ECO13)/flow
+ECO13_PATCHES  := $(ECO12_PATCHES) eco/rtl_13.patch $(wildcard eco/test_13.patch)
+ECO13_RTL       = $(ECO13_SRC)/rtl/cgp_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO13_SRC)/rtl/*.sv)))
+
+.PHONY: eco13-src eco13-synth eco13-layout eco13-gds
+
+eco13-src:    $(ECO13)/design.json
+eco13-synth:  $(ECO13_SYNTH)/cgp.v
+eco13-layout: $(ECO13_FLOW)/6_eco.odb
+eco13-gds:    $(ECO13_FLOW)/6_final.gds
+
+# ----------------------------------------------------------------------
+# Patched copy of the sources
+# ----------------------------------------------------------------------
+
+# The patches of releases 1.1 and 1.2 first, then those of release 1.3
+$(ECO13_SRC)/applied: $(call stamp,$(ECO13_PATCHES) $(ECO_SOURCES))
+	rm -rf $(ECO13_SRC)
+	mkdir -p $(ECO13_SRC)
+	cp -r --parents $(ECO_SOURCES) $(ECO13_SRC)/
+	for patch in $(ECO13_PATCHES); do patch -s -p1 -d $(ECO13_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO13)/design.json: $(call stamp,eco/design_json.py) $(ECO13_SRC)/applied
+	$(PYTHON) eco/design_json.py --source $(ECO13_SRC)/design.json --root $(ECO13_SRC) --out $@
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched RTL, the netlist that equivalence reads
+# ----------------------------------------------------------------------
+
+ECO13_RTL_COPY := $(addprefix $(ECO13_SRC)/,$(wildcard rtl/*.sv) rtl/cgp_revision_cell.sv)
+
+$(ECO13_RTL_COPY): $(ECO13_SRC)/applied ;
+
+$(ECO13_SYNTH)/cgp.v: $(call stamp,$(SYNTH_SCRIPT) $(SDC) $(KIT)/release.txt $(ECO13_RTL_COPY))
+	@mkdir -p $(ECO13_SYNTH)
+	KIT_DIR=$(KIT) SYNTH_DIR=$(ECO13_SYNTH) RTL_FILES="$(ECO13_RTL)" SDC_FILE=$(SDC) \
+	    SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_RUN) > $(ECO13_SYNTH)/synth.log 2>&1 \
+	    || { tail -20 $(ECO13_SYNTH)/synth.log; exit 1; }
+	@tail -4 $(ECO13_SYNTH)/synth.log
+
+# ----------------------------------------------------------------------
+# Tests of release 1.3
+# ----------------------------------------------------------------------
+
+ECO13_SIGNOFF_CONFIG := signoff/cgp_eco13.toml
+
+.PHONY: eco13-test eco13-function eco13-faults
+
+eco13-test: $(ECO13)/design.json python-packages
+	cd $(ECO13_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
+	cd $(ECO13_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
+	cd $(ECO13_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/run_wrap.py
+	cd $(ECO13_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/mutants.py
+
+eco13-function: $(ECO13)/design.json
+	signoff run $(ECO13_SIGNOFF_CONFIG) --only lock,design,bench \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco13_function
+
+# Faults of the change, each put into a copy of the patched RTL, against
+# which the patched bench must fail (eco/faults.py lists them)
+eco13-faults: $(ECO13)/design.json
+	$(PYTHON) eco/faults.py --release 1.3 --source $(ECO13_SRC) --work $(ECO13)/faults \
+	    --report $(ECO13)/faults.txt
+
+# ----------------------------------------------------------------------
+# Layout, on the routed database of release 1.2, in metal only
+# ----------------------------------------------------------------------
+
+$(ECO13_FLOW)/6_final.def $(ECO13_FLOW)/cgp_final.v: $(ECO13_FLOW)/6_eco.odb ;
+
+$(ECO13_FLOW)/0_released.odb: $(call stamp,$(ECO12_FLOW)/6_eco.odb)
+	@mkdir -p $(ECO13_FLOW)/reports
+	cp $(ECO12_FLOW)/6_eco.odb $@
+
+# Setup slack through the read logic of release 1.2
+$(ECO13_FLOW)/read_slack.txt: $(call stamp,eco/read_slack.tcl $(FLOW_COMMON) $(ECO12_FLOW)/6_eco.odb)
+	@mkdir -p $(ECO13_FLOW)/reports
+	FLOW_DIR=$(ECO12_FLOW) SLACK_REPORT=$@ $(PNR) $(PNR_FLAGS) -log $(ECO13_FLOW)/read_slack.log \
+	    eco/read_slack.tcl > /dev/null || { tail -20 $(ECO13_FLOW)/read_slack.log; exit 1; }
+
+# Spares for each gate of the change (doc/eco_13.rst)
+$(ECO13_FLOW)/spare_map.json: $(call stamp,eco/spare_map.py eco/cone_patch.py scripts/check_spares.py \
+        scripts/gatesim.py $(ECO12_FLOW)/cgp_final.v $(ECO12_FLOW)/6_final.def $(ECO12_FLOW)/spares.json \
+        $(ECO13_FLOW)/read_slack.txt)
+	$(PYTHON) eco/spare_map.py --netlist $(ECO12_FLOW)/cgp_final.v --def $(ECO12_FLOW)/6_final.def \
+	    --plan $(ECO12_FLOW)/spares.json --lef-dir $(KIT)/lef $(addprefix --lib ,$(ECO_LIBS)) \
+	    --slack $(ECO13_FLOW)/read_slack.txt --out $@ --report $(ECO13_FLOW)/reports/spare_map.txt > /dev/null
+
+ECO13_STAGE = FLOW_DIR=$(ECO13_FLOW) ECO_SPARE_MAP=$(ECO13_FLOW)/spare_map.tcl \
+              $(PNR) $(PNR_FLAGS) -log $(ECO13_FLOW)/$(1).log eco/eco_13.tcl > /dev/null \
+              || { tail -20 $(ECO13_FLOW)/$(1).log; exit 1; }
+
+$(ECO13_FLOW)/6_patched.def: $(call stamp,eco/eco_13.tcl $(FLOW_COMMON) $(ECO13_FLOW)/spare_map.json \
+        $(ECO13_FLOW)/0_released.odb)
+	ECO13_STEP=patch $(call ECO13_STAGE,patch)
+	@grep '^ECO:' $(ECO13_FLOW)/patch.log
+
+$(ECO13_FLOW)/6_routed_changed.def: $(call stamp,$(ECO13_FLOW)/6_patched.def)
+	ECO13_STEP=route $(call ECO13_STAGE,route)
+	@grep '^ECO:\|violations' $(ECO13_FLOW)/route.log | tail -3
+
+$(ECO13_FLOW)/6_spliced.def: $(call stamp,eco/splice_def.py $(ECO13_FLOW)/6_routed_changed.def)
+	$(PYTHON) eco/splice_def.py --into $(ECO13_FLOW)/6_patched.def --routed $(ECO13_FLOW)/6_routed_changed.def \
+	    --record $(ECO13_FLOW)/reports/eco_changes.txt --out $@
+
+# The chains keep their order, so their record is that of release 1.2
+$(ECO13_FLOW)/6_eco.odb: $(call stamp,$(ECO13_FLOW)/6_spliced.def)
+	cp $(ECO13_FLOW)/6_spliced.def $(ECO13_FLOW)/6_final.def
+	cp $(ECO12_FLOW)/reports/scan_chains.txt $(ECO13_FLOW)/reports/scan_chains.txt
+	ECO13_STEP=final $(call ECO13_STAGE,final)
+
+$(ECO13_FLOW)/6_final.gds: $(call stamp,flow/stream_gds.py) $(ECO13_FLOW)/6_eco.odb
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd kit=$(KIT) \
+	    -rd def_file=$(ECO13_FLOW)/6_final.def -rd out=$@ > $(ECO13_FLOW)/stream_gds.log 2>&1 \
+	    || { tail -20 $(ECO13_FLOW)/stream_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Spare check and picture of release 1.3
+# ----------------------------------------------------------------------
+
+.PHONY: check-spares-13 eco13-picture
+
+# The plan is that of release 1.2, and the change record names the spares
+# that release 1.3 takes
+check-spares-13:
+	@mkdir -p $(ECO13)/checks
+	$(PYTHON) scripts/check_spares.py --def $(ECO13_FLOW)/6_final.def --plan $(ECO12_FLOW)/spares.json \
+	    --chains $(ECO13_FLOW)/reports/scan_chains.txt --revision 0x13 \
+	    --used $(ECO13_FLOW)/reports/eco_changes.txt --lef-dir $(KIT)/lef --report $(ECO13)/checks/spares.txt
+
+# Picture of the layout of release 1.3, with the used spares and the
+# rerouted nets drawn over the spare clusters
+eco13-picture: $(ECO13_FLOW)/6_final.gds
+	$(MAKE) picture PICTURE_DEF=$(ECO13_FLOW)/6_final.def PICTURE=$(ECO13_FLOW)/cgp.png PICTURE_SPARES=1 \
+	    PICTURE_USED=$(ECO13_FLOW)/reports/eco_changes.txt
+
+# The picture rule stamps only its script and DEF, so the record is added
+# to redraw the picture when the record alone changes
+$(ECO13_FLOW)/cgp.png: $(call stamp,$(ECO13_FLOW)/reports/eco_changes.txt)
+
+# ----------------------------------------------------------------------
+# Hand-off views of release 1.3
+# ----------------------------------------------------------------------
+
+ECO13_VIEWS       := $(ECO13)/views
+ECO13_VIEW_INPUTS := flow/views.tcl $(FLOW_COMMON) $(ECO13_FLOW)/6_eco.odb $(ECO13_VIEWS)/cgp_views.sdc \
+                     $(VIEW_MODE_SDCS)
+
+.PHONY: eco13-views eco13-views-commit
+
+eco13-views: $(addprefix $(ECO13_VIEWS)/,$(VIEW_FILES))
+
+eco13-views-commit: $(addprefix $(ECO13_VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views/1.3
+	cp $^ views/1.3/
+
+$(ECO13_VIEWS)/cgp_views.sdc: $(VIEWS)/cgp_views.sdc
+	@mkdir -p $(ECO13_VIEWS)
+	cp $< $@
+
+$(ECO13_VIEWS)/raw/cgp_ss.lib $(ECO13_VIEWS)/raw/cgp.lef $(ECO13_VIEWS)/cgp.v $(ECO13_VIEWS)/cgp.spef \
+        $(VIEW_MODES:%=$(ECO13_VIEWS)/cgp_%.sdc) &: $(call stamp,$(ECO13_VIEW_INPUTS))
+	$(call view_session,ss,$(ECO13_VIEWS),$(ECO13_FLOW))
+
+$(ECO13_VIEWS)/raw/cgp_ff.lib: $(call stamp,$(ECO13_VIEW_INPUTS)) $(ECO13_VIEWS)/cgp.spef
+	$(call view_session,ff,$(ECO13_VIEWS),$(ECO13_FLOW))
+
+$(ECO13_VIEWS)/cgp.gds: $(ECO13_FLOW)/6_final.gds
+	@mkdir -p $(ECO13_VIEWS)
+	cp $< $@
+
+$(ECO13_VIEWS)/cgp.lef: $(ECO13_VIEWS)/raw/cgp.lef
+	$(abstract_header)
+
+$(ECO13_VIEWS)/cgp_%.lib: $(ECO13_VIEWS)/raw/cgp_%.lib
+	$(liberty_header)
+
+# ----------------------------------------------------------------------
+# Own checks and sign-off of release 1.3
+# ----------------------------------------------------------------------
+
+.PHONY: eco13-own-checks eco13-signoff
+
+eco13-own-checks: $(ECO13_FLOW)/6_final.gds
+	$(MAKE) check-spares-13
+	$(MAKE) own-checks CHECKS=$(ECO13)/checks CLOCK_FLOW=$(ECO13_FLOW) XPROP_NETLIST=$(ECO13_SYNTH)/cgp.v \
+	    FINAL_NETLIST=$(ECO13_FLOW)/cgp_final.v FINAL_DEF=$(ECO13_FLOW)/6_final.def \
+	    FINAL_GDS=$(ECO13_FLOW)/6_final.gds SCAN_CHAINS=$(ECO13_FLOW)/reports/scan_chains.txt \
+	    LATENCY_BENCH=$(ECO13_SRC)/tb/cgp_tb.sv LATENCY_CASES=$(ECO13_SRC)/tests/cases/ \
+	    XPROP_BENCH=$(ECO13_SRC)/tests/xprop/reset_xprop_tb.sv \
+	    VIEWS_CHECKED=views/1.3
+
+eco13-signoff: $(ECO13)/design.json eco13-gds eco13-own-checks eco13-views
+	signoff run $(ECO13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp_eco13
