@@ -51,7 +51,7 @@ flow-check: $(FLOW)/reports/7_checks.rpt
 	    --log $(FLOW)/7_checks.log --pending signoff/pending
 
 ci: test function eco flow-check equiv early check eco-function eco-layout eco-frozen-check \
-    eco12-function eco12-layout eco12-frozen-check
+    eco12-function eco12-layout eco12-frozen-check eco13-function eco13-layout
 
 # ----------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS
@@ -61,12 +61,11 @@ ci: test function eco flow-check equiv early check eco-function eco-layout eco-f
 # with them. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-# The three releases, each on the routed database of the one before. With
-# make -j3 the sign-off runs of the three go side by side once their layouts
-# are built.
+# The four releases, each on the routed database of the one before. With
+# make -j2 two sign-off runs go side by side once their layouts are built.
 .PHONY: base-signoff
 
-signoff: base-signoff eco-signoff eco12-signoff
+signoff: base-signoff eco-signoff eco12-signoff eco13-signoff
 
 # The own checks never start a layout stage, so they follow the GDS here
 base-signoff: gds

@@ -364,10 +364,13 @@ slots at each edge, so it follows the slots one edge later, and a read
 returns the value that the bit holds in the cycle before the edge at which
 the read is performed:
 
-* A slot taken at edge L is first seen by a read performed at edge L + 2.
-* A slot freed at edge C is last seen by a read performed at edge C + 1. A
-  read performed at edge C + 2 or later returns 0 unless another slot is
-  outstanding.
+* A read performed at edge P returns 1 exactly when at least one slot was
+  outstanding after edge P - 2.
+* A slot taken at edge L is therefore first seen by a read performed at edge
+  L + 2, and a slot freed at edge C is last seen by a read performed at edge
+  C + 1.
+* A slot taken at edge P - 1 or P is not seen by that read, even when no
+  other slot is outstanding.
 * A completion with a tag that is not outstanding frees nothing and leaves
   the bit unchanged.
 * A slot freed and another taken at the same edge keep the bit at 1.

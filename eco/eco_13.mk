@@ -105,19 +105,29 @@ $(ECO13_FLOW)/6_patched.def: $(call stamp,eco/eco_13.tcl $(FLOW_COMMON) $(ECO13_
 	ECO13_STEP=patch $(call ECO13_STAGE,patch)
 	@grep '^ECO:' $(ECO13_FLOW)/patch.log
 
-$(ECO13_FLOW)/6_routed_changed.def: $(call stamp,$(ECO13_FLOW)/6_patched.def)
+# The router's own check and the antenna check of the changed nets must
+# find nothing
+$(ECO13_FLOW)/6_routed_changed.def: $(call stamp,eco/eco_13.tcl $(FLOW_COMMON) $(ECO13_FLOW)/spare_map.json \
+        $(ECO13_FLOW)/6_patched.def)
 	ECO13_STEP=route $(call ECO13_STAGE,route)
-	@grep '^ECO:\|violations' $(ECO13_FLOW)/route.log | tail -3
+	@grep '^ECO:' $(ECO13_FLOW)/route.log
+	@test -f $(ECO13_FLOW)/reports/eco_drc.rpt && test ! -s $(ECO13_FLOW)/reports/eco_drc.rpt \
+	    || { echo "eco13: router violations in $(ECO13_FLOW)/reports/eco_drc.rpt"; rm -f $@; exit 1; }
+	@grep -q '^ECO: 0 nets with antenna violations' $(ECO13_FLOW)/route.log \
+	    || { echo "eco13: antenna violations or no antenna check in $(ECO13_FLOW)/route.log"; rm -f $@; exit 1; }
 
 $(ECO13_FLOW)/6_spliced.def: $(call stamp,eco/splice_def.py $(ECO13_FLOW)/6_routed_changed.def)
 	$(PYTHON) eco/splice_def.py --into $(ECO13_FLOW)/6_patched.def --routed $(ECO13_FLOW)/6_routed_changed.def \
 	    --record $(ECO13_FLOW)/reports/eco_changes.txt --out $@
 
 # The chains keep their order, so their record is that of release 1.2
-$(ECO13_FLOW)/6_eco.odb: $(call stamp,$(ECO13_FLOW)/6_spliced.def)
+$(ECO13_FLOW)/6_eco.odb: $(call stamp,eco/eco_13.tcl $(FLOW_COMMON) $(ECO13_FLOW)/6_spliced.def \
+        $(ECO12_FLOW)/reports/scan_chains.txt)
 	cp $(ECO13_FLOW)/6_spliced.def $(ECO13_FLOW)/6_final.def
 	cp $(ECO12_FLOW)/reports/scan_chains.txt $(ECO13_FLOW)/reports/scan_chains.txt
 	ECO13_STEP=final $(call ECO13_STAGE,final)
+	@awk '/^worst slack/ {print "eco13: " $$0; if ($$4 + 0 < 0) bad = 1} END {exit bad}' $(ECO13_FLOW)/final.log \
+	    || { echo "eco13: negative slack"; rm -f $@; exit 1; }
 
 $(ECO13_FLOW)/6_final.gds: $(call stamp,flow/stream_gds.py) $(ECO13_FLOW)/6_eco.odb
 	$(KLAYOUT) -zz -r flow/stream_gds.py -rd kit=$(KIT) \

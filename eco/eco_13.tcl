@@ -165,6 +165,9 @@ if {$step eq "route"} {
     global_route -congestion_report_file $reports/eco_congestion.rpt -verbose
     detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
         -droute_end_iter $route_iterations -or_seed $seed -output_drc $reports/eco_drc.rpt -verbose 1
+
+    # The long status wire has no diode to fall back on, since no cell may be added
+    puts "ECO: [check_antennas -report_file $reports/eco_antenna.rpt] nets with antenna violations"
     write_def $results/6_routed_changed.def
 }
 

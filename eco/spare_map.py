@@ -447,6 +447,16 @@ def main():
     for rewire in rewires:
         changed.update(net for net in (rewire["old"], rewire["new"]) if net)
 
+    # The wires of every existing net of the change are taken off, so none
+    # may have wires on the held layers
+    existing = sorted(net for net in changed if def_name(net) in layout.layers or net in layout.layers)
+    on_held = [net for net in existing if layout.held(net)]
+    if on_held:
+        raise CheckError(f"nets of the change with wires on {'/'.join(HELD_LAYERS)}: {', '.join(on_held)}")
+    top_layers = {}
+    for net in existing:
+        top_layers[layout.top_layer(net)] = top_layers.get(layout.top_layer(net), 0) + 1
+
     mapping = {
         "held_layers": list(HELD_LAYERS),
         "route_layers": list(ROUTE_LAYERS),
@@ -472,7 +482,8 @@ def main():
                      f"{cell['net']} / {cell['label']}")
     over = [cell for cell in used if cell["distance_um"] > reach]
     lines.append("")
-    lines.append(f"nets of the change: {len(changed)}")
+    lines.append(f"nets of the change: {len(changed)}, {len(existing)} of them existing, by top layer: "
+                 + ", ".join(f"{layer} {count}" for layer, count in sorted(top_layers.items())))
     lines.append(f"spares beyond the reach of {reach:.1f} um: {len(over)}")
     for cell in over:
         lines.append(f"  {cell['name']} at {cell['distance_um']:.2f} um ({cell['label']})")
