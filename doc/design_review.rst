@@ -585,7 +585,128 @@ columns as section 1. The runs named in the last column are recorded in
      - A rounding of the sum of two rounded figures. The share stays 1.73%.
      - None needed
 
-4 Examined and not raised
+4 Release 1.3 change
+====================
+
+The plan of release 1.3 (``doc/eco_13.rst``), the change, the spare map's
+report and the specification of STATUS bit 1 were reviewed from those
+documents alone, without the scripts or the layout, by working the function
+through the mapped gates, the edge arithmetic and the resets, and by
+recomputing the budgets. The table lists each finding with the same columns
+as section 1. The runs named in the last column are recorded in
+``runs/r13_metal.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 54
+     - The claim that the change keeps off M6 is shown only for the 22 nets
+       that it reads. The flop's scan link, the revision net and the 12 tie
+       nets lose their wires too, and one of them on M6 would change a held
+       mask while the count of rerouted nets stays at the ceiling.
+     - Medium
+     - The map now reads the layers of all 36 existing nets of the change
+       and stops if any has a wire on M6 or above. All lie on M3 to M5.
+       Sign-off compares V5 to M9 and the base layers with release 1.2.
+     - ``make eco13-layout`` (map report), sign-off ``frozen`` (run e13a)
+   * - 55
+     - Hold is reported only at SS. Fourteen of the slot paths cross clock
+       leaves, and at FF their margin could shrink to about 11 ps.
+     - Medium
+     - Sign-off times hold at every corner and in both modes for every
+       endpoint, the new ones included.
+     - Sign-off ``slack`` (runs sl13, e13a)
+   * - 56
+     - The existing paths through the 16 slot nets and the other tapped
+       nets take new loads and are not timed by the plan.
+     - Medium
+     - The same sign-off check times every path of the layout. Its worst
+       setup and hold slacks are given in the run record against those of
+       release 1.2.
+     - Sign-off ``slack`` (runs sl13, e13a)
+   * - 57
+     - The chains keep their order, but the used flop and the read data
+       registers capture new values, so the test patterns of release 1.2
+       fail on release 1.3.
+     - Medium
+     - Stated in the plan: the chip's patterns are generated again from the
+       1.3 netlist. The project's own check shifts every chain of that
+       netlist.
+     - ``make eco13-own-checks``, scan (run L13)
+   * - 58
+     - Nothing checks the route of the changed nets before the splice, and
+       the long status wire has no antenna check and no diode to fall back
+       on.
+     - Medium
+     - The stage fails on a router marker, on an antenna violation of the
+       changed nets (checked in the route session, 0 found) or on negative
+       slack. The plan names a spare buffer as the fallback.
+     - ``make eco13-layout``, sign-off ``routing`` and ``antenna`` (run
+       e13a)
+   * - 59
+     - No equivalence check is named, and random patterns once took a
+       register's D for its Q.
+     - Medium
+     - ``make equiv-eco13`` proves the routed netlist equal to the RTL of
+       release 1.3, with the spare flop named as the RTL register.
+       Sign-off's ``equiv`` and ``rtl`` check it too.
+     - ``make equiv-eco13``, sign-off ``equiv`` (run e13a)
+   * - 60
+     - The drain wait of the firmware sequence counts six cycles for the
+       hit queue where eight are needed, leaves out the burst generator,
+       and names core cycles that firmware cannot count. No bench runs the
+       sequence.
+     - Medium
+     - The text is corrected (eight cycles, the burst generator, 28
+       ``hclk`` cycles). The wait of 64 core cycles still holds. The bound
+       stays unmeasured and is an open point.
+     - None (open point)
+   * - 61
+     - Section 3.5 said that a read at C + 2 returns 0 unless another slot
+       is outstanding. A slot taken at C + 1 is outstanding and not seen.
+     - Low
+     - Reworded: a read at edge P returns 1 exactly when a slot was
+       outstanding after edge P - 2.
+     - Testbench, STATUS tests
+   * - 62
+     - The status wire has segments of 85 and 89 um against a rule of one
+       repeater every 70 um, and its length is 298 um, not 250.
+     - Low
+     - The plan states the rule against the straight distance (276 um, four
+       repeaters) and gives the true lengths, with the 60 um tap.
+     - Stage timing (run L13), 210.8 ps of setup slack at SS
+   * - 63
+     - The estimates apply the rising drive of NAND2 and INV to NOR, AOI
+       and OAI cells, and the buffer model is not documented.
+     - Low
+     - Documented. Doubling those cells' resistance adds 51 and 17 ps to
+       the two estimates, which stay inside the window.
+     - Stage timing (run L13)
+   * - 64
+     - The hold of the register to ``read_data[1]`` is shown as not timed,
+       "not timed" in the taps table means not measured, "30 outputs and
+       the flop's QN" reads as 31 nets, and the release 1.2 spare check
+       fails on release 1.3.
+     - Low
+     - Corrected. The spare check of release 1.3 reads the change record
+       (``make check-spares-13``).
+     - ``make check-spares-13`` (run L13)
+
+The review worked the following through and found them sound: the mapped
+gates level by level against the RTL, the edge arithmetic of a slot taken,
+freed, or freed and taken at one edge, a bad completion, each reset alone
+and both together, the revision bit, the counts of spares and nets, the
+repeater beyond the reach, the scan path of the used flop, and the cases in
+which a request waits for a slot or for the output buffer during the
+firmware sequence.
+
+5 Examined and not raised
 =========================
 
 Two cases were examined and found to need no change. The update queue drops

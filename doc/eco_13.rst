@@ -95,8 +95,8 @@ taken, and otherwise the nearest. The following table gives the taps of
 ============================ ============== ========= ==========
 Signal                       Net            Top layer Slack
 ============================ ============== ========= ==========
-core_reset, inverted         net6760        M5        not timed
-busy[15:0], inverted         QN of each     M3 to M5  not timed
+core_reset, inverted         net6760        M5        not measured
+busy[15:0], inverted         QN of each     M3 to M5  not measured
                              slot
 index bit 2 or 3             _029026_       M3        93.9 ps
 index bit 4                  net1294        M4        145.9 ps
@@ -148,9 +148,11 @@ cell is added.
 5 Nets of the change
 ====================
 
-The change moves the pins of 65 nets: the 30 outputs of the used spares and
-the flop's QN net, the existing nets that they read, the tie nets from which
-their inputs come, the read term that is replaced and the revision net. The
+The change moves the pins of 65 nets: the 29 new output nets of the used
+gates, the flop's QN net, the 22 existing nets that the gates read, the 12
+tie nets from which their inputs come, and the revision net. Of these, 36
+exist on release 1.2, and the map stops if any of them has wires on M6 or
+above (15 reach M3, 16 M4 and 5 M5). The
 map counts them before the stage runs (``nets of the change``), and the
 configuration's ceiling on ``nets_rerouted`` is that count. Since every
 other net is held while these are routed (section 7), no neighbour is
@@ -159,8 +161,12 @@ rerouted.
 6 Masks
 =======
 
-The new wires are short except the status wire, which crosses 250 um of the
-strip in segments of at most 90 um. Release 1.2 routes the strip's signal
+The new wires are short except the status wire, 298 um from the register to
+the read logic in segments of 57 to 89 um, and the 60 um tap of index bit 0.
+The repeater rule places one BUFx4 for each 70 um of the straight distance
+from the register to the read logic (276 um, so four), and each takes the
+nearest free BUFx4 to its point on that line, so the segments come out
+uneven where the clusters lie off the line. Release 1.2 routes the strip's signal
 nets on M2 to M7, with M8 and M9 for the supply. M2 to M5 hold the change
 without crowding, and every existing net that the change reads or rewires
 has been chosen with its wires on M5 or below, so the change's wires never
@@ -198,15 +204,27 @@ eco13-layout`` on the routed database of release 1.2.
 4. Final. A session reads the spliced DEF and writes the database, the
    netlist and the timing reports. The GDS is streamed from the DEF.
 
+The route session also checks the antennas of the changed nets, and the
+stage fails on any router marker, any antenna violation or negative slack.
 No cell is added, removed, resized or moved, and no repair runs, since the
-timing of section 8 needs none. The chains keep their order, so their record
-is that of release 1.2.
+timing of section 8 needs none. Had a long wire broken the antenna rule, a
+free spare buffer near its far end would have split it, since no diode may
+be added. The chains keep their order, so their record is that of release
+1.2. Their capture responses change, because the used flop and the read data
+registers now capture new values, so the chip's test patterns must be
+generated again from the netlist of release 1.3.
 
 8 Timing
 ========
 
 The map estimates each new path with the Elmore model of the spare plan
-(section 4.2 of ``doc/spares.rst``). The table compares the estimates with
+(section 4.2 of ``doc/spares.rst``), with the drive resistance of a x1 gate
+for every gate, half of it for BUFx2 and a quarter for BUFx4, and fixed
+intrinsic delays of 13 ps for a gate, 8 ps for INVx1, 16 ps for a buffer
+and 81.3 ps for the flop's clock to QN. The rising output of the NOR2, AOI
+and OAI cells passes two transistors in series, so their true drive is
+weaker. Doubling their resistance adds 51 ps to the slot path and 17 ps to
+the read path, which stay inside the window. The table compares the estimates with
 the stage's own timing of the routed layout at SS (``make eco13-layout``,
 ``reports/eco_setup.rpt`` and ``eco_hold.rpt``, with the constraints' 5%
 derate).
