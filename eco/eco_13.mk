@@ -199,10 +199,18 @@ $(ECO13_VIEWS)/cgp_%.lib: $(ECO13_VIEWS)/raw/cgp_%.lib
 # Own checks and sign-off of release 1.3
 # ----------------------------------------------------------------------
 
-.PHONY: eco13-own-checks eco13-signoff
+.PHONY: eco13-own-checks eco13-signoff eco13-cells
+
+# Cells added, removed, resized and moved against release 1.2, by name,
+# master and place. It stands in for sign-off's cell figures, which count a
+# cell without nets as absent (signoff/pending).
+eco13-cells: $(ECO13_FLOW)/6_eco.odb
+	@mkdir -p $(ECO13)/checks
+	$(PYTHON) eco/frozen_cells.py --start $(ECO12_FLOW)/6_final.def --final $(ECO13_FLOW)/6_final.def \
+	    --report $(ECO13)/checks/cells.txt
 
 eco13-own-checks: $(ECO13_FLOW)/6_final.gds
-	$(MAKE) check-spares-13
+	$(MAKE) check-spares-13 eco13-cells
 	$(MAKE) own-checks CHECKS=$(ECO13)/checks CLOCK_FLOW=$(ECO13_FLOW) XPROP_NETLIST=$(ECO13_SYNTH)/cgp.v \
 	    FINAL_NETLIST=$(ECO13_FLOW)/cgp_final.v FINAL_DEF=$(ECO13_FLOW)/6_final.def \
 	    FINAL_GDS=$(ECO13_FLOW)/6_final.gds SCAN_CHAINS=$(ECO13_FLOW)/reports/scan_chains.txt \
