@@ -211,7 +211,7 @@ clears.
 ====== ========================= ====== ============= ===========================================
 Offset Name                      Access Reset         Fields
 ====== ========================= ====== ============= ===========================================
-0x000  ID                        RO     0x4347_5012   [31:8] block identifier 0x43_4750,
+0x000  ID                        RO     0x4347_5013   [31:8] block identifier 0x43_4750,
                                                       [7:0] revision (section 3.4)
 0x004  CTRL                      RW     0x0000_FF13   [0] prefetch_enable, [1] learn_enable,
                                                       [5:4] threshold, [15:8]

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # faults.py
-# Faults of the release 1.1 change, each put into a copy of the patched
-# RTL, against which the patched testbench must fail
+# Faults of the release 1.1 and 1.3 changes, each put into a copy of the
+# patched RTL, against which the patched testbench must fail
 # ----------------------------------------------------------------------
 #
-# Each fault is one edit of the patched RTL, a way in which the per-thread
-# prefetch enable could be built wrong. For each, the patched copy is
+# Each fault is one edit of the patched RTL, a way in which the change of
+# its release could be built wrong: the per-thread prefetch enable of
+# release 1.1, or STATUS bit 1 and the revision 0x13 of release 1.3
+# (--release, 1.1 by default). For each, the patched copy is
 # copied, the edit is made (its text must occur exactly once), and the
 # bench is built and run without its four-state smoke run. A fault that
 # the bench passes is a miss and makes the script exit 1, as does an edit
@@ -21,6 +23,8 @@ from pathlib import Path
 
 TABLE = "rtl/cgp_table.sv"
 REGS = "rtl/cgp_regs.sv"
+ARBITER = "rtl/cgp_arbiter.sv"
+PACKAGE = "rtl/cgp_pkg.sv"
 QUALIFY = "result_qualify <= selected_strong && cfg_prefetch_enable && cfg_thread_enable[stage3.thread];"
 
 FAULTS = {
@@ -85,6 +89,67 @@ SURVIVORS = {
 }
 
 
+# Release 1.3: STATUS bit 1, requests_outstanding, and the revision field
+OUTSTANDING = ("  always_ff @(posedge clk) begin\n"
+               "    if (reset) begin\n"
+               "      requests_outstanding <= 1'b0;\n"
+               "    end else begin\n"
+               "      requests_outstanding <= |busy;\n"
+               "    end\n"
+               "  end\n")
+
+FAULTS_13 = {
+    # The last slot is left out of the OR
+    "slot_15_left_out": [(ARBITER, "requests_outstanding <= |busy;",
+                          "requests_outstanding <= |busy[TRACKER_SLOTS-2:0];")],
+    # The first slot is left out of the OR
+    "slot_0_left_out": [(ARBITER, "requests_outstanding <= |busy;",
+                         "requests_outstanding <= |busy[TRACKER_SLOTS-1:1];")],
+    # A slot in the middle is left out of the OR
+    "slot_7_left_out": [(ARBITER, "requests_outstanding <= |busy;",
+                         "requests_outstanding <= |{busy[TRACKER_SLOTS-1:8], busy[6:0]};")],
+    # The bit is taken from the slots without its register, one edge early
+    "combinational": [(ARBITER, OUTSTANDING, "  assign requests_outstanding = |busy;\n")],
+    # A second register makes the bit one edge late
+    "one_edge_late": [(ARBITER, OUTSTANDING,
+                       "  logic outstanding_early;\n"
+                       "  always_ff @(posedge clk) begin\n"
+                       "    if (reset) begin\n"
+                       "      outstanding_early    <= 1'b0;\n"
+                       "      requests_outstanding <= 1'b0;\n"
+                       "    end else begin\n"
+                       "      outstanding_early    <= |busy;\n"
+                       "      requests_outstanding <= outstanding_early;\n"
+                       "    end\n"
+                       "  end\n")],
+    # A completion with a tag not outstanding clears the bit for one edge
+    "bad_completion_clears": [(ARBITER, "requests_outstanding <= |busy;",
+                               "requests_outstanding <= |busy && !bad_completion;")],
+    # The bit resets to 1
+    "reset_one": [(ARBITER, "      requests_outstanding <= 1'b0;",
+                   "      requests_outstanding <= 1'b1;")],
+    # The bit is read in STATUS bit 2
+    "wrong_bit": [(REGS, "read_value = {30'b0, requests_outstanding, sweep_busy};",
+                   "read_value = {29'b0, requests_outstanding, 1'b0, sweep_busy};")],
+    # Revision bit 0 left on its tie-low cell
+    "revision_12": [(PACKAGE, "localparam logic [7:0]  REVISION = 8'h13;",
+                     "localparam logic [7:0]  REVISION = 8'h12;")],
+}
+
+SURVIVORS_13 = {
+    "reset_one": "The bit is cleared again at the first edge after the core reset ends, "
+                 "because no slot can be held then. A read is performed only after "
+                 "core_reset_h, the core reset synchronized to hclk, has fallen, and an "
+                 "access that overlaps a core reset ends with ERROR, so no read returns a "
+                 "value held before that edge. The reset value is not visible at the ports.",
+}
+
+RELEASES = {
+    "1.1": (FAULTS, SURVIVORS),
+    "1.3": (FAULTS_13, SURVIVORS_13),
+}
+
+
 def copy_source(source, folder):
     if folder.exists():
         shutil.rmtree(folder)
@@ -119,12 +184,15 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the faulted copies")
     parser.add_argument("--report", required=True)
     parser.add_argument("--only", nargs="*", help="names of faults to run")
+    parser.add_argument("--release", default="1.1", choices=sorted(RELEASES),
+                        help="release whose change the faults break")
     arguments = parser.parse_args()
 
+    faults, survivors = RELEASES[arguments.release]
     source = Path(arguments.source)
     work = Path(arguments.work)
-    names = arguments.only or list(FAULTS)
-    unknown = [name for name in names if name not in FAULTS]
+    names = arguments.only or list(faults)
+    unknown = [name for name in names if name not in faults]
     if unknown:
         sys.exit(f"faults: unknown fault {' '.join(unknown)}")
 
@@ -139,7 +207,7 @@ def main():
     for name in names:
         folder = work / name
         copy_source(source, folder)
-        problem = apply(folder, FAULTS[name])
+        problem = apply(folder, faults[name])
         if problem:
             lines.append(f"{name:20s} ERROR {problem}")
             misses += 1
@@ -148,12 +216,12 @@ def main():
         if not built:
             lines.append(f"{name:20s} ERROR the faulted bench does not build, see {folder}/bench.txt")
             misses += 1
-        elif code == 0 and name in SURVIVORS:
-            lines.append(f"{name:20s} survives, as argued: {SURVIVORS[name]}")
+        elif code == 0 and name in survivors:
+            lines.append(f"{name:20s} survives, as argued: {survivors[name]}")
         elif code == 0:
             lines.append(f"{name:20s} MISSED: the bench passes")
             misses += 1
-        elif name in SURVIVORS:
+        elif name in survivors:
             lines.append(f"{name:20s} detected by {' '.join(failed)}, although listed as a survivor")
         else:
             lines.append(f"{name:20s} detected by {' '.join(failed) or 'the bench (exit ' + str(code) + ')'}")
