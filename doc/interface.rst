@@ -375,6 +375,13 @@ the read is performed:
   the bit unchanged.
 * A slot freed and another taken at the same edge keep the bit at 1.
 
+A read is performed at the same core edge as a write of the same access
+would be, the third or the fourth ``clk`` edge after the ``hclk`` edge that
+ends the access's first wait state (section 3.2), because reads and writes
+cross to the core side on one request. An access that closely follows the
+one before it stays in its first wait state until the previous handshake has
+ended, and is performed that much later.
+
 A core reset clears every slot and the bit at each edge while
 ``core_reset`` is high. An access during the core reset ends with ERROR
 (section 2.4), so the first read after a core reset returns 0 unless a slot

@@ -47,4 +47,12 @@ P2     spare flops only near ungated leaves         ECO           +4.77   0     
 st2    spare timing of P2                           timing        -       -           -       -         -    -        -          R12
 e12b   sign-off of P2 with --record                 sign-off      +9.76   -           +7.61   -         0    82,188   15,037     R12
 cln5   make -j2 signoff at c16143c, three pass      sign-off      +9.76   -           +7.61   -         0    82,188   15,037     R12
+M0     1.3 map, join after the read inverter        ECO           +4.80   0           +9.73   -         0    82,188   15,037     R13
+fr13   frozen check of M0: 15 items, cells 1 and 1  sign-off      -       -           -       -         -    -        -          R13
+M1     STATUS as a sixth term of the read AND       ECO           +4.62   0           +9.73   -         0    82,188   15,037     R13
+M2     index taps of most slack, by value alone     ECO           -904    -904        +9.73   -         0    82,188   15,037     R13
+M3     taps by support, buffered below 300 ps       ECO           +4.57   0           +9.73   -         0    82,188   15,037     R13
+eq13   equivalence of M3: no answer, then renamed   equivalence   -       -           -       -         -    -        -          R13
+L13    register in RTL polarity, OAI21 reset        ECO           +4.57   0           +9.73   -         0    82,188   15,037     R13
+sl13   slack and electrical of L13                  sign-off      +9.67   -           +7.69   -         -    -        -          R13
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

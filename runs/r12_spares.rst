@@ -247,3 +247,42 @@ of the tie nets is not checked for a tree form. The read path of each
 revision bit held at 0 is cut by the constant and not timed (its select net
 meets setup with 272 ps through the bits held at 1). The planted revision
 faults were run by hand and are not repeated by make.
+
+
+9. Targets of release 1.2
+-------------------------
+
+Release 1.2 met every target below in sign-off run ``e12b`` or, where marked,
+in its own checks (``make eco12-own-checks``). The table stood in the README
+until release 1.3.
+
+.. csv-table::
+   :header: "Target", "Limit", "Release 1.2", "Status"
+   :widths: 28, 24, 38, 10
+
+   "Core clock setup, SS, ``func``", "0.869565 ns, 26 ps uncertainty, 5% OCV", "+9.76 ps worst slack (1.1: +9.90)", "met"
+   "Hold, FF, TT and SS, both modes", "8 ps uncertainty", "+7.61 ps worst slack, FF (1.1: +10.12)", "met"
+   "Fabric clock", "2 ns, 60 ps uncertainty", "within the slack check", "met"
+   "Scan shift", "10 ns", "+3.83 ns setup at SS", "met"
+   "Port budgets, port-register skew", "at the mean clock arrival", "``sdc`` and ``clocks`` pass, port skew 12.4 ps", "met"
+   "Clock slew at registers", "60 ps at typical", "39.3 ps", "met"
+   "Slew, capacitance, fanout", "Liberty and SDC limits", "none over, worst slew 242 ps of 320", "met"
+   "Event-to-request latency, no contention", "at most 9 cycles", "6 on the patched RTL and on the routed netlist (own check)", "met"
+   "L2 requests per cycle, saturated window", "1.0", "1.000 on the RTL, 1.0 on the routed netlist (own check)", "met"
+   "Placed cells", "about 80,000", "82,188, with 2,394 spares (64,594 synthesized)", "met"
+   "Macros", "32 x 256x64, 4 x 256x34", "36 placed, 23,971.9 um2", "met"
+   "Withdrawn 256x128 shape", "0 in netlist and GDS", "0 and 0 (own check)", "met"
+   "Outline", "543.888 x 110.160 um die, fixed at RTL freeze", "unchanged, 68.8% placed", "met"
+   "Static IR drop at the assumed bump array", "at most 3% per rail", "2.28% (16.0 mV), an estimate on typical-only macro views", "met"
+   "SLVT share", "at most 32% of cells", "16.6% (own check)", "met"
+   "Signal layers", "M1 to M7, M8 and M9 power only", "none above M7", "met"
+   "DRC, router markers, LVS", "no error beyond a stock block's", "``drc``, ``routing``, ``lvs`` pass, 0 router markers", "met"
+   "Scan", "16 chains, full scan", "longest ``clk`` chain 1,614, ``hclk`` chain 73, spare flops included, all shift (own check)", "met"
+   "Equivalence", "final netlist equal to the RTL", "proved by sign-off (``equiv``, ``rtl``) and by ``make equiv-eco12``", "met"
+   "Testbench, coverage, mutants", "sign-off bars", "12 runs pass, 99.2% lines, 98.6% branches, 29 of 30 and 19 of 20 mutants caught", "met"
+   "Hand-off views", "committed LEF and Liberty equal the built ones", "``rebuilt`` passes on ``views/1.2``, port budgets held (own check)", "met"
+   "Frozen layout", "ports, pins, pin order, outline, placement, clock tree of 1.1 kept", "0 changes beyond the 199 listed cells (126 spare flops, 73 removed gates)", "met"
+   "ECO size", "ceilings derived before the stage ran", "2,404 cells added of 2,742, 73 removed of 97, 1,454 nets rerouted of 3,480", "met"
+   "Spare clusters", "every register within the 23.8 um reach", "126 clusters, worst register 22.00 um from one (``make check-spares``)", "met"
+   "Revision field", "ID bits 7:0 from the revision cells", "reads 0x12 from 8 abutting pairs (``make check-spares``, bench)", "met"
+   "Power, workload at TT", "none", "182.7 mW", "-"

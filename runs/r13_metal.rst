@@ -1,0 +1,168 @@
+R13 Release 1.3: STATUS bit 1 in metal only
+============================================
+
+Release 1.3 adds STATUS bit 1, ``requests_outstanding``, and revision 0x13
+to the routed layout of release 1.2, from its spare cells and in the metal
+layers alone (``doc/eco_13.rst``, ``doc/interface.rst`` section 3.5). The
+stage (``make eco13-gds``) ran on the database of release 1.2 that ``make
+eco12-gds`` had built from committed files (DEF ``93acd76b...``). The figures
+come from that build on this machine (15 cores, eight threads for each layout
+session), from the stage's reports under ``build/eco13/flow/reports``, and
+from the runs named in each section.
+
+1. Nets of the change and the ceiling
+-------------------------------------
+
+The ceiling on ``nets_rerouted`` in ``signoff/cgp_eco13.toml`` is the count
+of nets whose pins the spare map changes, which the map reports before the
+stage routes anything (``build/eco13/flow/reports/spare_map.txt``):
+
+.. code-block:: text
+
+   nets of the change: 65, 36 of them existing, by top layer: M3 15, M4 16, M5 5
+
+The stage's first trial runs, which debugged its sessions, came before the
+ceiling was written. The count depends on the map alone, since every net
+outside the change is held as a fixed shape while the changed nets are
+routed, and no run changed it.
+
+2. Maps and stage runs
+----------------------
+
+Five maps were laid out before the final one (``L13``). Each took under three
+minutes for the three sessions, with detailed routing of the changed nets in
+about 10 s. The table gives the stage's own timing at SS, with the
+constraints' 5% derate, of the worst path between the clocks (bounded at
+869 ps) and of the core clock.
+
+===== ======================================================== ============= ==========
+Map   Change                                                   Between the   Core clock
+                                                               clocks (ps)   setup (ps)
+===== ======================================================== ============= ==========
+1.2   the layout of release 1.2                                +55.08        +4.77
+M0    STATUS read joined after the read value's inverter,      +21.91        +4.80
+      index nets taken nearest the read logic
+M1    STATUS joined as a sixth term of the read value's AND    +21.05        +4.62
+      (``eco12_76/A``), index nets nearest
+M2    index nets of most slack, found by value alone           -904.35       +4.67
+M3    index nets of most slack with the register support test, +54.69        +4.57
+      buffered taps below 300 ps of slack
+L13   as M3, register in the RTL's polarity, next state from   +54.73        +4.57
+      OAI21 and INV on the nearest inverted reset
+===== ======================================================== ============= ==========
+
+M0 added a NOR2 and an inverter behind the read value's inverter, which sits
+at the end of the register block's worst read path, and took 49.5 ps from
+``read_data[1]``. M1 moved the join onto the AND input with the most slack
+(131.3 ps on release 1.2), but the index tap on ``net29513``, driven by an
+INVx2 on the same worst path, then slowed ``read_data[4]`` and
+``read_data[6]`` by up to 27 ps:
+
+.. code-block:: text
+
+   13.89   79.38   38.05  103.55 ^ rebuffer30883/Y (INVx2_ASAP7_75t_SL)
+   22.73  122.14   61.64  165.19 v rebuffer30884/Y (INVx2_ASAP7_75t_L)     15.65 fF on 1.2
+   12.06  164.57  116.18  281.37 ^ _068753_/Y (INVx1_ASAP7_75t_L)
+   ...
+                          21.05   slack (MET)                            read_data[4]
+
+M2 took the index nets of most slack, and random simulation matched
+``_036208_`` and ``_036212_`` to index bits 0 and 4. They are the D inputs
+of those index registers, which equal Q whenever no access loads them, and
+8,192 random patterns never load them. The path from ``hsize[2]`` through
+them missed by 904 ps. M3 added the test that a tap reads exactly the
+expected registers, and put a spare buffer beside the driver of each tapped
+net with less than 300 ps of slack, so that the net takes one input and no
+new wire. The worst path between the clocks then read as on release 1.2.
+
+3. Equivalence
+--------------
+
+``make equiv-eco13`` on M3 ended with no answer (exit 2) after 2.6 minutes:
+no relation between the registers was found, with 975 registers left without
+a partner. M3's register held the bit inverted (QN was the bit), and the
+next map kept the RTL's polarity, with the next state from two NOR2 on the
+nearest net of ``core_reset``, but its run ended the same way, and so did one
+with the resets named in the job. That map's reset net had its nearest pin
+108 um from the tracker, so L13 takes the inverted reset beside the tracker
+(``net6760``) through an OAI21 and an inverter instead. The spare flop
+keeps its layout name ``spare_001_flop_0``, which matches no RTL register.
+With the flop given the name of ``u_arbiter.requests_outstanding`` in the
+copy of the netlist that the checker reads (``tools/equiv.py --rename``, the
+flop taken from the change record), the proof passed in 26 s. A comparison
+of every register input and output of the L13 netlist with the synthesized
+1.3 netlist under 8,192 random patterns, with that flop paired to the RTL
+register, found no difference before the proof ran.
+
+4. Final layout (L13)
+---------------------
+
+The map of L13 takes 30 spares in 12 clusters: 16 for the slot OR, the next
+state and the register, 4 status repeaters, 3 index taps and 7 for the
+STATUS select and read. The register is ``spare_001_flop_0``, 6.38 um from
+the centre of the slot OR. The third status repeater lies 26.69 um from its
+point, beyond the reach of 23.8 um. The route session held 82,508 nets and
+routed the 65 changed nets with no router marker and no antenna violation:
+
+.. code-block:: text
+
+   Total wire length = 1168 um.
+   Total wire length on LAYER M2 = 170 um.
+   Total wire length on LAYER M3 = 223 um.
+   Total wire length on LAYER M4 = 601 um.
+   Total wire length on LAYER M5 = 172 um.
+   Total wire length on LAYER M6 = 0 um.
+
+The masks that change are M1 to M5 and V1 to V4 (M1 in the vias' landing
+pads), and the base layers and V5 to M9 are held. The table compares the
+stage's own timing and the own checks with release 1.2.
+
+=============================================== ============= =============
+Figure                                          Release 1.2   Release 1.3
+=============================================== ============= =============
+Setup, hold, stage timing at SS (ps)            +4.77, +12.22 +4.57, +9.73
+Worst path between the clocks (ps)              +55.08        +54.73
+Slots to the register: setup, hold at SS (ps)   -             +526.1, +47.6
+Register to ``read_data[1]``: setup at SS (ps)  -             +210.8
+Nets rerouted                                   1,039         65
+Cells added, removed, resized, moved            -             0, 0, 0, 0
+Longest ``clk`` chain, ``hclk`` chain           1,614, 73     1,614, 73
+Spares used, free                               0, 2,394      30, 2,364
+Revision read from the cells                    0x12          0x13
+Latency, L2 rate on the routed netlist          6, 1.0        6, 1.0
+=============================================== ============= =============
+
+The stage's hold figure fell from +12.22 to +9.73 ps on
+``u_event_in.head[81]``, outside the change. Release 1.2 took it from its
+routed database and release 1.3 from the database read back from the
+spliced DEF, so the two extractions differ slightly. Sign-off reads
+hold from its own extraction (section 5).
+
+The own checks (``make eco13-own-checks``) passed: scan shift through all 16
+chains, the four-state reset, the layout figures, latency and L2 rate on the
+routed netlist, the withdrawn shape, the views against the port budgets, the
+spare check with the change record (30 used spares, revision 0x13) and the
+cell count (``make eco13-cells``).
+
+5. Sign-off
+-----------
+
+``signoff run signoff/cgp_eco13.toml --only frozen`` on M0 passed all 15
+items, with every held layer and the base layers unchanged, and read:
+
+.. code-block:: text
+
+   cells_added 1, cells_removed 1, cells_resized 0, cells_moved 0, nets_rerouted 65
+
+The added and removed cell are the two halves of revision bit 0. A trial with
+the tie-low half left on a net of its own read cells_removed 0 and
+cells_added 1, so the figures leave out a cell that has no net: the tie-high
+half, unconnected on release 1.2, counts as added once the change connects
+it. The same rule explains release 1.2's count of 2,404 cells added against
+2,664 new cells in its record: its 252 spare tie cells and 8 unused revision
+halves were added without nets. Both figures stay in ``signoff/pending`` as
+tool rows, and ``make eco13-cells`` stands in for them.
+
+``signoff run signoff/cgp_eco13.toml --only slack,electrical`` (``sl13``) on
+L13 passed both groups in 11 minutes, with setup +9.67 ps at SS and hold
++7.69 ps at FF (release 1.2: +9.76 and +7.61).

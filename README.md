@@ -10,10 +10,24 @@ cells and 36 SRAM macros. Its call-graph table is rebanked on pairs of 256x64
 macros, because the current memory release withdraws the 256x128 shape
 (`doc/rebanked_table.rst`).
 
-![Floorplan of the cgp block, release 1.2, with cells coloured by unit and the spare clusters marked](doc/images/cgp_layout_1.2.png)
-*Release 1.2, drawn by `flow/picture.py` (`make eco12-picture`) with cells coloured
-by unit and each spare cluster boxed in yellow, without routing and supply mesh.
-Releases 1.0 and 1.1 are `doc/images/cgp_layout.png` and `cgp_layout_1.1.png`.*
+![Floorplan of the cgp block, release 1.3, with cells coloured by unit, the spare clusters marked and the used spares and rerouted nets drawn](doc/images/cgp_layout_1.3.png)
+*Release 1.3, drawn by `flow/picture.py` (`make eco13-picture`) with cells coloured
+by unit, free spare clusters boxed in yellow, the 30 used spares in magenta and
+the 65 rerouted nets in red, without the other routing and the supply mesh.
+Releases 1.0 to 1.2 are `doc/images/cgp_layout.png`, `cgp_layout_1.1.png` and
+`cgp_layout_1.2.png`.*
+
+## Release 1.3
+
+Release 1.3 adds STATUS bit 1, `requests_outstanding`, which reads 1 while
+an L2 request holds a tracker slot, so that firmware can stop an idle core's
+clock only when no completion can still arrive (`doc/interface.rst` section
+3.5, `doc/integration.rst` section 10), and moves the revision field to 0x13.
+It is made in metal only on the routed layout of release 1.2, from 30 of its
+spare cells (`doc/eco_13.rst`): no cell is added, moved or resized, 65 nets
+are rerouted on M2 to M5, and the masks M1 to M5 and V1 to V4 change while
+the base layers and V5 to M9 are held, as the `[frozen]` table of
+`signoff/cgp_eco13.toml` checks. @@RUNS13@@
 
 ## Release 1.2
 
@@ -21,46 +35,11 @@ Release 1.2 makes the released layout ready for changes in metal only. It
 adds 126 clusters of spare cells along the strip (2,394 cells, 1.70% of the
 standard-cell area, `doc/spares.rst`) and a revision field in ID bits 7:0,
 read from eight tie-cell pairs, so that ID reads 0x4347_5012
-(`doc/interface.rst`, section 3.4). No other function changes. The change is
-an ECO stage on the routed database of release 1.1 (`doc/eco_12.rst`), held to
-it by the `[frozen]` table of `signoff/cgp_eco12.toml`. Run `e12b` signed it
-off, and run `cln5`, one clean `make -j2 signoff` of all three releases,
-passed each of them (`runs/r12_spares.rst`, which also records the stage, the
-spare timing and what changed on the way).
+(`doc/interface.rst`, section 3.4). The change is an ECO stage on the routed
+database of release 1.1 (`doc/eco_12.rst`). Runs `e12b` and `cln5` signed it
+off (`runs/r12_spares.rst`, with its targets in section 9).
 
-## Targets
-
-Release 1.2 meets every target in sign-off run `e12b` or, where marked, in
-its own checks (`make eco12-own-checks`).
-
-| Target | Limit | Release 1.2 | Status |
-|---|---|---|---|
-| Core clock setup, SS, `func` | 0.869565 ns, 26 ps uncertainty, 5% OCV | +9.76 ps worst slack (1.1: +9.90) | met |
-| Hold, FF, TT and SS, both modes | 8 ps uncertainty | +7.61 ps worst slack, FF (1.1: +10.12) | met |
-| Fabric clock | 2 ns, 60 ps uncertainty | within the slack check | met |
-| Scan shift | 10 ns | +3.83 ns setup at SS | met |
-| Port budgets, port-register skew | at the mean clock arrival | `sdc` and `clocks` pass, port skew 12.4 ps | met |
-| Clock slew at registers | 60 ps at typical | 39.3 ps | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over, worst slew 242 ps of 320 | met |
-| Event-to-request latency, no contention | at most 9 cycles | 6 on the patched RTL and on the routed netlist (own check) | met |
-| L2 requests per cycle, saturated window | 1.0 | 1.000 on the RTL, 1.0 on the routed netlist (own check) | met |
-| Placed cells | about 80,000 | 82,188, with 2,394 spares (64,594 synthesized) | met |
-| Macros | 32 x 256x64, 4 x 256x34 | 36 placed, 23,971.9 um2 | met |
-| Withdrawn 256x128 shape | 0 in netlist and GDS | 0 and 0 (own check) | met |
-| Outline | 543.888 x 110.160 um die, fixed at RTL freeze | unchanged, 68.8% placed | met |
-| Static IR drop at the assumed bump array | at most 3% per rail | 2.28% (16.0 mV), an estimate on typical-only macro views | met |
-| SLVT share | at most 32% of cells | 16.6% (own check) | met |
-| Signal layers | M1 to M7, M8 and M9 power only | none above M7 | met |
-| DRC, router markers, LVS | no error beyond a stock block's | `drc`, `routing`, `lvs` pass, 0 router markers | met |
-| Scan | 16 chains, full scan | longest `clk` chain 1,614, `hclk` chain 73, spare flops included, all shift (own check) | met |
-| Equivalence | final netlist equal to the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv-eco12` | met |
-| Testbench, coverage, mutants | sign-off bars | 12 runs pass, 99.2% lines, 98.6% branches, 29 of 30 and 19 of 20 mutants caught | met |
-| Hand-off views | committed LEF and Liberty equal the built ones | `rebuilt` passes on `views/1.2`, port budgets held (own check) | met |
-| Frozen layout | ports, pins, pin order, outline, placement, clock tree of 1.1 kept | 0 changes beyond the 199 listed cells (126 spare flops, 73 removed gates) | met |
-| ECO size | ceilings derived before the stage ran | 2,404 cells added of 2,742, 73 removed of 97, 1,454 nets rerouted of 3,480 | met |
-| Spare clusters | every register within the 23.8 um reach | 126 clusters, worst register 22.00 um from one (`make check-spares`) | met |
-| Revision field | ID bits 7:0 from the revision cells | reads 0x12 from 8 abutting pairs (`make check-spares`, bench) | met |
-| Power, workload at TT | none | 182.7 mW | - |
+@@TARGETS@@
 
 ## Release 1.1
 
@@ -111,19 +90,21 @@ is missing (`python-packages`).
 
 | Command | Result |
 |---|---|
-| `make gds`, `make eco-gds`, `make eco12-gds` | release 1.0 (synthesis, every layout stage, its timing ECO stage and the GDS, from committed files), release 1.1 (the patched copy, its synthesis and the functional ECO on the 1.0 database, in `build/eco/`), and release 1.2 (spares and revision cells on the 1.1 database, in `build/eco12/`) |
-| `make views`, `make eco-views`, `make eco12-views` | hand-off views of each release in `build/views`, `build/eco/views` and `build/eco12/views` (the `-commit` targets copy the LEF and Liberty into `views/`, `views/1.1/` and `views/1.2/`) |
-| `make test`, `make eco-test`, `make eco12-test` | the reference model's tests, the tests of the own checks, every testbench run and the counter wrap test, for each release |
-| `make own-checks`, `make eco-own-checks`, `make eco12-own-checks` | scan shift, four-state reset, layout figures, netlist latency and L2 rate, withdrawn shape, views against the port budgets, and for release 1.2 the spares and revision cells against the plan (`make check-spares`) |
+| `make gds`, `make eco-gds`, `make eco12-gds`, `make eco13-gds` | release 1.0 (synthesis, every layout stage, its timing ECO stage and the GDS, from committed files), release 1.1 (the patched copy, its synthesis and the functional ECO on the 1.0 database, in `build/eco/`), release 1.2 (spares and revision cells on the 1.1 database, in `build/eco12/`), and release 1.3 (the spare map and the metal-only stage on the 1.2 database, in `build/eco13/`) |
+| `make views`, `make eco-views`, `make eco12-views`, `make eco13-views` | hand-off views of each release in `build/views` and `build/eco*/views` (the `-commit` targets copy the LEF and Liberty into `views/`, `views/1.1/`, `views/1.2/` and `views/1.3/`) |
+| `make test`, `make eco-test`, `make eco12-test`, `make eco13-test` | the reference model's tests, the tests of the own checks, every testbench run and the counter wrap test, for each release |
+| `make own-checks`, `make eco-own-checks`, `make eco12-own-checks`, `make eco13-own-checks` | scan shift, four-state reset, layout figures, netlist latency and L2 rate, withdrawn shape, views against the port budgets, for releases 1.2 and 1.3 the spares and revision cells against the plan (`make check-spares`, `make check-spares-13` with the used spares), and for release 1.3 the cells against release 1.2 (`make eco13-cells`) |
 | `make eco12-spare-timing` | control-endpoint slack, the spare flops' clocks and chain links, revision read paths and tie nets of release 1.2 against 1.1 |
-| `make equiv`, `make equiv-eco`, `make equiv-eco12`, `make eco-faults` | equivalence of each release's final netlist with its RTL, and the faults of the change against the patched bench |
-| `make signoff` | the whole sign-off of the three releases, after their layouts, own checks and views; with `make -j3` the three sign-off runs go side by side (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make equiv`, `make equiv-eco`, `make equiv-eco12`, `make equiv-eco13`, `make eco-faults`, `make eco13-faults` | equivalence of each release's final netlist with its RTL, and the faults of the 1.1 and 1.3 changes against the patched bench |
+| `make signoff` | the whole sign-off of the four releases, after their layouts, own checks and views; with `make -j2` two sign-off runs go side by side, which one run's 15 GB allows (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make ci`, `make flow-check`, `make correlate` | the test command that `.ci/run` calls, the flow's own bars (overflow, router markers, limits, unconstrained paths), and the layout session's timing against a sign-off run's parasitics |
 
 Make redoes a stage when the content of one of its inputs changes, and `build/`
-may be a link. CI (`make ci`) runs the tests, the function groups of the three
+may be a link. CI (`make ci`) runs the tests, the function groups of the four
 sign-off configurations, the 1.0 layout with its flow checks, early sign-off
-and equivalence, and the ECO stages of releases 1.1 and 1.2 with their
-frozen-table checks. It leaves out the GDS, the own checks, the views, the
-spare timing, the equivalence of the ECO netlists and the sign-off of the
-routed layouts, which `make signoff` and the named targets run.
+and equivalence, the ECO stages of releases 1.1 and 1.2 with their
+frozen-table checks, and the metal-only stage of release 1.3, which fails on a
+router marker, an antenna violation or negative slack. It leaves out the GDS,
+the own checks, the views, the spare timing, the equivalence of the ECO
+netlists, the faults of the changes and the sign-off of the routed layouts,
+which `make signoff` and the named targets run.
