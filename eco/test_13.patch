@@ -1,17 +1,6 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 05:01:14.056673579 +0000
-+++ b/design.json	2026-12-24 05:02:32.750825777 +0000
-@@ -66,6 +66,7 @@
-       "+test=registers",
-       "+test=resets",
-       "+test=tracker",
-+      "+test=outstanding",
-       "+test=latency",
-       "+test=workload",
-       "+test=slow_completion",
 diff -ruN a/model/cgp_model.py b/model/cgp_model.py
---- a/model/cgp_model.py	2026-12-24 05:01:14.057702284 +0000
-+++ b/model/cgp_model.py	2026-12-24 05:23:27.086694107 +0000
+--- a/model/cgp_model.py	2026-12-24 06:53:50.146398622 +0000
++++ b/model/cgp_model.py	2026-12-24 06:53:50.173493117 +0000
 @@ -154,6 +154,9 @@
      writes: list = field(default_factory=list)
      # Register value of a counter at edge 0, by name, for counters not at 0
@@ -90,8 +79,8 @@ diff -ruN a/model/cgp_model.py b/model/cgp_model.py
                  self.tracker.discard(tag)
              else:
 diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
---- a/tb/cgp_tb.sv	2026-12-24 05:01:14.056836774 +0000
-+++ b/tb/cgp_tb.sv	2026-12-24 05:56:21.142031552 +0000
+--- a/tb/cgp_tb.sv	2026-12-24 06:53:50.159978000 +0000
++++ b/tb/cgp_tb.sv	2026-12-24 06:53:52.781481023 +0000
 @@ -20,8 +20,8 @@
    localparam real WATCHDOG_NS        = 400000.0;
  
@@ -807,18 +796,23 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
  
    initial begin
      real rate;
-@@ -1334,6 +1895,8 @@
+@@ -1332,8 +1893,12 @@
+         test_registers();
+       "resets":
          test_resets();
-       "tracker":
+-      "tracker":
++      "tracker": begin
          test_tracker();
++        test_outstanding();
++      end
 +      "outstanding":
 +        test_outstanding();
        "latency": begin
          run_case("latency");
          if (worst_latency > LATENCY_LIMIT)
 diff -ruN a/tests/test_model.py b/tests/test_model.py
---- a/tests/test_model.py	2026-12-24 05:01:14.060431863 +0000
-+++ b/tests/test_model.py	2026-12-24 05:23:32.596148321 +0000
+--- a/tests/test_model.py	2026-12-24 06:53:50.153269373 +0000
++++ b/tests/test_model.py	2026-12-24 06:53:50.174563070 +0000
 @@ -217,3 +217,67 @@
      assert model.counters["HITS_DROPPED"] == 1
      assert model.counters["HITS"] == enabled.counters["HITS"] == 6
