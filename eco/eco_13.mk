@@ -77,6 +77,8 @@ eco13-faults: $(ECO13)/design.json
 # ----------------------------------------------------------------------
 
 $(ECO13_FLOW)/6_final.def $(ECO13_FLOW)/cgp_final.v: $(ECO13_FLOW)/6_eco.odb ;
+$(ECO13_FLOW)/reports/eco_changes.txt: $(ECO13_FLOW)/6_patched.def ;
+$(ECO12_FLOW)/reports/scan_chains.txt: $(ECO12_FLOW)/6_eco.odb ;
 
 $(ECO13_FLOW)/0_released.odb: $(call stamp,$(ECO12_FLOW)/6_eco.odb)
 	@mkdir -p $(ECO13_FLOW)/reports
