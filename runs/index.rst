@@ -55,4 +55,6 @@ M3     taps by support, buffered below 300 ps       ECO           +4.57   0     
 eq13   equivalence of M3: no answer, then renamed   equivalence   -       -           -       -         -    -        -          R13
 L13    register in RTL polarity, OAI21 reset        ECO           +4.57   0           +9.73   -         0    82,188   15,037     R13
 sl13   slack and electrical of L13                  sign-off      +9.67   -           +7.69   -         -    -        -          R13
+e13p   layout groups of L13, cell figures open      sign-off      +9.67   -           +7.69   -         0    82,188   15,037     R13
+e13f   function groups of L13, 12 runs              sign-off      -       -           -       -         -    -        -          R13
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

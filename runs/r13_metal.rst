@@ -166,3 +166,91 @@ tool rows, and ``make eco13-cells`` stands in for them.
 ``signoff run signoff/cgp_eco13.toml --only slack,electrical`` (``sl13``) on
 L13 passed both groups in 11 minutes, with setup +9.67 ps at SS and hold
 +7.69 ps at FF (release 1.2: +9.76 and +7.61).
+
+The layout groups ran in ``e13p`` (``signoff run signoff/cgp_eco13.toml
+--only`` every check but the function groups and ``record``) on L13 in 42
+minutes. All 23 that ran passed (``antenna`` and ``levels`` have nothing to
+judge), and ``goals`` failed on the two open cell figures and on the bench
+figures, which only the function groups measure:
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 316 s
+   PASS  equiv        6 of 6 items passed, 567 s
+   PASS  drc          3 of 3 items passed, 2514 s
+   fail cells_added: 1 (at most 0) [open: tool: ...]
+   fail cells_removed: 1 (at most 0) [open: tool: ...]
+   SIGNOFF FAIL cgp-eco13 (not signed off): 23 passed; failed: goals; ...
+
+The first run of the function groups failed ``design``, because the bench's
+new STATUS run made 13 runs where at most 12 are allowed. The STATUS tests
+now run within ``+test=tracker``, and the second run ``e13f`` passed lock,
+design, bench, coverage, mutants and gatesim. The figures against release
+1.2 are:
+
+=============================================== ============= =============
+Figure                                          1.2 (e12b)    1.3 (e13p/f)
+=============================================== ============= =============
+Setup, SS ``func`` (ps)                         +9.76         +9.67
+Hold, worst corner (ps)                         +7.61 (FF)    +7.69 (FF)
+Port skew, ``clk`` (ps)                         12.4          12.4
+Clock slew at registers, TT (ps)                39.3          39.3
+Worst slew (ps, limit 320)                      242           281
+IR drop, VDD                                    2.28%         2.28%
+Power, workload at TT (mW)                      182.7         182.6
+Cells added, removed (sign-off's figures)       2,404, 73     1, 1 (open)
+Nets rerouted                                   1,454         65 (ceiling 65)
+Frozen items changed                            0             0 of 15
+Lines, branches covered                         99.2%, 98.6%  99.2%, 98.6%
+Mutants caught, all and control                 29/30, 19/20  29/30, 19/20
+=============================================== ============= =============
+
+The worst slew moved to ``spare_067_nor2_0/B``, the STATUS select's tap on
+``net29514``. That net had 754.7 ps of slack, so the map did not buffer it,
+and its new branch of about 50 um loads an INVx3.
+
+6. Bench and faults
+-------------------
+
+``eco/test_13.patch`` holds every STATUS read to the rule of section 3.5,
+from the slots that the bench sees at the ports, and adds the STATUS tests
+to the tracker run: taken, freed, and freed and taken at one edge, each tag
+alone and all 16, bad completions, writes to STATUS, and the first read
+after a core reset, a fabric reset and both. The tracker run of ``make
+eco13-test`` checked 185 STATUS reads, each with bit 1 known. The model
+gained the bit and five tests, and making its bit one edge early fails three
+of them.
+
+``make eco13-faults`` ran nine faults of the change in 22 minutes, each in a
+copy of the patched RTL, when the STATUS tests were still a run of their own:
+
+============================================ ==============================
+Fault                                        Result
+============================================ ==============================
+slot 15, slot 0 or slot 7 left out of the OR each fails the STATUS tests
+bit taken combinationally, one edge early    fails the STATUS tests
+one edge late                                fails registers, resets, the
+                                             STATUS tests and five replays
+bad completion clears the bit                fails the STATUS tests
+bit in STATUS bit 2                          fails all 13 runs
+REVISION 0x12                                fails smoke, registers, resets
+reset value 1                                passes (listed miss)
+============================================ ==============================
+
+The reset value cannot be seen at the ports. The bit is cleared at the
+first edge after the core reset ends, and a read is performed only after
+the synchronized core reset has fallen, since an access during it ends
+with ERROR. The fault stays listed as a survivor with that argument.
+
+7. What was not checked
+-----------------------
+
+The wait of the firmware sequence (integration notes, section 10) is derived
+from the specification and is not run by a bench. The bench assumes that a
+read is performed at the edge that a write of the same access would be,
+which the interface specification now states, and waits six ``hclk`` cycles
+between STATUS reads so that no read follows a handshake still in progress.
+The scan capture of the used flop is not simulated, and the chip's test
+patterns are not part of the block. The route of the changed nets was
+checked by the router, by the antenna check of its session and by
+sign-off's ``drc`` on 132 of 660 windows, as for every release.

@@ -27,7 +27,9 @@ It is made in metal only on the routed layout of release 1.2, from 30 of its
 spare cells (`doc/eco_13.rst`): no cell is added, moved or resized, 65 nets
 are rerouted on M2 to M5, and the masks M1 to M5 and V1 to V4 change while
 the base layers and V5 to M9 are held, as the `[frozen]` table of
-`signoff/cgp_eco13.toml` checks. @@RUNS13@@
+`signoff/cgp_eco13.toml` checks. Runs `e13p` and `e13f` signed off its layout and function groups, with
+the two cell figures open as a fault of the sign-off command, and the record
+is `runs/r13_metal.rst`.
 
 ## Release 1.2
 
@@ -39,7 +41,41 @@ read from eight tie-cell pairs, so that ID reads 0x4347_5012
 database of release 1.1 (`doc/eco_12.rst`). Runs `e12b` and `cln5` signed it
 off (`runs/r12_spares.rst`, with its targets in section 9).
 
-@@TARGETS@@
+## Targets
+
+Release 1.3 meets every target below in sign-off runs `e13p` (the layout
+groups) and `e13f` (the function groups), or, where marked, in its own checks
+(`make eco13-own-checks`), except the two cell figures that sign-off
+miscounts, which stay open as tool rows in `signoff/pending`.
+
+| Target | Limit | Release 1.3 | Status |
+|---|---|---|---|
+| Core clock setup, SS, `func` | 0.869565 ns, 26 ps uncertainty, 5% OCV | +9.67 ps worst slack (1.2: +9.76) | met |
+| Hold, FF, TT and SS, both modes | 8 ps uncertainty | +7.69 ps worst slack, FF (1.2: +7.61) | met |
+| Fabric clock | 2 ns, 60 ps uncertainty | within the slack check | met |
+| Scan shift | 10 ns | +3.83 ns setup at SS | met |
+| Port budgets, port-register skew | at the mean clock arrival | `sdc` and `clocks` pass, port skew 12.4 ps | met |
+| Clock slew at registers | 60 ps at typical | 39.3 ps | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over, worst slew 281 ps of 320, on the new index tap `spare_067_nor2_0/B` (1.2: 242) | met |
+| Event-to-request latency, no contention | at most 9 cycles | 6 on the patched RTL and on the routed netlist (own check) | met |
+| L2 requests per cycle, saturated window | 1.0 | 1.000 on the RTL, 1.0 on the routed netlist (own check) | met |
+| Placed cells | about 80,000 | 82,188, unchanged, 30 spares now used | met |
+| Macros | 32 x 256x64, 4 x 256x34 | 36 placed, 23,971.9 um2 | met |
+| Withdrawn 256x128 shape | 0 in netlist and GDS | 0 and 0 (own check) | met |
+| Outline | 543.888 x 110.160 um die, fixed at RTL freeze | unchanged | met |
+| Static IR drop at the assumed bump array | at most 3% per rail | 2.28% (16.0 mV), an estimate on typical-only macro views | met |
+| Signal layers | M1 to M7, M8 and M9 power only | none above M7; the change's wires on M2 to M5 | met |
+| DRC, router markers, LVS | no error beyond a stock block's | `drc`, `routing`, `lvs` pass, 0 router markers | met |
+| Scan | 16 chains, full scan | longest `clk` chain 1,614, `hclk` chain 73, used flop in its chain, all shift (own check) | met |
+| Equivalence | final netlist equal to the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv-eco13` | met |
+| Testbench, coverage, mutants | sign-off bars | 12 runs pass, 99.2% lines, 98.6% branches, 29 of 30 and 19 of 20 mutants caught | met |
+| Faults of the change | each fails the bench | 8 of 9 fail; reset value 1 is not visible at the ports (`make eco13-faults`) | listed miss |
+| Hand-off views | committed LEF and Liberty equal the built ones | `rebuilt` passes on `views/1.3`, port budgets held (own check) | met |
+| Metal only | base layers, placement, clock tree, pins and outline of 1.2 kept | 0 changes in 15 frozen items; masks M1 to M5 and V1 to V4 change, V5 to M9 held | met |
+| ECO size | 0 cells added, removed, resized, moved; nets rerouted within the map's count | 0, 0, 0, 0 by `make eco13-cells`; 65 nets of 65 | met |
+| ECO size, sign-off's cell figures | as above | cells_added 1 and cells_removed 1 for the revision pair of bit 0, which sign-off counts as absent without nets | open, tool |
+| STATUS bit 1 and revision | spec section 3.5, ID 0x4347_5013 | bench (`+test=tracker`), spare check reads 0x13 | met |
+| Power, workload at TT | none | 182.6 mW | - |
 
 ## Release 1.1
 
@@ -63,7 +99,13 @@ RTL freeze is at commit `8c17db0`. Releases are named by commit, without tags.
 
 ## Open points
 
-None of these is a sign-off item.
+Two items of release 1.3 are open in `signoff/pending`, both faults of the
+sign-off command: its `cells_added` and `cells_removed` figures read 1 each
+for the revision pair of bit 0, because they count a cell without nets as
+absent, so the tie-high cell that 1.2 left unconnected counts as added once
+the change connects it. `make eco13-cells` stands in and finds no cell added,
+removed, resized or moved, and `[frozen]` placement and base layers pass.
+None of the points below is a sign-off item.
 
 - The SRAM macros have typical-only views, so macro timing, power and drop are estimates. The worst setup path of both releases runs through a filter macro.
 - The bump array is assumed and must be confirmed by the chip's bump plan (`doc/integration.rst`).
@@ -72,7 +114,12 @@ None of these is a sign-off item.
 - The first global route of the routing stage of release 1.0, used only for repair's estimates, still ends with 2 overflowed edges, while the routes that detailed routing follows end with none.
 - The spare flops of release 1.2 lengthen the longest `clk` chain to 1,614 flip-flops (1,588 in release 1.0, 1,595 in 1.1), so one load takes 1,614 shift cycles.
 - The gated stacks at the east end have no spare flop within the reach, since spare flops take only ungated clock leaves. A metal fix there that needs a flop uses one up to 79 um away, or the base layers.
-- The read path of each revision bit held at 0 is cut by the constant and not timed. A later release that flips a bit times that path at its own sign-off.
+- The read path of each revision bit held at 0 (bits 2, 3, 5, 6 and 7 of 0x13) is cut by the constant and not timed. Bit 0's select path is timed from release 1.3 on (212.5 ps of setup slack in the stage's timing).
+- STATUS bit 1's reset value cannot be seen at the ports, since no read is performed while the core reset holds it, so the fault that resets it to 1 passes the bench (`make eco13-faults`).
+- The wait of 64 core cycles in the firmware sequence before the core clock is stopped is derived from the specification, and no bench runs the sequence.
+- Release 1.3's used flop and read registers capture new values in scan, so the chip's test patterns must be generated again from its netlist.
+- The index taps of release 1.3 buffer only nets with less than 300 ps of slack, and the unbuffered tap on `net29514` now has the block's worst slew, 281 ps of 320 at SS.
+- The equivalence proof of release 1.3 needs the used spare flop named as its RTL register (`tools/equiv.py --rename`), since the checker found no relation between the registers without it.
 - The dont-touch marks of the spares and revision cells live in the database, which the DEF does not carry, so no check reads them.
 - The bench sees only the ports, so it cannot tell a design that performs a CTRL write at the third core edge after the first wait state from one that performs it at the fourth. The specification allows both.
 - Two sign-off mutants of release 1.0 survive with written arguments (`runs/r08_mutants.rst`). Release 1.1's sign-off leaves the same two alive, as mutants 15 and 111, and `make eco-test` runs the wrap test that kills mutant 111.
