@@ -207,7 +207,7 @@ Mutants caught, all and control                 29/30, 19/20  29/30, 19/20
 
 The worst slew moved to ``spare_067_nor2_0/B``, the STATUS select's tap on
 ``net29514``. That net had 754.7 ps of slack, so the map did not buffer it,
-and its new branch of about 50 um loads an INVx3.
+and its driver, an INVx3, now also drives the branch to the STATUS select.
 
 6. Bench and faults
 -------------------
