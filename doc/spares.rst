@@ -332,6 +332,16 @@ included, or if any item below does not hold:
   levels of combinational cells, and the D pin of no other ``read_data``
   bit.
 
+A later release that uses spares passes its change record with ``--used``
+(``make check-spares-13`` for release 1.3). The spares that the record's
+``used_spare`` lines name are then exempt from the tie and open-output
+rules. Each must instead have every input driven and at least one load, on
+the net and with the master that the record gives, and a used flop must
+stay in its chain, where its QN may drive logic besides the next SI. A spare
+that drives a load without a record line fails, as does a recorded spare
+outside the plan, and every other spare is checked as above. A revision cell
+counts as read only where its net has a load.
+
 The limit on the spread of a cluster is derived from the plan. A centre is
 kept only where the free area within 3.24 um holds four clusters, and the
 stage fills the free sites nearest the centre first, so every cell is
