@@ -73,7 +73,7 @@ $(CHECKS)/clock_%.rpt: FORCE
 
 check-scan: $(call check_inputs,$(SCAN_NETLIST))
 	$(PYTHON) scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	    --report $(CHECKS)/scan.txt
+	    --work $(CHECKS)/scan --report $(CHECKS)/scan.txt
 
 check-xprop: $(call check_inputs,$(XPROP_NETLIST) $(XPROP_FINAL))
 	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) scripts/check_xprop.py --netlist $(XPROP_NETLIST) \

@@ -49,7 +49,7 @@ def build_cell_models(out_dir):
 
     # Liberty gives the clock gates no function, so tb/models stands in for them
     own = {path.stem for path in OWN_MODELS}
-    raw = out_dir / "liberty_cells.v"
+    raw = out_dir / f"liberty_cells.{os.getpid()}.v"
     script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in libraries)
     script += f"write_verilog -noattr {raw}"
     yosys = shlex.split(os.environ.get("YOSYS", "yosys"))
@@ -67,7 +67,12 @@ def build_cell_models(out_dir):
             kept.append(match.group(0))
     for cell in physical_cells(names | own):
         kept.append(f"module {cell}();\nendmodule\n")
-    target.write_text("// cell models from Liberty\n" + "".join(kept))
+    # Checks of several releases may build the models at once, so each
+    # writes its own copy and renames it into place
+    partial = out_dir / f"asap7_cells.{os.getpid()}.v"
+    partial.write_text("// cell models from Liberty\n" + "".join(kept))
+    os.replace(partial, target)
+    raw.unlink()
     return target
 
 
