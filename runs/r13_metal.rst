@@ -97,8 +97,8 @@ register, found no difference before the proof ran.
 4. Final layout (L13)
 ---------------------
 
-The map of L13 takes 30 spares in 12 clusters: 16 for the slot OR, the next
-state and the register, 4 status repeaters, 3 index taps and 7 for the
+The map of L13 takes 30 spares in 12 clusters: 17 for the slot OR, the next
+state and the register, 4 status repeaters, 3 index taps and 6 for the
 STATUS select and read. The register is ``spare_001_flop_0``, 6.38 um from
 the centre of the slot OR. The third status repeater lies 26.69 um from its
 point, beyond the reach of 23.8 um. The route session held 82,508 nets and
@@ -112,6 +112,45 @@ routed the 65 changed nets with no router marker and no antenna violation:
    Total wire length on LAYER M4 = 601 um.
    Total wire length on LAYER M5 = 172 um.
    Total wire length on LAYER M6 = 0 um.
+
+The map's spares of L13 (``build/eco13/flow/reports/spare_map.txt``), each
+with its distance from the ideal place of its gate, are listed below.
+
+====================== ========= ======== ========= =======================================
+Spare                  Master    Function Distance  Role
+                                          (um)
+====================== ========= ======== ========= =======================================
+spare_001_nand2_0      NAND2x1   nand2         0.59 slot OR level 1
+spare_001_aoi22_0      AOI22x1   nand2         2.08 slot OR level 1
+spare_001_nand2_1      NAND2x1   nand2         2.46 slot OR level 1
+spare_001_aoi21_0      AOI21x1   nand2         1.08 slot OR level 1
+spare_010_nand2_0      NAND2x1   nand2         6.91 slot OR level 1
+spare_010_nand2_1      NAND2x1   nand2         9.64 slot OR level 1
+spare_010_aoi21_0      AOI21x1   nand2         9.96 slot OR level 1
+spare_006_nand2_1      NAND2x1   nand2         5.78 slot OR level 1
+spare_001_nor2_0       NOR2x1    nor2          2.59 slot OR level 2
+spare_001_nor2_1       NOR2x1    nor2          0.86 slot OR level 2
+spare_010_nor2_1       NOR2x1    nor2          7.52 slot OR level 2
+spare_006_nor2_1       NOR2x1    nor2          9.46 slot OR level 2
+spare_006_nand2_0      NAND2x1   nand2         7.30 slot OR level 3
+spare_005_aoi21_0      AOI21x1   nand2        12.51 slot OR level 3
+spare_001_oai21_0      OAI21x1   oai21         4.52 next state inverted, 1 in reset
+spare_001_inv_1        INVx1     inv           4.38 next state
+spare_001_flop_0       SDFHx1    flop          6.38 requests_outstanding
+spare_072_buf_0        BUFx2     tap           4.08 tap of index bit 2 or 3
+spare_071_buf4_0       BUFx4     tap           4.16 tap of index bit 4
+spare_079_buf4_0       BUFx4     tap           1.19 tap of index bit 0
+spare_001_buf4_0       BUFx4     buf           5.27 status wire repeater 1
+spare_031_buf4_0       BUFx4     buf           9.02 status wire repeater 2
+spare_048_buf4_0       BUFx4     buf          26.69 status wire repeater 3
+spare_057_buf4_0       BUFx4     buf          20.27 status wire repeater 4
+spare_067_nor2_1       NOR2x1    nor2          4.10 index bits 4:2 all 0
+spare_067_nor2_0       NOR2x1    nor2          4.97 index bits 1:0 are 10
+spare_067_aoi21_0      AOI21x1   nand2         2.92 STATUS not selected
+spare_068_nor2_0       NOR2x1    nor2          5.45 STATUS bit 1 read
+spare_067_inv_2        INVx1     inv           3.21 read term, inverted
+spare_068_nor2_1       NOR2x1    nor2          5.51 read term with STATUS bit 1
+====================== ========= ======== ========= =======================================
 
 The masks that change are M1 to M5 and V1 to V4 (M1 in the vias' landing
 pads), and the base layers and V5 to M9 are held. The table compares the
