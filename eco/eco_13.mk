@@ -211,7 +211,7 @@ eco13-cells: $(ECO13_FLOW)/6_eco.odb
 	$(PYTHON) eco/frozen_cells.py --start $(ECO12_FLOW)/6_final.def --final $(ECO13_FLOW)/6_final.def \
 	    --report $(ECO13)/checks/cells.txt
 
-eco13-own-checks: $(ECO13_FLOW)/6_final.gds
+eco13-own-checks: $(ECO13_FLOW)/6_final.gds $(ECO13_SYNTH)/cgp.v
 	$(MAKE) check-spares-13 eco13-cells
 	$(MAKE) own-checks CHECKS=$(ECO13)/checks CLOCK_FLOW=$(ECO13_FLOW) XPROP_NETLIST=$(ECO13_SYNTH)/cgp.v \
 	    FINAL_NETLIST=$(ECO13_FLOW)/cgp_final.v FINAL_DEF=$(ECO13_FLOW)/6_final.def \
@@ -220,5 +220,5 @@ eco13-own-checks: $(ECO13_FLOW)/6_final.gds
 	    XPROP_BENCH=$(ECO13_SRC)/tests/xprop/reset_xprop_tb.sv \
 	    VIEWS_CHECKED=views/1.3
 
-eco13-signoff: $(ECO13)/design.json eco13-gds eco13-own-checks eco13-views
+eco13-signoff: $(ECO13)/design.json $(ECO13_SYNTH)/cgp.v eco13-gds eco13-own-checks eco13-views
 	signoff run $(ECO13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp_eco13
