@@ -260,8 +260,9 @@ eco13-test`` checked 185 STATUS reads, each with bit 1 known. The model
 gained the bit and five tests, and making its bit one edge early fails three
 of them.
 
-``make eco13-faults`` ran nine faults of the change in 22 minutes, each in a
-copy of the patched RTL, when the STATUS tests were still a run of their own:
+``make eco13-faults`` ran nine faults of the change, each in a copy of the
+patched RTL, first in 22 minutes when the STATUS tests were still a run of
+their own, and again in 32 minutes on the committed bench:
 
 ============================================ ==============================
 Fault                                        Result
@@ -270,7 +271,8 @@ slot 15, slot 0 or slot 7 left out of the OR each fails the STATUS tests
 bit taken combinationally, one edge early    fails the STATUS tests
 one edge late                                fails registers, resets, the
                                              STATUS tests and five replays
-bad completion clears the bit                fails the STATUS tests
+bad completion clears the bit                failed the separate run; passes
+                                             the committed bench (listed miss)
 bit in STATUS bit 2                          fails all 13 runs
 REVISION 0x12                                fails smoke, registers, resets
 reset value 1                                passes (listed miss)
@@ -280,6 +282,15 @@ The reset value cannot be seen at the ports. The bit is cleared at the
 first edge after the core reset ends, and a read is performed only after
 the synchronized core reset has fallen, since an access during it ends
 with ERROR. The fault stays listed as a survivor with that argument.
+
+The fault that clears the bit for one edge after a bad completion was caught
+by the separate run only because one of its injected tags there equalled
+the held tag, which is a true completion. Every STATUS read of the bench
+starts after its settle wait of six ``hclk`` cycles, which ends after the
+injected completion, so no read is performed at the one edge that the fault
+clears. Sweeps of 24 and 48 injection points did not reach it either. The
+fault is listed as a miss in ``eco/faults.py``, and a read placed on that
+edge is still to be written.
 
 7. What was not checked
 -----------------------

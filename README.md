@@ -69,7 +69,7 @@ miscounts, which stay open as tool rows in `signoff/pending`.
 | Scan | 16 chains, full scan | longest `clk` chain 1,614, `hclk` chain 73, used flop in its chain, all shift (own check) | met |
 | Equivalence | final netlist equal to the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv-eco13` | met |
 | Testbench, coverage, mutants | sign-off bars | 12 runs pass, 99.2% lines, 98.6% branches, 29 of 30 and 19 of 20 mutants caught | met |
-| Faults of the change | each fails the bench | 8 of 9 fail; reset value 1 is not visible at the ports (`make eco13-faults`) | listed miss |
+| Faults of the change | each fails the bench | 7 of 9 fail (`make eco13-faults`); reset value 1 is not visible at the ports, and a bit cleared for the one edge after a bad completion is not sampled by any read | 2 listed misses |
 | Hand-off views | committed LEF and Liberty equal the built ones | `rebuilt` passes on `views/1.3`, port budgets held (own check) | met |
 | Metal only | base layers, placement, clock tree, pins and outline of 1.2 kept | 0 changes in 15 frozen items; masks M1 to M5 and V1 to V4 change, V5 to M9 held | met |
 | ECO size | 0 cells added, removed, resized, moved; nets rerouted within the map's count | 0, 0, 0, 0 by `make eco13-cells`; 65 nets of 65 | met |
@@ -116,6 +116,7 @@ None of the points below is a sign-off item.
 - The gated stacks at the east end have no spare flop within the reach, since spare flops take only ungated clock leaves. A metal fix there that needs a flop uses one up to 79 um away, or the base layers.
 - The read path of each revision bit held at 0 (bits 2, 3, 5, 6 and 7 of 0x13) is cut by the constant and not timed. Bit 0's select path is timed from release 1.3 on (212.5 ps of setup slack in the stage's timing).
 - STATUS bit 1's reset value cannot be seen at the ports, since no read is performed while the core reset holds it, so the fault that resets it to 1 passes the bench (`make eco13-faults`).
+- The fault that clears STATUS bit 1 for the one edge after a bad completion also passes: every STATUS read of the bench starts after its settle wait, so none is performed at that edge. A read placed on that edge is still to be written.
 - The wait of 64 core cycles in the firmware sequence before the core clock is stopped is derived from the specification, and no bench runs the sequence.
 - Release 1.3's used flop and read registers capture new values in scan, so the chip's test patterns must be generated again from its netlist.
 - The index taps of release 1.3 buffer only nets with less than 300 ps of slack, and the unbuffered tap on `net29514` now has the block's worst slew, 281 ps of 320 at SS.
