@@ -57,4 +57,5 @@ L13    register in RTL polarity, OAI21 reset        ECO           +4.57   0     
 sl13   slack and electrical of L13                  sign-off      +9.67   -           +7.69   -         -    -        -          R13
 e13p   layout groups of L13, cell figures open      sign-off      +9.67   -           +7.69   -         0    82,188   15,037     R13
 e13f   function groups of L13, 12 runs              sign-off      -       -           -       -         -    -        -          R13
+cln6   clean make -j2 signoff, 1.3 open on goals   sign-off      +9.67   -           +7.69   -         0    82,188   15,037     R13
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

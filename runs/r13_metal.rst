@@ -292,7 +292,42 @@ clears. Sweeps of 24 and 48 injection points did not reach it either. The
 fault is listed as a miss in ``eco/faults.py``, and a read placed on that
 edge is still to be written.
 
-7. What was not checked
+7. Clean run and CI
+-------------------
+
+Run ``cln6`` was ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean
+clone with an empty ``build/``, in two parts. The first, at ``452f3d7``,
+rebuilt all four layouts and printed
+
+.. code-block:: text
+
+   SIGNOFF PASS cgp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS cgp-eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+then stopped at the four-state check of release 1.3, which reads the
+synthesized 1.3 netlist that no target had built. After that dependency was
+added (``f19a2b1``), ``make -j2 eco12-signoff eco13-signoff
+SIGNOFF_FLAGS=--record`` continued in the same build and printed
+
+.. code-block:: text
+
+   SIGNOFF PASS cgp-eco12: 29 passed; not applicable: lock, antenna, levels, faults, record
+   SIGNOFF OPEN cgp-eco13 (not signed off): 28 passed; open: goals; not applicable: lock, antenna, levels, faults, record
+
+and exited 0. ``goals`` is open only on the two cell figures of
+``signoff/pending``. The DEFs of all four releases were byte for byte those
+of the working build (1.3: ``1b25b622...``), every own check of the four
+layouts passed, and ``--record`` wrote the 16 rows of ``cgp-eco13`` to
+``runs/signoff.csv``. ``lock`` had nothing to compare in the clone's folder.
+An earlier start at ``66e2125`` failed the scan checks of releases 1.0 and
+1.1, which shared one work folder under ``make -j2``, and ``452f3d7`` gave
+each release its own.
+
+CI (``.ci/run`` from a clean clone of ``66e2125``, with an empty ``build/``
+and HOME) passed in 16 min 57 s, with the function groups and the stage of
+release 1.3.
+
+8. What was not checked
 -----------------------
 
 The wait of the firmware sequence (integration notes, section 10) is derived

@@ -47,3 +47,19 @@ cgp-eco12,setup_slack_ns,0.009759
 cgp-eco12,synth_cells,64594
 cgp-eco12,timed_endpoints,101318
 cgp-eco12,wire_length_um,1.06893e+06
+cgp-eco13,bench_event_to_request_cycles,6
+cgp-eco13,bench_l2_requests_per_cycle,1
+cgp-eco13,bench_l2_requests_per_cycle_slow_completion,0.889
+cgp-eco13,cell_area_um2,15037.4
+cgp-eco13,core_area_um2,57107.9
+cgp-eco13,die_area_um2,59914.7
+cgp-eco13,excepted_endpoints,2244
+cgp-eco13,exceptions,14
+cgp-eco13,hold_slack_ns,0.007689
+cgp-eco13,max_delays_ns,14.869
+cgp-eco13,period_ns,0.869565
+cgp-eco13,power_mw,182.6
+cgp-eco13,setup_slack_ns,0.009672
+cgp-eco13,synth_cells,62808
+cgp-eco13,timed_endpoints,101320
+cgp-eco13,wire_length_um,1.06969e+06

@@ -27,9 +27,10 @@ It is made in metal only on the routed layout of release 1.2, from 30 of its
 spare cells (`doc/eco_13.rst`): no cell is added, moved or resized, 65 nets
 are rerouted on M2 to M5, and the masks M1 to M5 and V1 to V4 change while
 the base layers and V5 to M9 are held, as the `[frozen]` table of
-`signoff/cgp_eco13.toml` checks. Runs `e13p` and `e13f` signed off its layout and function groups, with
-the two cell figures open as a fault of the sign-off command, and the record
-is `runs/r13_metal.rst`.
+`signoff/cgp_eco13.toml` checks. Runs `e13p`, `e13f` and the clean run `cln6` of all four releases gave
+SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for 1.3, open only on
+two cell figures that the sign-off command miscounts (below); the record is
+`runs/r13_metal.rst`.
 
 ## Release 1.2
 
