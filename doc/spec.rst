@@ -20,6 +20,12 @@ cells and 36 SRAM macros: 32 ``fakeram_256x64`` for the call-graph table and 4
 pairs of 256x64 macros with the same latency, as described in the note on the
 rebanked table.
 
+Release 2.0 is a 1.25 GHz grade of release 1.3. Its core clock has a period
+of 0.8 ns at the same corner and uncertainties, and its ports, registers and
+behaviour at every port are those of release 1.3, cycle for cycle. It keeps
+the outline, pin shapes, pin order and macro set, so that it takes the same
+place on the chip. Section 12 gives the budgets of both grades.
+
 The port signals and the register map are given in the interface
 specification.
 
@@ -878,6 +884,25 @@ output buffer's pop. The tightest input is ``l2_done_valid`` with
 ``l2_done_tag``, whose 408.565 ps must hold the tag decode, the lowest-free
 search over 16 slots and the load of the output buffer's tag field.
 
+The 1.25 GHz grade keeps each core-clock port's share of the period, since
+the branch unit, the instruction cache and the L2 interface move to the same
+grade. The AHB and scan budgets are those of the unchanged fabric and shift
+clocks. The table gives both grades in ps.
+
+=========================================== ========== ========= ========== =========
+Path                                        External   Left      External   Left
+                                            1.15 GHz   1.15 GHz  1.25 GHz   1.25 GHz
+=========================================== ========== ========= ========== =========
+Event inputs and ``ev_ready``               390        453.565   358.8      415.2
+Miss inputs and ``miss_ready``              350        493.565   322.0      452.0
+``l2_ready``, ``l2_done_*`` and L2 outputs  435        408.565   400.2      373.8
+AHB inputs and outputs                      800        1,140     800        1,140
+=========================================== ========== ========= ========== =========
+
+Every port path loses the same 8% as the internal paths, so no port class
+changes its structure. The ``l2_done_valid`` decode and slot search keeps
+373.8 ps. The event and miss inputs still end at their skid buffers.
+
 12.4 Internal cycle budgets
 ---------------------------
 
@@ -896,6 +921,39 @@ In cycle 1 the address wire runs from the key register at the context end to
 the farthest column of the bank, up to about 450 um. In cycle 4 the filter
 addresses run up to about 200 um from the middle of the table zone to the
 filter macros.
+
+At 1.25 GHz the period is 800 ps, and 774 ps remain after the uncertainty.
+The fixed parts stay, so each cycle loses 69.565 ps.
+
+============================================= ==================== =========== ===========
+Cycle                                         Fixed part           Left        Left
+                                                                   1.15 GHz    1.25 GHz
+============================================= ==================== =========== ===========
+1: arbitration, address mux, wire to macros   macro setup 50 ps    793.565 ps  724 ps
+2: table read, wire, bank mux                 macro read 218 ps    625.565 ps  556 ps
+5: filter read, compare, arbitration          macro read 218 ps    625.565 ps  556 ps
+============================================= ==================== =========== ===========
+
+Release 1.3 closed with 9.67 ps of setup slack, so every class of path that
+had less than 79 ps at 1.15 GHz no longer fits unchanged. The plan for each
+class is as follows.
+
+* Table read to bank mux and tag compare: SLVT on the mux and compare cells,
+  within the cap of section 11.
+* Filter read to compare and arbitration: SLVT and sizing along the path, and
+  the tree's skew spent toward the filter macros' capturing registers.
+* Address wire to the macros (cycles 1 and 4): repeaters sized for the
+  450 um and 200 um wires. The macros keep their columns, because the wire
+  lengths follow from the table's width.
+* ``l2_done`` decode and slot search, and the event and miss skid buffers:
+  SLVT and sizing, with the port budgets above.
+* Stack, collector and register block paths: SLVT and sizing first. Where
+  these cannot close a path, the logic is restructured within its cycle,
+  with the behaviour at every port unchanged.
+
+The clock tree may give a capturing register a later clock where its
+successor has slack. Hold is then checked at the fast corner with the
+8 ps uncertainty.
 
 13 Sign-off figures
 ===================
