@@ -69,13 +69,17 @@ $(NETLIST): $(call stamp,$(SYNTH_SCRIPT) $(RTL) $(SDC) $(KIT)/release.txt)
 
 FLOW_COMMON := flow/settings.tcl flow/open.tcl $(PNR_HOOKS) $(SDC) $(KIT)/release.txt
 
-# stage NAME, INPUT: the database of NAME from its script and its input
-define stage
-$(FLOW)/$(1).odb: $(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(2))
-	@mkdir -p $(FLOW)/reports
-	NETLIST=$(NETLIST) $(PNR) $(PNR_FLAGS) -log $(FLOW)/$(1).log flow/$(1).tcl > /dev/null \
-	    || { tail -20 $(FLOW)/$(1).log; exit 1; }
+# flow_stage FOLDER, NAME, INPUT, ENVIRONMENT, COMMON: the database of NAME
+# in FOLDER from its script, the shared inputs COMMON and its input
+define flow_stage
+$(1)/$(2).odb: $(call stamp,flow/$(2).tcl $(5) $(3))
+	@mkdir -p $(1)/reports
+	$(4) $(PNR) $(PNR_FLAGS) -log $(1)/$(2).log flow/$(2).tcl > /dev/null \
+	    || { tail -20 $(1)/$(2).log; exit 1; }
 endef
+
+# stage NAME, INPUT: a stage of release 1.0
+stage = $(call flow_stage,$(FLOW),$(1),$(2),NETLIST=$(NETLIST),$(FLOW_COMMON))
 
 $(eval $(call stage,1_1_floorplan,$(NETLIST)))
 $(eval $(call stage,1_2_macros,$(FLOW)/1_1_floorplan.odb))
@@ -237,6 +241,7 @@ clean:
 
 include tools/equiv.mk
 include checks.mk
+include eco/release.mk
 include eco/eco.mk
 include eco/eco_12.mk
 include eco/eco_13.mk

@@ -9,15 +9,33 @@ import json
 from pathlib import Path
 
 
+def clock_setting(text):
+    name, _, period = text.partition("=")
+    try:
+        return name, float(period)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} is not NAME=PERIOD_NS") from None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True, help="design.json of the patched copy")
     parser.add_argument("--root", required=True, help="folder of the patched copy")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", action="append", default=[], type=clock_setting, metavar="NAME=PERIOD_NS",
+                        help="period and target of the clock on port NAME")
     arguments = parser.parse_args()
 
     design = json.loads(Path(arguments.source).read_text())
     root = arguments.root.rstrip("/")
+
+    # A changed period is also the target of the clock
+    for name, period in arguments.clock:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == name]
+        if not clocks:
+            parser.error(f"--clock: no clock on port {name}")
+        for clock in clocks:
+            clock["period_ns"] = clock["target_ns"] = period
 
     def moved(path):
         return f"{root}/{path}"

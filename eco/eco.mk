@@ -3,15 +3,13 @@
 # Release 1.1 functional ECO on the released layout
 # ----------------------------------------------------------------------
 
-ECO           := $(BUILD)/eco
-ECO_SRC       := $(ECO)/src
-ECO_SYNTH     := $(ECO)/synth
-ECO_FLOW      := $(ECO)/flow
-ECO_PATCHES   := eco/rtl.patch $(wildcard eco/test.patch)
-ECO_PREFIX    := eco11
 ECO_SOURCES   := design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.py tests/cases/*.* \
                    tests/wrap/*.py tests/xprop/*.sv tests/scan/*.sv)
-ECO_RTL        = $(ECO_SRC)/rtl/cgp_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+$(eval $(call release_sources,ECO,$(BUILD)/eco,eco/rtl.patch $(wildcard eco/test.patch)))
+
+ECO_FLOW      := $(ECO)/flow
+ECO_PREFIX    := eco11
 # Expanded when used, since the kit is built by the same make run
 ECO_LIBS       = $(wildcard $(KIT)/lib/asap7sc7p5t_*_SS_nldm_*.lib) $(KIT)/lib/fakeram_256x64.lib \
                  $(KIT)/lib/fakeram7_256x34.lib
@@ -24,35 +22,10 @@ eco-layout: $(ECO_FLOW)/6_eco.odb
 eco-gds:    $(ECO_FLOW)/6_final.gds
 
 # ----------------------------------------------------------------------
-# Patched copy of the sources
-# ----------------------------------------------------------------------
-
-$(ECO_SRC)/applied: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(ECO)/design.json: $(call stamp,eco/design_json.py) $(ECO_SRC)/applied
-	$(PYTHON) eco/design_json.py --source $(ECO_SRC)/design.json --root $(ECO_SRC) --out $@
-
-# ----------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------
 
-# Synthesis is redone when the content of the patched RTL changes, not when
-# a change of the test patch alone rewrites the copy
-ECO_RTL_COPY := $(addprefix $(ECO_SRC)/,$(wildcard rtl/*.sv))
-
-$(ECO_RTL_COPY): $(ECO_SRC)/applied ;
-
-$(ECO_SYNTH)/cgp.v: $(call stamp,$(SYNTH_SCRIPT) $(SDC) $(KIT)/release.txt $(ECO_RTL_COPY))
-	@mkdir -p $(ECO_SYNTH)
-	KIT_DIR=$(KIT) SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)" SDC_FILE=$(SDC) \
-	    SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 \
-	    || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	@tail -4 $(ECO_SYNTH)/synth.log
+$(eval $(call release_synthesis,ECO,$(SDC)))
 
 # ----------------------------------------------------------------------
 # Layout
@@ -84,44 +57,13 @@ $(ECO_FLOW)/6_final.gds: $(call stamp,flow/stream_gds.py) $(ECO_FLOW)/6_eco.odb
 # Hand-off views of release 1.1
 # ----------------------------------------------------------------------
 
-ECO_VIEWS       := $(ECO)/views
-ECO_VIEW_INPUTS := flow/views.tcl $(FLOW_COMMON) $(ECO_FLOW)/6_eco.odb $(ECO_VIEWS)/cgp_views.sdc \
-                   $(VIEW_MODE_SDCS)
-
-.PHONY: eco-views eco-views-commit
-
-eco-views: $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES))
-
-eco-views-commit: $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views/1.1
-	cp $^ views/1.1/
-
-$(ECO_VIEWS)/cgp_views.sdc: $(VIEWS)/cgp_views.sdc
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
-
-$(ECO_VIEWS)/raw/cgp_ss.lib $(ECO_VIEWS)/raw/cgp.lef $(ECO_VIEWS)/cgp.v $(ECO_VIEWS)/cgp.spef \
-        $(VIEW_MODES:%=$(ECO_VIEWS)/cgp_%.sdc) &: $(call stamp,$(ECO_VIEW_INPUTS))
-	$(call view_session,ss,$(ECO_VIEWS),$(ECO_FLOW))
-
-$(ECO_VIEWS)/raw/cgp_ff.lib: $(call stamp,$(ECO_VIEW_INPUTS)) $(ECO_VIEWS)/cgp.spef
-	$(call view_session,ff,$(ECO_VIEWS),$(ECO_FLOW))
-
-$(ECO_VIEWS)/cgp.gds: $(ECO_FLOW)/6_final.gds
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
-
-$(ECO_VIEWS)/cgp.lef: $(ECO_VIEWS)/raw/cgp.lef
-	$(abstract_header)
-
-$(ECO_VIEWS)/cgp_%.lib: $(ECO_VIEWS)/raw/cgp_%.lib
-	$(liberty_header)
+$(eval $(call release_views,ECO,$(ECO_FLOW),views/1.1))
 
 # ----------------------------------------------------------------------
 # Frozen table and own checks on the ECO's layout
 # ----------------------------------------------------------------------
 
-.PHONY: eco-frozen-table eco-frozen-check eco-own-checks
+.PHONY: eco-frozen-table eco-frozen-check
 
 eco-frozen-table: $(ECO_FLOW)/6_eco.odb
 	$(PYTHON) eco/frozen_table.py --record $(ECO_FLOW)/reports/eco_changes.txt \
@@ -131,15 +73,7 @@ eco-frozen-check: $(ECO_FLOW)/6_eco.odb
 	$(PYTHON) eco/frozen_table.py --record $(ECO_FLOW)/reports/eco_changes.txt \
 	    --config signoff/cgp_eco.toml
 
-# The own checks of release 1.0 run again on the ECO's netlists, layout
-# and views, with their outputs under the ECO's folder.
-eco-own-checks: $(ECO_FLOW)/6_final.gds
-	$(MAKE) own-checks CHECKS=$(ECO)/checks CLOCK_FLOW=$(ECO_FLOW) XPROP_NETLIST=$(ECO_SYNTH)/cgp.v \
-	    FINAL_NETLIST=$(ECO_FLOW)/cgp_final.v FINAL_DEF=$(ECO_FLOW)/6_final.def \
-	    FINAL_GDS=$(ECO_FLOW)/6_final.gds SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
-	    LATENCY_BENCH=$(ECO_SRC)/tb/cgp_tb.sv LATENCY_CASES=$(ECO_SRC)/tests/cases/ \
-	    XPROP_BENCH=$(ECO_SRC)/tests/xprop/reset_xprop_tb.sv \
-	    VIEWS_CHECKED=views/1.1
+$(eval $(call release_own_checks,ECO,$(ECO_FLOW),views/1.1))
 
 # ----------------------------------------------------------------------
 # Tests and sign-off of release 1.1
@@ -147,23 +81,10 @@ eco-own-checks: $(ECO_FLOW)/6_final.gds
 
 ECO_SIGNOFF_CONFIG := signoff/cgp_eco.toml
 
-.PHONY: eco-test eco-function eco-signoff
-
-# The patched model's tests, every testbench run, the counter wrap test and
-# its hand-made counter mutants (sign-off's mutant 111 of release 1.1 is
-# mutant 110 of release 1.0), in the copy
-eco-test: $(ECO)/design.json python-packages
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
-	cd $(ECO_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
-	cd $(ECO_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/run_wrap.py
-	cd $(ECO_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/mutants.py
-
-eco-function: $(ECO)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench \
-	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_function
-
-eco-signoff: $(ECO)/design.json eco-gds eco-frozen-check eco-own-checks eco-views
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp_eco
+# The tests include the counter wrap test and its hand-made counter
+# mutants, of which sign-off's mutant 111 of release 1.1 is mutant 110 of
+# release 1.0.
+$(eval $(call release_tests,ECO,$(ECO_SIGNOFF_CONFIG),eco-gds eco-frozen-check eco-own-checks eco-views))
 
 # Faults of the change, each put into a copy of the patched RTL, against
 # which the patched bench must fail (eco/faults.py lists them)

@@ -3,13 +3,11 @@
 # Release 1.2 spares and revision field on release 1.1
 # ----------------------------------------------------------------------
 
-ECO12          := $(BUILD)/eco12
-ECO12_SRC      := $(ECO12)/src
-ECO12_SYNTH    := $(ECO12)/synth
+# The patches of release 1.1 first, then those of release 1.2
+$(eval $(call release_sources,ECO12,$(BUILD)/eco12,$(ECO_PATCHES) eco/rtl_12.patch $(wildcard eco/test_12.patch)))
+
 ECO12_FLOW     := $(ECO12)/flow
-ECO12_PATCHES  := $(ECO_PATCHES) eco/rtl_12.patch $(wildcard eco/test_12.patch)
 ECO12_PREFIX   := eco12
-ECO12_RTL       = $(ECO12_SRC)/rtl/cgp_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO12_SRC)/rtl/*.sv)))
 # Revision cells, whose outputs the cone search takes as free values
 ECO12_FREE     := u_regs.g_revision*
 
@@ -21,34 +19,10 @@ eco12-layout: $(ECO12_FLOW)/6_eco.odb
 eco12-gds:    $(ECO12_FLOW)/6_final.gds
 
 # ----------------------------------------------------------------------
-# Patched copy of the sources
-# ----------------------------------------------------------------------
-
-# The patches of release 1.1 first, then those of release 1.2
-$(ECO12_SRC)/applied: $(call stamp,$(ECO12_PATCHES) $(ECO_SOURCES))
-	rm -rf $(ECO12_SRC)
-	mkdir -p $(ECO12_SRC)
-	cp -r --parents $(ECO_SOURCES) $(ECO12_SRC)/
-	for patch in $(ECO12_PATCHES); do patch -s -p1 -d $(ECO12_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(ECO12)/design.json: $(call stamp,eco/design_json.py) $(ECO12_SRC)/applied
-	$(PYTHON) eco/design_json.py --source $(ECO12_SRC)/design.json --root $(ECO12_SRC) --out $@
-
-# ----------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------
 
-ECO12_RTL_COPY := $(addprefix $(ECO12_SRC)/,$(wildcard rtl/*.sv) rtl/cgp_revision_cell.sv)
-
-$(ECO12_RTL_COPY): $(ECO12_SRC)/applied ;
-
-$(ECO12_SYNTH)/cgp.v: $(call stamp,$(SYNTH_SCRIPT) $(SDC) $(KIT)/release.txt $(ECO12_RTL_COPY))
-	@mkdir -p $(ECO12_SYNTH)
-	KIT_DIR=$(KIT) SYNTH_DIR=$(ECO12_SYNTH) RTL_FILES="$(ECO12_RTL)" SDC_FILE=$(SDC) \
-	    SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_RUN) > $(ECO12_SYNTH)/synth.log 2>&1 \
-	    || { tail -20 $(ECO12_SYNTH)/synth.log; exit 1; }
-	@tail -4 $(ECO12_SYNTH)/synth.log
+$(eval $(call release_synthesis,ECO12,$(SDC),rtl/cgp_revision_cell.sv))
 
 # ----------------------------------------------------------------------
 # Layout, on the routed database of release 1.1
@@ -95,38 +69,7 @@ $(ECO12_FLOW)/6_final.gds: $(call stamp,flow/stream_gds.py) $(ECO12_FLOW)/6_eco.
 # Hand-off views of release 1.2
 # ----------------------------------------------------------------------
 
-ECO12_VIEWS       := $(ECO12)/views
-ECO12_VIEW_INPUTS := flow/views.tcl $(FLOW_COMMON) $(ECO12_FLOW)/6_eco.odb $(ECO12_VIEWS)/cgp_views.sdc \
-                     $(VIEW_MODE_SDCS)
-
-.PHONY: eco12-views eco12-views-commit
-
-eco12-views: $(addprefix $(ECO12_VIEWS)/,$(VIEW_FILES))
-
-eco12-views-commit: $(addprefix $(ECO12_VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views/1.2
-	cp $^ views/1.2/
-
-$(ECO12_VIEWS)/cgp_views.sdc: $(VIEWS)/cgp_views.sdc
-	@mkdir -p $(ECO12_VIEWS)
-	cp $< $@
-
-$(ECO12_VIEWS)/raw/cgp_ss.lib $(ECO12_VIEWS)/raw/cgp.lef $(ECO12_VIEWS)/cgp.v $(ECO12_VIEWS)/cgp.spef \
-        $(VIEW_MODES:%=$(ECO12_VIEWS)/cgp_%.sdc) &: $(call stamp,$(ECO12_VIEW_INPUTS))
-	$(call view_session,ss,$(ECO12_VIEWS),$(ECO12_FLOW))
-
-$(ECO12_VIEWS)/raw/cgp_ff.lib: $(call stamp,$(ECO12_VIEW_INPUTS)) $(ECO12_VIEWS)/cgp.spef
-	$(call view_session,ff,$(ECO12_VIEWS),$(ECO12_FLOW))
-
-$(ECO12_VIEWS)/cgp.gds: $(ECO12_FLOW)/6_final.gds
-	@mkdir -p $(ECO12_VIEWS)
-	cp $< $@
-
-$(ECO12_VIEWS)/cgp.lef: $(ECO12_VIEWS)/raw/cgp.lef
-	$(abstract_header)
-
-$(ECO12_VIEWS)/cgp_%.lib: $(ECO12_VIEWS)/raw/cgp_%.lib
-	$(liberty_header)
+$(eval $(call release_views,ECO12,$(ECO12_FLOW),views/1.2))
 
 # ----------------------------------------------------------------------
 # Frozen table and own checks on the layout of release 1.2
@@ -136,7 +79,7 @@ ECO12_SIGNOFF_CONFIG := signoff/cgp_eco12.toml
 ECO12_FROZEN          = $(PYTHON) eco/frozen_table.py --record $(ECO12_FLOW)/reports/eco_changes.txt \
                         --config $(ECO12_SIGNOFF_CONFIG) --start $(ECO_FLOW)/6_final.def
 
-.PHONY: eco12-frozen-table eco12-frozen-check eco12-own-checks check-spares
+.PHONY: eco12-frozen-table eco12-frozen-check check-spares
 
 eco12-frozen-table: $(ECO12_FLOW)/6_eco.odb
 	$(ECO12_FROZEN) --write
@@ -150,33 +93,16 @@ check-spares:
 	    --chains $(ECO12_FLOW)/reports/scan_chains.txt --revision 0x12 \
 	    --lef-dir $(KIT)/lef --report $(ECO12)/checks/spares.txt
 
-eco12-own-checks: $(ECO12_FLOW)/6_final.gds
-	$(MAKE) check-spares
-	$(MAKE) own-checks CHECKS=$(ECO12)/checks CLOCK_FLOW=$(ECO12_FLOW) XPROP_NETLIST=$(ECO12_SYNTH)/cgp.v \
-	    FINAL_NETLIST=$(ECO12_FLOW)/cgp_final.v FINAL_DEF=$(ECO12_FLOW)/6_final.def \
-	    FINAL_GDS=$(ECO12_FLOW)/6_final.gds SCAN_CHAINS=$(ECO12_FLOW)/reports/scan_chains.txt \
-	    LATENCY_BENCH=$(ECO12_SRC)/tb/cgp_tb.sv LATENCY_CASES=$(ECO12_SRC)/tests/cases/ \
-	    XPROP_BENCH=$(ECO12_SRC)/tests/xprop/reset_xprop_tb.sv \
-	    VIEWS_CHECKED=views/1.2
+$(eval $(call release_own_checks,ECO12,$(ECO12_FLOW),views/1.2,check-spares))
 
 # ----------------------------------------------------------------------
 # Tests and sign-off of release 1.2
 # ----------------------------------------------------------------------
 
-.PHONY: eco12-test eco12-function eco12-signoff eco12-picture
+$(eval $(call release_tests,ECO12,$(ECO12_SIGNOFF_CONFIG), \
+    eco12-gds eco12-frozen-check eco12-own-checks eco12-views))
 
-eco12-test: $(ECO12)/design.json python-packages
-	cd $(ECO12_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
-	cd $(ECO12_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
-	cd $(ECO12_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/run_wrap.py
-	cd $(ECO12_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/mutants.py
-
-eco12-function: $(ECO12)/design.json
-	signoff run $(ECO12_SIGNOFF_CONFIG) --only lock,design,bench \
-	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco12_function
-
-eco12-signoff: $(ECO12)/design.json eco12-gds eco12-frozen-check eco12-own-checks eco12-views
-	signoff run $(ECO12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp_eco12
+.PHONY: eco12-picture
 
 # Picture of the layout of release 1.2, with the spare clusters in a
 # colour of their own

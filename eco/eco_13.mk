@@ -4,12 +4,10 @@
 # revision 0x13, made from the spare cells
 # ----------------------------------------------------------------------
 
-ECO13          := $(BUILD)/eco13
-ECO13_SRC      := $(ECO13)/src
-ECO13_SYNTH    := $(ECO13)/synth
+# The patches of releases 1.1 and 1.2 first, then those of release 1.3
+$(eval $(call release_sources,ECO13,$(BUILD)/eco13,$(ECO12_PATCHES) eco/rtl_13.patch $(wildcard eco/test_13.patch)))
+
 ECO13_FLOW     := $(ECO13)/flow
-ECO13_PATCHES  := $(ECO12_PATCHES) eco/rtl_13.patch $(wildcard eco/test_13.patch)
-ECO13_RTL       = $(ECO13_SRC)/rtl/cgp_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO13_SRC)/rtl/*.sv)))
 
 .PHONY: eco13-src eco13-synth eco13-layout eco13-gds
 
@@ -19,52 +17,21 @@ eco13-layout: $(ECO13_FLOW)/6_eco.odb
 eco13-gds:    $(ECO13_FLOW)/6_final.gds
 
 # ----------------------------------------------------------------------
-# Patched copy of the sources
-# ----------------------------------------------------------------------
-
-# The patches of releases 1.1 and 1.2 first, then those of release 1.3
-$(ECO13_SRC)/applied: $(call stamp,$(ECO13_PATCHES) $(ECO_SOURCES))
-	rm -rf $(ECO13_SRC)
-	mkdir -p $(ECO13_SRC)
-	cp -r --parents $(ECO_SOURCES) $(ECO13_SRC)/
-	for patch in $(ECO13_PATCHES); do patch -s -p1 -d $(ECO13_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(ECO13)/design.json: $(call stamp,eco/design_json.py) $(ECO13_SRC)/applied
-	$(PYTHON) eco/design_json.py --source $(ECO13_SRC)/design.json --root $(ECO13_SRC) --out $@
-
-# ----------------------------------------------------------------------
 # Synthesis of the patched RTL, the netlist that equivalence reads
 # ----------------------------------------------------------------------
 
-ECO13_RTL_COPY := $(addprefix $(ECO13_SRC)/,$(wildcard rtl/*.sv) rtl/cgp_revision_cell.sv)
-
-$(ECO13_RTL_COPY): $(ECO13_SRC)/applied ;
-
-$(ECO13_SYNTH)/cgp.v: $(call stamp,$(SYNTH_SCRIPT) $(SDC) $(KIT)/release.txt $(ECO13_RTL_COPY))
-	@mkdir -p $(ECO13_SYNTH)
-	KIT_DIR=$(KIT) SYNTH_DIR=$(ECO13_SYNTH) RTL_FILES="$(ECO13_RTL)" SDC_FILE=$(SDC) \
-	    SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_RUN) > $(ECO13_SYNTH)/synth.log 2>&1 \
-	    || { tail -20 $(ECO13_SYNTH)/synth.log; exit 1; }
-	@tail -4 $(ECO13_SYNTH)/synth.log
+$(eval $(call release_synthesis,ECO13,$(SDC),rtl/cgp_revision_cell.sv))
 
 # ----------------------------------------------------------------------
-# Tests of release 1.3
+# Tests and sign-off of release 1.3
 # ----------------------------------------------------------------------
 
 ECO13_SIGNOFF_CONFIG := signoff/cgp_eco13.toml
 
-.PHONY: eco13-test eco13-function eco13-faults
+$(eval $(call release_tests,ECO13,$(ECO13_SIGNOFF_CONFIG), \
+    $(ECO13_SYNTH)/cgp.v eco13-gds eco13-own-checks eco13-views))
 
-eco13-test: $(ECO13)/design.json python-packages
-	cd $(ECO13_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
-	cd $(ECO13_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/run_bench.py
-	cd $(ECO13_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/run_wrap.py
-	cd $(ECO13_SRC) && SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/mutants.py
-
-eco13-function: $(ECO13)/design.json
-	signoff run $(ECO13_SIGNOFF_CONFIG) --only lock,design,bench \
-	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco13_function
+.PHONY: eco13-faults
 
 # Faults of the change, each put into a copy of the patched RTL, against
 # which the patched bench must fail (eco/faults.py lists them)
@@ -164,44 +131,13 @@ $(ECO13_FLOW)/cgp.png: $(call stamp,$(ECO13_FLOW)/reports/eco_changes.txt)
 # Hand-off views of release 1.3
 # ----------------------------------------------------------------------
 
-ECO13_VIEWS       := $(ECO13)/views
-ECO13_VIEW_INPUTS := flow/views.tcl $(FLOW_COMMON) $(ECO13_FLOW)/6_eco.odb $(ECO13_VIEWS)/cgp_views.sdc \
-                     $(VIEW_MODE_SDCS)
-
-.PHONY: eco13-views eco13-views-commit
-
-eco13-views: $(addprefix $(ECO13_VIEWS)/,$(VIEW_FILES))
-
-eco13-views-commit: $(addprefix $(ECO13_VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views/1.3
-	cp $^ views/1.3/
-
-$(ECO13_VIEWS)/cgp_views.sdc: $(VIEWS)/cgp_views.sdc
-	@mkdir -p $(ECO13_VIEWS)
-	cp $< $@
-
-$(ECO13_VIEWS)/raw/cgp_ss.lib $(ECO13_VIEWS)/raw/cgp.lef $(ECO13_VIEWS)/cgp.v $(ECO13_VIEWS)/cgp.spef \
-        $(VIEW_MODES:%=$(ECO13_VIEWS)/cgp_%.sdc) &: $(call stamp,$(ECO13_VIEW_INPUTS))
-	$(call view_session,ss,$(ECO13_VIEWS),$(ECO13_FLOW))
-
-$(ECO13_VIEWS)/raw/cgp_ff.lib: $(call stamp,$(ECO13_VIEW_INPUTS)) $(ECO13_VIEWS)/cgp.spef
-	$(call view_session,ff,$(ECO13_VIEWS),$(ECO13_FLOW))
-
-$(ECO13_VIEWS)/cgp.gds: $(ECO13_FLOW)/6_final.gds
-	@mkdir -p $(ECO13_VIEWS)
-	cp $< $@
-
-$(ECO13_VIEWS)/cgp.lef: $(ECO13_VIEWS)/raw/cgp.lef
-	$(abstract_header)
-
-$(ECO13_VIEWS)/cgp_%.lib: $(ECO13_VIEWS)/raw/cgp_%.lib
-	$(liberty_header)
+$(eval $(call release_views,ECO13,$(ECO13_FLOW),views/1.3))
 
 # ----------------------------------------------------------------------
-# Own checks and sign-off of release 1.3
+# Own checks of release 1.3
 # ----------------------------------------------------------------------
 
-.PHONY: eco13-own-checks eco13-signoff eco13-cells
+.PHONY: eco13-cells
 
 # Cells added, removed, resized and moved against release 1.2, by name,
 # master and place. It stands in for sign-off's cell figures, which count a
@@ -211,14 +147,5 @@ eco13-cells: $(ECO13_FLOW)/6_eco.odb
 	$(PYTHON) eco/frozen_cells.py --start $(ECO12_FLOW)/6_final.def --final $(ECO13_FLOW)/6_final.def \
 	    --report $(ECO13)/checks/cells.txt
 
-eco13-own-checks: $(ECO13_FLOW)/6_final.gds $(ECO13_SYNTH)/cgp.v
-	$(MAKE) check-spares-13 eco13-cells
-	$(MAKE) own-checks CHECKS=$(ECO13)/checks CLOCK_FLOW=$(ECO13_FLOW) XPROP_NETLIST=$(ECO13_SYNTH)/cgp.v \
-	    FINAL_NETLIST=$(ECO13_FLOW)/cgp_final.v FINAL_DEF=$(ECO13_FLOW)/6_final.def \
-	    FINAL_GDS=$(ECO13_FLOW)/6_final.gds SCAN_CHAINS=$(ECO13_FLOW)/reports/scan_chains.txt \
-	    LATENCY_BENCH=$(ECO13_SRC)/tb/cgp_tb.sv LATENCY_CASES=$(ECO13_SRC)/tests/cases/ \
-	    XPROP_BENCH=$(ECO13_SRC)/tests/xprop/reset_xprop_tb.sv \
-	    VIEWS_CHECKED=views/1.3
-
-eco13-signoff: $(ECO13)/design.json $(ECO13_SYNTH)/cgp.v eco13-gds eco13-own-checks eco13-views
-	signoff run $(ECO13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp_eco13
+$(eval $(call release_own_checks,ECO13,$(ECO13_FLOW),views/1.3,check-spares-13 eco13-cells, \
+    $(ECO13_SYNTH)/cgp.v))
