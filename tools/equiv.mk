@@ -71,3 +71,12 @@ equiv-eco13: $(BUILD)/eco13/synth/cgp.v
 	    $(foreach flop,$(shell awk '$$1 == "used_spare" && $$4 == "flop" {print $$2}' \
 	        $(BUILD)/eco13/flow/reports/eco_changes.txt),--rename '$(flop)=$(ECO13_STATUS_REGISTER)') \
 	    $(ECO13_RTL)
+
+# Release 2.0, the 1.25 GHz grade, against the RTL of release 1.3 with the
+# grade's own patches, with the stage hints of the grade's synthesis
+.PHONY: equiv-g125
+
+equiv-g125: SYNTH_OUT = $(BUILD)/g125/synth
+equiv-g125: $(BUILD)/g125/synth/cgp.v
+	@test -f $(BUILD)/g125/flow/cgp_final.v || { echo "equiv: no $(BUILD)/g125/flow/cgp_final.v"; exit 1; }
+	$(EQUIV_RUN) --scan --netlist $(BUILD)/g125/flow/cgp_final.v --name g125_final $(G125_RTL)

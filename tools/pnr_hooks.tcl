@@ -10,6 +10,9 @@
 # Design settings, after the database is read
 proc hook_setup {} {
     set_opt_config -area_per_period $::area_per_period
+    if {$::effort ne "normal"} {
+        set_effort $::effort
+    }
 
     # Estimates then foretell the extraction. With the platform's one
     # signal wire value they read a 138 um net at 170 ps of slew where
@@ -29,5 +32,9 @@ proc hook_check_wiring {} {
 
 # Even out the clock tree after its buffers were moved by hand
 proc hook_balance_clocks {} {
-    repair_clock_tree
+    if {$::useful_skew eq {}} {
+        repair_clock_tree
+    } else {
+        repair_clock_tree -useful_skew $::useful_skew
+    }
 }

@@ -56,6 +56,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # one would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# A layout made from this RTL keeps each revision bit's net, so that the
+# read logic takes it as a signal and a later release can move it to the
+# other tie cell in metal. Without it a bit held at 0 is folded away.
+if {[info exists ::env(SYNTH_KEEP_REVISION)]} {
+    set_dont_touch [get_nets -hierarchical {*g_revision*u_cell*value}]
+}
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
