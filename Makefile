@@ -245,4 +245,5 @@ include eco/release.mk
 include eco/eco.mk
 include eco/eco_12.mk
 include eco/eco_13.mk
+include eco/g125.mk
 include ci.mk

@@ -51,7 +51,8 @@ flow-check: $(FLOW)/reports/7_checks.rpt
 	    --log $(FLOW)/7_checks.log --pending signoff/pending
 
 ci: test function eco flow-check equiv early check eco-function eco-layout eco-frozen-check \
-    eco12-function eco12-layout eco12-frozen-check eco13-function eco13-layout
+    eco12-function eco12-layout eco12-frozen-check eco13-function eco13-layout \
+    g125-sdc g125-function g125-synth
 
 # ----------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS
@@ -61,11 +62,12 @@ ci: test function eco flow-check equiv early check eco-function eco-layout eco-f
 # with them. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-# The four releases, each on the routed database of the one before. With
-# make -j2 two sign-off runs go side by side once their layouts are built.
+# Releases 1.0 to 1.3, each on the routed database of the one before, and
+# the 1.25 GHz grade. With make -j2 two sign-off runs go side by side once
+# their layouts are built.
 .PHONY: base-signoff
 
-signoff: base-signoff eco-signoff eco12-signoff eco13-signoff
+signoff: base-signoff eco-signoff eco12-signoff eco13-signoff g125-signoff
 
 # The own checks never start a layout stage, so they follow the GDS here
 base-signoff: gds

@@ -46,8 +46,9 @@ endef
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------
 
-# release_synthesis PREFIX, SDC, ADDED_RTL: netlist of the patched RTL
-# under SDC, where ADDED_RTL lists the RTL files that the patches create
+# release_synthesis PREFIX, SDC, ADDED_RTL, ENVIRONMENT: netlist of the
+# patched RTL under SDC, where ADDED_RTL lists the RTL files that the
+# patches create and ENVIRONMENT is passed to synthesis
 #
 # Synthesis is redone when the content of the patched RTL changes, not when
 # a change of a test patch alone rewrites the copy.
@@ -58,7 +59,7 @@ $$($(1)_RTL_COPY): $$($(1)_SRC)/applied ;
 
 $$($(1)_SYNTH)/cgp.v: $$(call stamp,$$(SYNTH_SCRIPT) $(2) $$(KIT)/release.txt $$($(1)_RTL_COPY))
 	@mkdir -p $$($(1)_SYNTH)
-	KIT_DIR=$$(KIT) SYNTH_DIR=$$($(1)_SYNTH) RTL_FILES="$$($(1)_RTL)" SDC_FILE=$(2) \$(empty)
+	$(if $(4),$(4) )KIT_DIR=$$(KIT) SYNTH_DIR=$$($(1)_SYNTH) RTL_FILES="$$($(1)_RTL)" SDC_FILE=$(2) \$(empty)
 	    SYNTH_THREADS=$$(SYNTH_THREADS) $$(SYNTH_RUN) > $$($(1)_SYNTH)/synth.log 2>&1 \$(empty)
 	    || { tail -20 $$($(1)_SYNTH)/synth.log; exit 1; }
 	@tail -4 $$($(1)_SYNTH)/synth.log

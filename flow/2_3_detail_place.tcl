@@ -5,6 +5,7 @@
 
 set input_db 2_2_scan_stitch
 source [file join [file dirname [info script]] open.tcl]
+grade_step before_repair
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjust {
@@ -28,6 +29,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 detailed_placement
 improve_placement
+grade_step after_legal
 check_placement
 
 estimate_parasitics -placement

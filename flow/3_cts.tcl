@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+grade_step before_cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjust {

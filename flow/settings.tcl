@@ -154,3 +154,18 @@ set route_congestion_rounds 100
 # at the same slack (R25).
 set route_critical_nets 0
 set route_iterations 64
+
+# ----------------------------------------------------------------------
+# Grades
+# ----------------------------------------------------------------------
+
+# Router effort, and skew that the tree may spend on data paths (none)
+set effort          normal
+set useful_skew     {}
+
+# A grade of the block names a file of its own settings, which may also
+# define steps at the points that the stages offer.
+proc grade_step {point} {}
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_GRADE)
+}

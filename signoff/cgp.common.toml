@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # cgp.common.toml
-# Sign-off settings shared by releases 1.0 and 1.1
+# Sign-off settings shared by every release
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
@@ -9,7 +9,7 @@
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/cgp_func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -10,6 +10,7 @@ patience = 3
 [vars]
 synth_dir = "build/synth"
 flow_dir  = "build/flow"
+func_sdc  = "constraints/cgp_func.sdc"
 
 [files]
 synth = "$synth_dir/cgp.v"

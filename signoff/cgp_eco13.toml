@@ -10,6 +10,7 @@ patience = 3
 
 [vars]
 eco_dir = "build/eco13"
+func_sdc = "constraints/cgp_func.sdc"
 
 [files]
 synth = "$eco_dir/synth/cgp.v"
