@@ -87,7 +87,8 @@ check-layout: $(CHECKS)/clock_$(CLOCK_STAGE).rpt
 
 check-latency: $(call check_inputs,$(LATENCY_NETLIST))
 	$(PYTHON) scripts/check_latency.py --netlist $(LATENCY_NETLIST) --bench $(LATENCY_BENCH) \
-	    --cases $(LATENCY_CASES) --work $(CHECKS)/latency --report $(CHECKS)/latency.txt
+	    --cases $(LATENCY_CASES) --work $(CHECKS)/latency --report $(CHECKS)/latency.txt \
+	    $(if $(LATENCY_PERIOD),--period-ns $(LATENCY_PERIOD))
 
 check-withdrawn: python-packages $(call check_inputs,$(WITHDRAWN_NETLIST))
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(WITHDRAWN_NETLIST) --gds $(WITHDRAWN_GDS) \
@@ -100,8 +101,13 @@ check-withdrawn: python-packages $(call check_inputs,$(WITHDRAWN_NETLIST))
 # it to fail on every one.
 VIEWS_CHECKED ?= views
 
+# A grade names its own design description and sign-off configuration
+VIEWS_DESIGN ?=
+VIEWS_CONFIG ?=
+
 check-views: python-packages
 	$(PYTHON) scripts/check_views.py --sdc $(SDC) --lef $(VIEWS_CHECKED)/cgp.lef \
+	    $(if $(VIEWS_DESIGN),--design $(VIEWS_DESIGN) --config $(VIEWS_CONFIG)) \
 	    $(foreach corner,$(VIEW_CORNERS),--liberty $(VIEWS_CHECKED)/cgp_$(corner).lib) \
 	    --report $(CHECKS)/views.txt
 	$(PYTHON) -m pytest -q tests/cases/views

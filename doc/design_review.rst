@@ -706,7 +706,140 @@ repeater beyond the reach, the scan path of the used flop, and the cases in
 which a request waits for a slot or for the output buffer during the
 firmware sequence.
 
-5 Examined and not raised
+5 Release 2.0 grade
+===================
+
+The targets of the 1.25 GHz grade (``signoff/cgp_g125.limits.toml``), the
+budgets of sections 11 and 12 of the specification and the routed layout of
+the grade were reviewed against release 1.3. The arithmetic of the budgets
+was recomputed by hand. The DEF of the grade was compared with that of
+release 1.3 for outline, pins and macros, and its cells were counted by
+threshold. Static timing was run on the routed netlist with parasitics
+extracted from the final DEF with the kit's extraction rules, in mode
+``func`` with ``constraints/cgp_g125_func.sdc``, at SS for setup and at FF
+for hold. These are not the sign-off parasitics, so the slacks below are
+estimates. The IR drop was only reasoned from the figures of release 1.3.
+The layout was rebuilt once during the review, and every figure below is
+from the later build.
+
+The following held. The worst setup slack at SS is 30.6 ps and the worst
+hold slack at SS is 14.7 ps. The table read reaches the read data register
+with 112.7 ps of slack, and the cycle 1 address wire reaches the farthest
+table column with 123.2 ps. The tightest input, ``l2_done_tag`` to the
+tracker, has 45.9 ps of slack inside its 373.8 ps, and the event, miss and
+``l2_ready`` inputs have 68.0, 72.5 and 60.9 ps. The port budgets of 12.3
+add up (800 ps less the external delay and 26 ps give 415.2, 452.0 and
+373.8 ps) and match the limits file and the constraints. The outline is
+543.888 x 110.160 um (59,914.70 um2, within 59,915 um2), and the pin layers
+and pin shapes are those of release 1.3. The 36 macros have the same
+masters, names, positions and orientations as in release 1.3. Counting
+logic and tie cells as standard cells and leaving out taps, decaps and
+fillers, 17,793 of 80,763 cells (22.0%) are SLVT, against 32%. Counting
+every placed cell, 34,723 of 200,367 (17.3%) are SLVT. The macro powers of
+the limits are 1.4 and 0.9 mW scaled by 1.25 / 1.15 and rounded up. The
+IR drop of 2.28% scales with frequency to about 2.48%, and the logic, at
+17.9 mW of the 182.4 mW measured, would have to grow by about 40 mW to
+reach 3%, so 3% remains credible.
+
+The table lists each finding with the same columns as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 65
+     - The grade does not drop into the slot of release 1.3. The outline,
+       pin layers and pin shapes match, but 325 of the 335 pins are placed
+       elsewhere, and the pin order differs on every edge (46 of 47 north
+       pins, 102 of 108 south, 49 of 57 west and 106 of 123 east pins are
+       out of place). East pins move by up to 98.6 um, and ``hclk`` is at
+       y = 22.284 um instead of 10.380 um. The L2 pins span y = 29.4 to
+       56.7 um instead of 53.6 to 62.6 um. Only ``clk``, ``rst_n``, the
+       supplies and six other pins keep their places. The pins are
+       ``PLACED``, not ``FIXED``, and two successive builds placed them
+       differently.
+     - High
+     - The pin stage now ends by moving every signal pin to its place in the
+       routed DEF of release 1.3 (``scripts/pin_copy.py``, grade step
+       ``after_pins``), so outline, pin shapes and pin order are those of
+       1.3.
+     - Sign-off ``frozen`` (ports, pins, pin order, outline), run g2
+   * - 66
+     - The 556 ps left in cycles 2 and 5 count the macro read at 218 ps,
+       but the constraints derate it to 239.8 ps. The budget also leaves
+       out the clock of the macros, which arrives later than that of the
+       registers that capture their data. At SS the filter macro
+       ``u_macro1`` is clocked at 380.2 ps and its capturing arbiter
+       register at 317.3 ps, and the table macro of bank 1, way 2 at
+       400.8 ps against 329.5 ps. The room for the filter read, compare
+       and arbitration is then 480.3 ps, not 556 ps. The path uses
+       443.6 ps and has 36.7 ps of slack. The plan spends the skew toward
+       the filter's capturing registers, but the tree as built skews
+       62.9 ps the other way.
+     - Medium
+     - Section 12.4 now counts the derated read and the skew between a
+       macro's clock and the capturing register, and the claim about the
+       tree's skew toward the filter is taken out. The class keeps its
+       slack in the routed layout.
+     - Sign-off ``slack``, run g2; ``make g125-classes`` (``runs/r14_grade.rst``)
+   * - 67
+     - Hold into the table macros at FF is the worst in the block, 6.9 ps
+       at ``wd_in[18]`` of bank 1, way 1, high half, whose clock arrives
+       56.7 ps after that of the launching update queue register. The
+       check rests on the macros' typical-only hold time of 50 ps, and the
+       10% macro derate of the constraints applies to cell delays only,
+       so neither the 50 ps hold nor the 50 ps setup is derated. A 10%
+       larger hold time leaves 1.9 ps. Section 12.4 asks for hold at the
+       fast corner only for registers given a later clock, not for macros.
+       The miss inputs have 7.0 ps of hold slack at FF.
+     - Medium
+     - None in the layout, since the kit has only a typical macro view.
+       Section 12.4 now asks for hold at the fast corner at every register
+       and macro pin, and states that the macros' hold margin is an
+       estimate. It stays an open point in the README.
+     - Sign-off ``slack`` hold at FF, run g2
+   * - 68
+     - Section 12.3 says that every port path loses the same 8% as the
+       internal paths. The time left inside the ports falls by 38.4, 41.6
+       and 34.8 ps (8.5%, 8.4% and 8.5%), and the internal cycles lose
+       69.565 ps, which is 8.8% of cycle 1 and 11.1% of cycles 2 and 5,
+       because the uncertainty and the macro times do not scale. The
+       373.8 ps of ``l2_done`` also hold two hold buffers (24.2 and
+       22.5 ps on the worst path) that the zero minimum input delay calls
+       for, which the list of what the budget must hold leaves out.
+     - Low
+     - Section 12.3 now gives the loss of the ports as 34.8 to 41.6 ps, about
+       8.5%, and 12.4 gives that of the cycles as 8.8% and 11.1%. The hold
+       buffers that the zero minimum delay calls for are repair's, and the
+       l2_done path is timed with them.
+     - Sign-off ``sdc`` and ``slack``, run g2
+   * - 69
+     - Section 12.4 says that every class of path with less than 79 ps of
+       slack at 1.15 GHz no longer fits. A register-to-register path loses
+       exactly 69.565 ps, so the bound is 69.565 ps. The 9.67 ps of the
+       closing slack of release 1.3 does not enter it. Port paths lose
+       only 34.8 to 41.6 ps, because their external delays shrink too.
+     - Low
+     - Section 12.4 now gives the bound of 69.565 ps for paths between
+       registers and says that port paths lose less.
+     - Text only, recomputed from the limits
+   * - 70
+     - Section 12.4 gives no budget for cycle 4, the filter address from
+       the middle of the table zone to the filter macros (about 200 um,
+       50 ps macro setup, 724 ps at 1.25 GHz), although its plan lists
+       the wire. It is the tighter of the two macro address paths, with
+       75.5 ps of slack at SS against 123.2 ps for the table.
+     - Low
+     - Section 12.4 now has a row for cycle 4 with its 50 ps setup and 724 ps
+       left at 1.25 GHz.
+     - Sign-off ``slack``, run g2
+
+6 Examined and not raised
 =========================
 
 Two cases were examined and found to need no change. The update queue drops

@@ -899,8 +899,9 @@ Miss inputs and ``miss_ready``              350        493.565   322.0      452.
 AHB inputs and outputs                      800        1,140     800        1,140
 =========================================== ========== ========= ========== =========
 
-Every port path loses the same 8% as the internal paths, so no port class
-changes its structure. The ``l2_done_valid`` decode and slot search keeps
+A port path loses 34.8 to 41.6 ps (about 8.5% of its room), because its
+external delay shrinks with the period, so no port class changes its
+structure. The ``l2_done_valid`` decode and slot search keeps
 373.8 ps. The event and miss inputs still end at their skid buffers.
 
 12.4 Internal cycle budgets
@@ -923,7 +924,11 @@ addresses run up to about 200 um from the middle of the table zone to the
 filter macros.
 
 At 1.25 GHz the period is 800 ps, and 774 ps remain after the uncertainty.
-The fixed parts stay, so each cycle loses 69.565 ps.
+The fixed parts stay, so each cycle loses 69.565 ps, which is 8.8% of
+cycle 1 and 11.1% of cycles 2 and 5. The constraints derate the macro read
+to 239.8 ps, and the macros are clocked from their own leaves, so the room
+of a macro read path is that of the table less the derate and the skew
+between the macro's clock and that of the capturing register.
 
 ============================================= ==================== =========== ===========
 Cycle                                         Fixed part           Left        Left
@@ -931,17 +936,18 @@ Cycle                                         Fixed part           Left        L
 ============================================= ==================== =========== ===========
 1: arbitration, address mux, wire to macros   macro setup 50 ps    793.565 ps  724 ps
 2: table read, wire, bank mux                 macro read 218 ps    625.565 ps  556 ps
+4: filter address, wire to the filter macros  macro setup 50 ps    793.565 ps  724 ps
 5: filter read, compare, arbitration          macro read 218 ps    625.565 ps  556 ps
 ============================================= ==================== =========== ===========
 
-Release 1.3 closed with 9.67 ps of setup slack, so every class of path that
-had less than 79 ps at 1.15 GHz no longer fits unchanged. The plan for each
+A path between registers loses exactly 69.565 ps, so every such class that
+had less than 69.565 ps of slack in release 1.3 no longer fits unchanged.
+Port paths lose less, as above. The plan for each
 class is as follows.
 
 * Table read to bank mux and tag compare: SLVT on the mux and compare cells,
   within the cap of section 11.
-* Filter read to compare and arbitration: SLVT and sizing along the path, and
-  the tree's skew spent toward the filter macros' capturing registers.
+* Filter read to compare and arbitration: SLVT and sizing along the path.
 * Address wire to the macros (cycles 1 and 4): repeaters sized for the
   450 um and 200 um wires. The macros keep their columns, because the wire
   lengths follow from the table's width.
@@ -952,8 +958,10 @@ class is as follows.
   with the behaviour at every port unchanged.
 
 The clock tree may give a capturing register a later clock where its
-successor has slack. Hold is then checked at the fast corner with the
-8 ps uncertainty.
+successor has slack, and a macro may be clocked later than the registers
+that launch its inputs. Hold is checked at the fast corner with the 8 ps
+uncertainty at every register and macro pin. The macros' hold time comes
+from their typical view alone, so that margin is an estimate.
 
 13 Sign-off figures
 ===================

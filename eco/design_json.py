@@ -24,10 +24,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--clock", action="append", default=[], type=clock_setting, metavar="NAME=PERIOD_NS",
                         help="period and target of the clock on port NAME")
+    parser.add_argument("--sdc", action="append", default=[], metavar="PATH",
+                        help="constraints of the flow in place of those of the source")
     arguments = parser.parse_args()
 
     design = json.loads(Path(arguments.source).read_text())
     root = arguments.root.rstrip("/")
+
+    if arguments.sdc:
+        design["flow"]["sdc"] = arguments.sdc
 
     # A changed period is also the target of the clock
     for name, period in arguments.clock:

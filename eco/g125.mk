@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 # The RTL of release 1.3, and the grade's own timing patches after it
-$(eval $(call release_sources,G125,$(BUILD)/g125,$(ECO13_PATCHES) $(sort $(wildcard eco/rtl_g125*.patch)),--clock clk=0.8))
+$(eval $(call release_sources,G125,$(BUILD)/g125,$(ECO13_PATCHES) $(sort $(wildcard eco/rtl_g125*.patch)),--clock clk=0.8 --sdc constraints/cgp_g125_func.sdc))
 
 G125_FLOW     := $(G125)/flow
 G125_SDC      := constraints/cgp_g125_func.sdc
@@ -33,13 +33,13 @@ $(eval $(call release_synthesis,G125,$(G125_SDC),rtl/cgp_revision_cell.sv,SYNTH_
 
 G125_COMMON := $(filter-out $(SDC),$(FLOW_COMMON)) $(G125_SDC) $(G125_SETTINGS)
 G125_ENV    := FLOW_DIR=$(G125_FLOW) SDC_FILE=$(G125_SDC) FLOW_GRADE=$(G125_SETTINGS) \
-               SPARE_PLAN=$(G125_FLOW)/spares.tcl NETLIST=$(G125_SYNTH)/cgp.v
+               SPARE_PLAN=$(G125_FLOW)/spares.tcl PIN_PLAN=$(G125_FLOW)/pins.tcl NETLIST=$(G125_SYNTH)/cgp.v
 
 g125_stage = $(call flow_stage,$(G125_FLOW),$(1),$(2),$(G125_ENV),$(G125_COMMON))
 
 $(eval $(call g125_stage,1_1_floorplan,$(G125_SYNTH)/cgp.v))
 $(eval $(call g125_stage,1_2_macros,$(G125_FLOW)/1_1_floorplan.odb))
-$(eval $(call g125_stage,1_3_pins,$(G125_FLOW)/1_2_macros.odb))
+$(eval $(call g125_stage,1_3_pins,$(G125_FLOW)/1_2_macros.odb $(G125_FLOW)/pins.tcl))
 $(eval $(call g125_stage,1_4_power,$(G125_FLOW)/1_3_pins.odb))
 $(eval $(call g125_stage,1_5_scan_swap,$(G125_FLOW)/1_4_power.odb))
 $(eval $(call g125_stage,2_1_global_place,$(G125_FLOW)/1_5_scan_swap.odb))
@@ -59,6 +59,11 @@ $(G125_FLOW)/reports/3_cts_scan_chains.txt: $(G125_FLOW)/6_eco.odb ;
 # The chains are cut again along the clock trees with the spare flops in,
 # so their record is that of the tree stage
 G125_CHAINS := $(G125_FLOW)/reports/3_cts_scan_chains.txt
+
+# Pins of release 1.3, so that the grade drops into its slot
+$(G125_FLOW)/pins.tcl: $(call stamp,scripts/pin_copy.py $(ECO13_FLOW)/6_final.def)
+	@mkdir -p $(G125_FLOW)/reports
+	$(PYTHON) scripts/pin_copy.py --def $(ECO13_FLOW)/6_final.def --out $@
 
 # The spare plan is derived from the legal placement, by the rule of
 # release 1.2 (doc/spares.rst)
@@ -120,11 +125,13 @@ $(G125_VIEWS)/raw/cgp_ss.lib $(G125_VIEWS)/raw/cgp_ff.lib $(G125_VIEWS)/raw/cgp.
         $(G125_VIEWS)/cgp.spef $(VIEW_MODES:%=$(G125_VIEWS)/cgp_%.sdc): VIEW_MODE_SDCS = $(G125_VIEW_MODE_SDCS)
 $(G125_VIEWS)/raw/cgp_ss.lib $(G125_VIEWS)/raw/cgp_ff.lib: $(G125_VIEWS)/modes/cgp_func.sdc
 
+G125_SIGNOFF_CONFIG := signoff/cgp_g125.toml
+
 # The own checks of release 1.0 read the grade's constraints in place of
 # those of 1.15 GHz
-$(eval $(call release_own_checks,G125,$(G125_FLOW),views/2.0,check-spares-g125,$(G125_SYNTH)/cgp.v,SDC=$(G125_SDC) SCAN_CHAINS=$(G125_CHAINS)))
-
-G125_SIGNOFF_CONFIG := signoff/cgp_g125.toml
+$(eval $(call release_own_checks,G125,$(G125_FLOW),views/2.0,check-spares-g125,$(G125_SYNTH)/cgp.v,SDC=$(G125_SDC) \
+    SCAN_CHAINS=$(G125_CHAINS) LATENCY_PERIOD=0.8 VIEWS_DESIGN=$(G125)/design.json \
+    VIEWS_CONFIG=$(G125_SIGNOFF_CONFIG)))
 
 $(eval $(call release_tests,G125,$(G125_SIGNOFF_CONFIG), \
     $(G125_SYNTH)/cgp.v g125-gds g125-own-checks g125-views))

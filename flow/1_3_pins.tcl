@@ -59,5 +59,6 @@ set_io_pin_constraint -region [span bottom [expr {$middle - 4.0}] [expr {$middle
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance $pin_spacing_tracks -min_distance_in_tracks \
     -corner_avoidance 4.0
+grade_step after_pins
 
 save_stage 1_3_pins

@@ -16,6 +16,14 @@ set effort          high
 set useful_skew     40
 
 # ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# The grade takes the slot of release 1.3, so every signal pin is moved to
+# its place there (PIN_PLAN, from the released DEF) once the stage has
+# placed them.
+
+# ----------------------------------------------------------------------
 # Free space of a legal placement
 # ----------------------------------------------------------------------
 
@@ -214,6 +222,7 @@ proc place_spares {} {
 
 proc grade_step {point} {
     switch $point {
+        after_pins    { source $::env(PIN_PLAN) }
         before_repair { keep_revision_cells }
         after_legal   { pair_revision_cells }
         before_cts    { place_spares }

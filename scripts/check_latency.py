@@ -60,6 +60,7 @@ def check(arguments, lines):
     work.mkdir(parents=True, exist_ok=True)
     bench = Path(arguments.bench)
     cases = arguments.cases.rstrip("/") + "/"
+    period_ns = arguments.period_ns
     expected = model_figure(Path(cases) / "latency.exp")
 
     # The testbench holds scan_en and scan_in at 0
@@ -84,7 +85,7 @@ def check(arguments, lines):
     failures = []
     results = {}
     for test in ("latency", "workload"):
-        code, output = gatesim.run([binary, f"+test={test}", *case_args, f"+period_ns={PERIOD_NS}",
+        code, output = gatesim.run([binary, f"+test={test}", *case_args, f"+period_ns={period_ns}",
                                     "+verilator+rand+reset+2"], work / f"{test}.log", timeout=600)
         passed, figures, reason = bench_result(output)
         results[test] = (passed, figures)
@@ -121,7 +122,7 @@ def check(arguments, lines):
     lines.append(f"{'L2 requests per cycle':24}  {str(rate):>6}  {RATE_LIMIT:>6}")
     lines.append("")
     lines += [f"miss: {failure}" for failure in failures]
-    lines.append(f"clk period {PERIOD_NS} ns, {time.monotonic() - start:.0f} s")
+    lines.append(f"clk period {period_ns} ns, {time.monotonic() - start:.0f} s")
     return bool(failures)
 
 
@@ -132,6 +133,7 @@ def main():
     parser.add_argument("--cases", default="tests/cases/")
     parser.add_argument("--work", default=str(gatesim.ROOT / "build" / "checks" / "latency"))
     parser.add_argument("--report", default=str(gatesim.ROOT / "build" / "checks" / "latency.txt"))
+    parser.add_argument("--period-ns", default=PERIOD_NS, help="core clock period of the bench")
     arguments = parser.parse_args()
 
     return report.run(f"Latency check of {arguments.netlist}", arguments.report,
