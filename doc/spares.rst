@@ -414,3 +414,22 @@ measured against the spare flops but not judged.
 The plan places cluster centres only. Where the cells land depends on the
 stage's legalization, and the check measures the reach from the centroid of
 the placed cells.
+
+9 Release 2.0
+=============
+
+The 1.25 GHz grade lays the block out anew, so its plan is derived by the
+same rule from the grade's own legal placement (``2_3_detail_place``), with
+the same reach, margin and cluster contents. The clusters go into free runs
+of the rows nearest their centres before the clock trees are built, and
+every spare cell is locked there. A spare flop takes the clock port's net,
+so the tree builder gives it an ungated leaf, and it joins a chain when the
+tree stage cuts the chains again along the trees. The plan of the grade's
+release layout has 137 clusters with 2,606 cells (1.96% of the
+standard-cell area, 140 flops), and ``make check-spares-g125`` finds every
+register within 23.80 um of a cluster and the revision read as 0x13
+(``runs/r14_grade.rst``, section 3).
+
+A plan taken from the global placement stopped on a register that the
+placer had left in the 1.08 um gap between two table columns, where no
+candidate centre lies, so the plan waits for legalization.
