@@ -58,4 +58,11 @@ sl13   slack and electrical of L13                  sign-off      +9.67   -     
 e13p   layout groups of L13, cell figures open      sign-off      +9.67   -           +7.69   -         0    82,188   15,037     R13
 e13f   function groups of L13, 12 runs              sign-off      -       -           -       -         -    -        -          R13
 cln6   clean make -j2 signoff, 1.3 open on goals   sign-off      +9.67   -           +7.69   -         0    82,188   15,037     R13
+A1     grade at 0.8 ns, settings of release 1.0     global route  -44.2   -5,124      +9.6    -         -    -        -          R14
+A2     useful skew 40 ps, area price 5              global route  -24.8   -865        +9.7    -         -    -        -          R14
+A3     A2 with the router's higher effort           ECO           +17.3   0           +12.6   4         0    -        -          R14
+G1     grade with spares and revision cells         ECO           +20.4   0           +10.8   -         0    -        -          R14
+g1     sign-off of G1, frozen pins fail             sign-off      +24.76  -           +5.85   -         0    80,763   15,038     R14
+G2     G1 with the pins of release 1.3              ECO           +9.0    0           +12.3   3         0    -        -          R14
+g2     sign-off of G2 with --record                 sign-off      +4.03   -           +8.73   -         0    81,408   15,064     R14
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

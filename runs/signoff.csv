@@ -63,3 +63,19 @@ cgp-eco13,setup_slack_ns,0.009672
 cgp-eco13,synth_cells,62808
 cgp-eco13,timed_endpoints,101320
 cgp-eco13,wire_length_um,1.06969e+06
+cgp_g125,bench_event_to_request_cycles,6
+cgp_g125,bench_l2_requests_per_cycle,1
+cgp_g125,bench_l2_requests_per_cycle_slow_completion,0.889
+cgp_g125,cell_area_um2,15063.6
+cgp_g125,core_area_um2,57107.9
+cgp_g125,die_area_um2,59914.7
+cgp_g125,excepted_endpoints,2244
+cgp_g125,exceptions,14
+cgp_g125,hold_slack_ns,0.008729
+cgp_g125,max_delays_ns,14.8
+cgp_g125,period_ns,0.8
+cgp_g125,power_mw,197.925
+cgp_g125,setup_slack_ns,0.00403
+cgp_g125,synth_cells,63975
+cgp_g125,timed_endpoints,101350
+cgp_g125,wire_length_um,1.0586e+06

@@ -6,7 +6,7 @@ lines miss after a function is entered from a given call site, and issues those
 lines to the L2 on the next entry into that context, behind the demand misses
 that share its L2 request port. The block is one flat SystemVerilog level,
 `cgp`, closed on ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with about 80,000 placed
-cells and 36 SRAM macros. Its call-graph table is rebanked on pairs of 256x64
+cells and 36 SRAM macros, and as release 2.0 at 1.25 GHz. Its call-graph table is rebanked on pairs of 256x64
 macros, because the current memory release withdraws the 256x128 shape
 (`doc/rebanked_table.rst`).
 
@@ -16,6 +16,45 @@ by unit, free spare clusters boxed in yellow, the 30 used spares in magenta and
 the 65 rerouted nets in red, without the other routing and the supply mesh.
 Releases 1.0 to 1.2 are `doc/images/cgp_layout.png`, `cgp_layout_1.1.png` and
 `cgp_layout_1.2.png`.*
+
+## Release 2.0
+
+Release 2.0 is the 1.25 GHz grade of release 1.3: the same RTL, ports,
+register map and ID (0x4347_5013), laid out anew for a core clock of 0.8 ns
+at the same SS corner (`signoff/cgp_g125.toml`). It keeps the outline, pin
+shapes, pin order and macro set of release 1.3, so it takes the same slot
+on the chip, and carries the spare clusters, revision cells, 16 scan chains
+and clock gates of 1.3 in its base layout. The router's higher effort, a
+lower price of area and up to 40 ps of useful skew in the clock tree close
+it, with no change to the RTL (`runs/r14_grade.rst`). `make g125-gds`
+builds it in `build/g125/`.
+
+![Floorplan of release 2.0, with cells coloured by unit and the spare clusters marked](doc/images/cgp_layout_2.0.png)
+*Release 2.0, drawn by `flow/picture.py` (`make g125-picture`).*
+
+Release 2.0 meets every target below in sign-off run `g2`, or, where
+marked, in its own checks (`make g125-own-checks`), with release 1.3's
+figures beside it.
+
+| Target | Limit at 1.25 GHz | Release 2.0 | Release 1.3 | Status |
+|---|---|---|---|---|
+| Core clock setup, SS, `func` | 0.8 ns, 26 ps uncertainty, 5% OCV | +4.03 ps | +9.67 ps at 0.869565 ns | met |
+| Hold, FF, TT and SS, both modes | 8 ps uncertainty | +8.73 ps, FF | +7.69 ps | met |
+| Port budgets | event 358.8, miss 322.0, L2 400.2, AHB 800 ps | `sdc` and `clocks` pass, port skew 15.2 ps | 390, 350, 435, 800 ps | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over, worst slew 299 ps of 320 | 281 ps | met |
+| SLVT share | at most 32% of cells (own check) | 22.8% | 16.6% | met |
+| Event-to-request latency | at most 9 cycles | 6 (bench and routed netlist) | 6 | met |
+| L2 requests per cycle | 1.0 | 1.0 | 1.0 | met |
+| Placed cells | at most 160,000 | 81,408 | 82,188 | met |
+| Macros | 36 | 36, 23,971.9 um2 | 36 | met |
+| Die area, drop-in | 59,915 um2, outline, pins and pin order of 1.3 | 59,914.7 um2, `frozen` 4 of 4 | - | met |
+| Static IR drop | at most 3% per rail, macros at 1.522 and 0.979 mW | 2.45% | 2.28% | met |
+| Signal layers | M1 to M7 | none above M7 | none above M7 | met |
+| DRC, router markers, LVS | no error | `drc`, `routing`, `lvs` pass | pass | met |
+| Equivalence | final netlist equal to the RTL | sign-off `equiv`, `rtl`; `make equiv-g125` | met | met |
+| Testbench, coverage, mutants | sign-off bars | 12 runs pass, 99.2% lines, 98.6% branches, 29 of 30 and 19 of 20 mutants | same | met |
+| Spares and revision | plan of 1.2 re-derived, revision 0x13 | 137 clusters, 2,606 cells, 0x13 (own check) | 126 clusters | met |
+| Power, workload at TT | none | 197.9 mW | 182.6 mW | - |
 
 ## Release 1.3
 
@@ -106,6 +145,13 @@ for the revision pair of bit 0, because they count a cell without nets as
 absent, so the tie-high cell that 1.2 left unconnected counts as added once
 the change connects it. `make eco13-cells` stands in and finds no cell added,
 removed, resized or moved, and `[frozen]` placement and base layers pass.
+
+Release 2.0 has no open sign-off item. The uninterrupted clean
+`make signoff SIGNOFF_FLAGS=--record` of all five configurations from an
+empty build has not been run for it. Its sign-off `g2` and its own checks
+ran in the working build, in which releases 1.0 to 1.3 were rebuilt from
+the same commits with DEFs equal byte for byte to those of run `cln6`.
+
 None of the points below is a sign-off item.
 
 - The SRAM macros have typical-only views, so macro timing, power and drop are estimates. The worst setup path of both releases runs through a filter macro.
@@ -115,9 +161,9 @@ None of the points below is a sign-off item.
 - The first global route of the routing stage of release 1.0, used only for repair's estimates, still ends with 2 overflowed edges, while the routes that detailed routing follows end with none.
 - The spare flops of release 1.2 lengthen the longest `clk` chain to 1,614 flip-flops (1,588 in release 1.0, 1,595 in 1.1), so one load takes 1,614 shift cycles.
 - The gated stacks at the east end have no spare flop within the reach, since spare flops take only ungated clock leaves. A metal fix there that needs a flop uses one up to 79 um away, or the base layers.
-- The read path of each revision bit held at 0 (bits 2, 3, 5, 6 and 7 of 0x13) is cut by the constant and not timed. Bit 0's select path is timed from release 1.3 on (212.5 ps of setup slack in the stage's timing).
+- The read path of each revision bit held at 0 (bits 2, 3, 5, 6 and 7 of 0x13) is cut by the constant and not timed. In release 2.0 synthesis keeps each revision net, so every bit's tie cell drives its read logic. Bit 0's select path is timed from release 1.3 on (212.5 ps of setup slack in the stage's timing).
 - STATUS bit 1's reset value cannot be seen at the ports, since no read is performed while the core reset holds it, so the fault that resets it to 1 passes the bench (`make eco13-faults`).
-- The fault that clears STATUS bit 1 for the one edge after a bad completion also passes: every STATUS read of the bench starts after its settle wait, so none is performed at that edge. A read placed on that edge is still to be written.
+- The fault that clears STATUS bit 1 for the one edge after a bad completion also passes: every STATUS read of the bench starts after its settle wait, so none is performed at that edge. A read placed on that edge is still to be written, and stays a listed miss while the bench of release 2.0 is locked as it is.
 - The wait of 64 core cycles in the firmware sequence before the core clock is stopped is derived from the specification, and no bench runs the sequence.
 - Release 1.3's used flop and read registers capture new values in scan, so the chip's test patterns must be generated again from its netlist.
 - The index taps of release 1.3 buffer only nets with less than 300 ps of slack, and the unbuffered tap on `net29514` now has the block's worst slew, 281 ps of 320 at SS.
@@ -125,6 +171,9 @@ None of the points below is a sign-off item.
 - The dont-touch marks of the spares and revision cells live in the database, which the DEF does not carry, so no check reads them.
 - The bench sees only the ports, so it cannot tell a design that performs a CTRL write at the third core edge after the first wait state from one that performs it at the fourth. The specification allows both.
 - Two sign-off mutants of release 1.0 survive with written arguments (`runs/r08_mutants.rst`). Release 1.1's sign-off leaves the same two alive, as mutants 15 and 111, and `make eco-test` runs the wrap test that kills mutant 111.
+
+- Release 2.0 closes with useful skew in its clock tree, so its port registers sit 15.2 ps from the mean arrival against the 40 ps limit, and its tightest classes are the miss input's wire to the collectors and the filter read into the arbiter (`runs/r14_grade.rst`).
+- Release 2.0's three closure attempts before its first build ran the stage scripts by hand, so only its final build is made by `make`.
 
 ## Building
 
@@ -143,17 +192,20 @@ is missing (`python-packages`).
 | `make views`, `make eco-views`, `make eco12-views`, `make eco13-views` | hand-off views of each release in `build/views` and `build/eco*/views` (the `-commit` targets copy the LEF and Liberty into `views/`, `views/1.1/`, `views/1.2/` and `views/1.3/`) |
 | `make test`, `make eco-test`, `make eco12-test`, `make eco13-test` | the reference model's tests, the tests of the own checks, every testbench run and the counter wrap test, for each release |
 | `make own-checks`, `make eco-own-checks`, `make eco12-own-checks`, `make eco13-own-checks` | scan shift, four-state reset, layout figures, netlist latency and L2 rate, withdrawn shape, views against the port budgets, for releases 1.2 and 1.3 the spares and revision cells against the plan (`make check-spares`, `make check-spares-13` with the used spares), and for release 1.3 the cells against release 1.2 (`make eco13-cells`) |
+| `make g125-gds`, `make g125-views`, `make g125-own-checks`, `make equiv-g125`, `make g125-classes`, `make g125-picture`, `make g125-sdc` | release 2.0, the 1.25 GHz grade (synthesis at 0.8 ns, every layout stage with the grade's settings, spares, revision cells and the pins of 1.3, in `build/g125/`), its views (`views/2.0/` by `g125-views-commit`), own checks with the spare check, equivalence, the worst path of each class at a stage (`G125_CLASS_STAGE`), its picture, and the check that `constraints/cgp_g125_func.sdc` is what `scripts/grade_sdc.py` writes |
 | `make eco12-spare-timing` | control-endpoint slack, the spare flops' clocks and chain links, revision read paths and tie nets of release 1.2 against 1.1 |
 | `make equiv`, `make equiv-eco`, `make equiv-eco12`, `make equiv-eco13`, `make eco-faults`, `make eco13-faults` | equivalence of each release's final netlist with its RTL, and the faults of the 1.1 and 1.3 changes against the patched bench |
-| `make signoff` | the whole sign-off of the four releases, after their layouts, own checks and views; with `make -j2` two sign-off runs go side by side, which one run's 15 GB allows (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | the whole sign-off of the five configurations (releases 1.0 to 1.3 and the grade), after their layouts, own checks and views; with `make -j2` two sign-off runs go side by side, which one run's 15 GB allows (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make ci`, `make flow-check`, `make correlate` | the test command that `.ci/run` calls, the flow's own bars (overflow, router markers, limits, unconstrained paths), and the layout session's timing against a sign-off run's parasitics |
 
 Make redoes a stage when the content of one of its inputs changes, and `build/`
-may be a link. CI (`make ci`) runs the tests, the function groups of the four
+may be a link. CI (`make ci`) runs the tests, the function groups of the five
 sign-off configurations, the 1.0 layout with its flow checks, early sign-off
 and equivalence, the ECO stages of releases 1.1 and 1.2 with their
-frozen-table checks, and the metal-only stage of release 1.3, which fails on a
-router marker, an antenna violation or negative slack. It leaves out the GDS,
+frozen-table checks, the metal-only stage of release 1.3, which fails on a
+router marker, an antenna violation or negative slack, and for release 2.0
+the check of its generated constraints, its function groups and its
+synthesis at 0.8 ns. It leaves out the grade's layout, the GDS,
 the own checks, the views, the spare timing, the equivalence of the ECO
 netlists, the faults of the changes and the sign-off of the routed layouts,
 which `make signoff` and the named targets run.
