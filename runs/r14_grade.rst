@@ -166,9 +166,16 @@ Static IR drop, worst rail         2.28%           2.45%
   read moves the clock of the port registers, whose skew to the mean
   arrival reads 15.2 ps of 40 in ``g2`` (27.0 ps in ``g1``).
 * The uninterrupted clean ``make signoff`` of all five configurations from
-  an empty build was not run. The grade and the DEFs of releases 1.0 to 1.3
-  were rebuilt in the working build, where the four DEFs of 1.0 to 1.3 came
-  out byte for byte as before (``bc78ac7d``, ``892f085a``, ``93acd76b``,
-  ``1b25b622``).
+  an empty build was not run, because two runs side by side take about two
+  hours. Run ``cln7`` ran ``make g125-signoff SIGNOFF_FLAGS=--record`` in a
+  clean clone of commit ``1bba7b4`` from an empty build, which built
+  releases 1.0 to 1.3 and the grade and signed the grade off in 72 minutes:
+  SIGNOFF PASS cgp_g125 with 29 checks passed and the same figures as
+  ``g2`` (``lock`` was not applicable, since the clone has no lock beside
+  it). Its DEFs of releases 1.0 to 1.3 and of the grade equal those of the
+  working build byte for byte (``bc78ac7d``, ``892f085a``, ``93acd76b``,
+  ``1b25b622`` and ``f68635c2``). In the working build the own checks of
+  releases 1.0 to 1.3 were run again and pass, and their sign-offs were not
+  run again.
 * The fault of release 1.3 that clears STATUS bit 1 for the edge after a bad
   completion still passes the locked bench.

@@ -148,9 +148,12 @@ removed, resized or moved, and `[frozen]` placement and base layers pass.
 
 Release 2.0 has no open sign-off item. The uninterrupted clean
 `make signoff SIGNOFF_FLAGS=--record` of all five configurations from an
-empty build has not been run for it. Its sign-off `g2` and its own checks
-ran in the working build, in which releases 1.0 to 1.3 were rebuilt from
-the same commits with DEFs equal byte for byte to those of run `cln6`.
+empty build has not been run for it. Run `cln7` built releases 1.0 to 1.3
+and the grade from an empty build and signed the grade off (SIGNOFF PASS,
+the figures of `g2`), with all five DEFs equal byte for byte to those of the
+working build, in which the own checks of every release pass. The
+sign-offs of releases 1.0 to 1.3 were not run again after the functional
+constraints became a variable of `signoff/cgp.common.toml`.
 
 None of the points below is a sign-off item.
 
@@ -174,6 +177,7 @@ None of the points below is a sign-off item.
 
 - Release 2.0 closes with useful skew in its clock tree, so its port registers sit 15.2 ps from the mean arrival against the 40 ps limit, and its tightest classes are the miss input's wire to the collectors and the filter read into the arbiter (`runs/r14_grade.rst`).
 - Release 2.0's three closure attempts before its first build ran the stage scripts by hand, so only its final build is made by `make`.
+- The free-run search that places the grade's spares and revision pairs (`flow/grade_g125.tcl`) repeats the one of the release 1.2 stage (`eco/eco_12.tcl`), which was left as it is so that release 1.2 rebuilds unchanged.
 
 ## Building
 
