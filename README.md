@@ -51,7 +51,7 @@ figures beside it.
 | Static IR drop | at most 3% per rail, macros at 1.522 and 0.979 mW | 2.45% | 2.28% | met |
 | Signal layers | M1 to M7 | none above M7 | none above M7 | met |
 | DRC, router markers, LVS | no error | `drc`, `routing`, `lvs` pass | pass | met |
-| Equivalence | final netlist equal to the RTL | sign-off `equiv`, `rtl`; `make equiv-g125` | met | met |
+| Equivalence | final netlist equal to the RTL | sign-off `equiv`, `rtl`; `make equiv-g125` | proved | met |
 | Testbench, coverage, mutants | sign-off bars | 12 runs pass, 99.2% lines, 98.6% branches, 29 of 30 and 19 of 20 mutants | same | met |
 | Spares and revision | plan of 1.2 re-derived, revision 0x13 | 137 clusters, 2,606 cells, 0x13 (own check) | 126 clusters | met |
 | Power, workload at TT | none | 197.9 mW | 182.6 mW | - |
