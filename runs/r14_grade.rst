@@ -175,7 +175,9 @@ Static IR drop, worst rail         2.28%           2.45%
   it). Its DEFs of releases 1.0 to 1.3 and of the grade equal those of the
   working build byte for byte (``bc78ac7d``, ``892f085a``, ``93acd76b``,
   ``1b25b622`` and ``f68635c2``). In the working build the own checks of
-  releases 1.0 to 1.3 were run again and pass, and their sign-offs were not
-  run again.
+  releases 1.0 to 1.3 were run again and pass. Their whole sign-offs were
+  not run again after the functional constraints became a variable of
+  ``signoff/cgp.common.toml``. Run ``sdc0`` ran the ``sdc`` group of
+  release 1.0 with the variable, and its 21 items pass.
 * The fault of release 1.3 that clears STATUS bit 1 for the edge after a bad
   completion still passes the locked bench.

@@ -152,8 +152,9 @@ empty build has not been run for it. Run `cln7` built releases 1.0 to 1.3
 and the grade from an empty build and signed the grade off (SIGNOFF PASS,
 the figures of `g2`), with all five DEFs equal byte for byte to those of the
 working build, in which the own checks of every release pass. The
-sign-offs of releases 1.0 to 1.3 were not run again after the functional
-constraints became a variable of `signoff/cgp.common.toml`.
+whole sign-offs of releases 1.0 to 1.3 were not run again after the
+functional constraints became a variable of `signoff/cgp.common.toml`; the
+`sdc` group of release 1.0 was (run `sdc0`, 21 of 21 items pass).
 
 None of the points below is a sign-off item.
 
