@@ -202,6 +202,11 @@ it. The same rule explains release 1.2's count of 2,404 cells added against
 halves were added without nets. Both figures stay in ``signoff/pending`` as
 tool rows, and ``make eco13-cells`` stands in for them.
 
+Run ``tool1`` tried the two rows again with the sign-off command at version
+1.6d (``signoff run signoff/cgp_eco13.toml --only frozen,size,goals`` on the
+working build's 1.3 layout, 2026-12-24): frozen passed 15 of 15 items and the
+figures read as before, cells_added 1 and cells_removed 1, so both rows stay.
+
 ``signoff run signoff/cgp_eco13.toml --only slack,electrical`` (``sl13``) on
 L13 passed both groups in 11 minutes, with setup +9.67 ps at SS and hold
 +7.69 ps at FF (release 1.2: +9.76 and +7.61).

@@ -135,6 +135,12 @@ the spare check, and ``make equiv-g125`` proved the routed netlist equal to
 the RTL of release 1.3 in 26 s. Every register of release 1.3 is kept, and
 no RTL was changed for timing.
 
+The timing views of ``views/2.0`` are written one corner to a session
+(``flow/views.tcl``; ``flow/open.tcl`` loads only the view's corner), so the
+fast view carries the fast corner's delays. Read in the committed files, the
+first clock-to-output arc of the fast view gives 290 to 402 ps over its load
+index, against 503 to 744 ps in the slow view.
+
 5. Against release 1.3
 ----------------------
 

@@ -145,6 +145,8 @@ for the revision pair of bit 0, because they count a cell without nets as
 absent, so the tie-high cell that 1.2 left unconnected counts as added once
 the change connects it. `make eco13-cells` stands in and finds no cell added,
 removed, resized or moved, and `[frozen]` placement and base layers pass.
+Run `tool1` tried both rows again with the sign-off command at version 1.6d,
+and they read 1 and 1 as before.
 
 Release 2.0 has no open sign-off item. The uninterrupted clean
 `make signoff SIGNOFF_FLAGS=--record` of all five configurations from an
