@@ -68,4 +68,5 @@ g2     sign-off of G2 with --record                 sign-off      +4.03   -     
 cln7   clean make g125-signoff from empty build     sign-off      +4.03   -           +8.73   -         0    81,408   15,064     R14
 sdc0   sdc group of 1.0, constraints as variable    sign-off      -       -           -       -         -    -        -          R14
 tool1  1.3 cell figures again, sign-off 1.6d       sign-off      -       -           -       -         -    -        -          R13
+cln8   clean make -j2 signoff, five configurations  sign-off      +4.03   -           +8.73   -         0    81,408   15,064     R14
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

@@ -161,7 +161,38 @@ Power, workload at TT              182.6 mW        197.9 mW
 Static IR drop, worst rail         2.28%           2.45%
 =================================  ==============  ==============
 
-6. What failed or was not checked
+6. Clean run of all five configurations
+---------------------------------------
+
+Run ``cln8`` ran ``make -j2 signoff SIGNOFF_FLAGS=--record`` once, without a
+break, in a clean clone of commit ``92e24f0`` with ``build/`` linked to an
+empty folder and the lock beside the clone. It built releases 1.0 to 1.3 and
+the grade from RTL, ran the own checks and views of each, and ran the five
+sign-offs two at a time, in 178 minutes, and make ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS cgp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS cgp-eco12: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF OPEN cgp-eco13 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS cgp_g125: 30 passed; not applicable: antenna, levels, faults, record
+
+``lock`` passed in all five. Release 1.3 is open only on ``cells_added`` and
+``cells_removed``, its two tool rows in ``signoff/pending``. The figures that
+``--record`` wrote left ``runs/signoff.csv`` unchanged, so every recorded
+figure of the five configurations came out as committed (setup +10.04,
++9.90, +9.76, +9.67 and +4.03 ps; hold +4.94, +10.12, +7.61, +7.69 and
++8.73 ps). The own checks of all five layouts (scan shift, four-state reset,
+layout figures, latency and L2 rate, withdrawn shape, views, and the spare
+check where a release has spares) passed in the same run. The DEFs of the clone equal those of the working build byte
+for byte (MD5 ``bc78ac7d``, ``892f085a``, ``93acd76b``, ``1b25b622`` and
+``f68635c2``). This run replaces the partial evidence of ``cln7`` (the grade
+alone) and ``sdc0`` (the ``sdc`` group of release 1.0) for the sign-offs of
+releases 1.0 to 1.3 after the functional constraints became a variable of
+``signoff/cgp.common.toml``.
+
+7. What failed or was not checked
 ---------------------------------
 
 * A1 to A3 ran the stages by hand with temporary copies of the hooks, so
@@ -171,19 +202,5 @@ Static IR drop, worst rail         2.28%           2.45%
   view alone. The useful skew that closed the miss input and the filter
   read moves the clock of the port registers, whose skew to the mean
   arrival reads 15.2 ps of 40 in ``g2`` (27.0 ps in ``g1``).
-* The uninterrupted clean ``make signoff`` of all five configurations from
-  an empty build was not run, because two runs side by side take about two
-  hours. Run ``cln7`` ran ``make g125-signoff SIGNOFF_FLAGS=--record`` in a
-  clean clone of commit ``1bba7b4`` from an empty build, which built
-  releases 1.0 to 1.3 and the grade and signed the grade off in 72 minutes:
-  SIGNOFF PASS cgp_g125 with 29 checks passed and the same figures as
-  ``g2`` (``lock`` was not applicable, since the clone has no lock beside
-  it). Its DEFs of releases 1.0 to 1.3 and of the grade equal those of the
-  working build byte for byte (``bc78ac7d``, ``892f085a``, ``93acd76b``,
-  ``1b25b622`` and ``f68635c2``). In the working build the own checks of
-  releases 1.0 to 1.3 were run again and pass. Their whole sign-offs were
-  not run again after the functional constraints became a variable of
-  ``signoff/cgp.common.toml``. Run ``sdc0`` ran the ``sdc`` group of
-  release 1.0 with the variable, and its 21 items pass.
 * The fault of release 1.3 that clears STATUS bit 1 for the edge after a bad
   completion still passes the locked bench.

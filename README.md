@@ -148,15 +148,14 @@ removed, resized or moved, and `[frozen]` placement and base layers pass.
 Run `tool1` tried both rows again with the sign-off command at version 1.6d,
 and they read 1 and 1 as before.
 
-Release 2.0 has no open sign-off item. The uninterrupted clean
-`make signoff SIGNOFF_FLAGS=--record` of all five configurations from an
-empty build has not been run for it. Run `cln7` built releases 1.0 to 1.3
-and the grade from an empty build and signed the grade off (SIGNOFF PASS,
-the figures of `g2`), with all five DEFs equal byte for byte to those of the
-working build, in which the own checks of every release pass. The
-whole sign-offs of releases 1.0 to 1.3 were not run again after the
-functional constraints became a variable of `signoff/cgp.common.toml`; the
-`sdc` group of release 1.0 was (run `sdc0`, 21 of 21 items pass).
+Release 2.0 has no open sign-off item. Run `cln8`, one uninterrupted clean
+`make -j2 signoff SIGNOFF_FLAGS=--record` of all five configurations in a
+clone of commit `92e24f0` from an empty build (178 minutes), gave SIGNOFF
+PASS for releases 1.0, 1.1, 1.2 and the grade 2.0 and SIGNOFF OPEN for 1.3,
+open only on the two tool rows above. The own checks of all five layouts
+passed in the same run, every figure written by `--record` equals the
+committed `runs/signoff.csv`, and the five DEFs equal those of the working
+build byte for byte.
 
 None of the points below is a sign-off item.
 
