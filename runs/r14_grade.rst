@@ -192,6 +192,11 @@ alone) and ``sdc0`` (the ``sdc`` group of release 1.0) for the sign-offs of
 releases 1.0 to 1.3 after the functional constraints became a variable of
 ``signoff/cgp.common.toml``.
 
+After the run, ``make equiv equiv-eco equiv-eco12 equiv-eco13 equiv-g125``
+in the same clone found each of the five routed netlists equivalent to its
+release's RTL (116 s for the five), beside the ``equiv`` group of sign-off,
+which passed 6 of 6 items in each configuration.
+
 7. What failed or was not checked
 ---------------------------------
 
