@@ -4,8 +4,9 @@
 # revision 0x13, made from the spare cells
 # ----------------------------------------------------------------------
 
-# The patches of releases 1.1 and 1.2 first, then those of release 1.3
-$(eval $(call release_sources,ECO13,$(BUILD)/eco13,$(ECO12_PATCHES) eco/rtl_13.patch $(wildcard eco/test_13.patch)))
+# The patches of releases 1.1 and 1.2 first, then those of release 1.3,
+# the bench's in name order
+$(eval $(call release_sources,ECO13,$(BUILD)/eco13,$(ECO12_PATCHES) eco/rtl_13.patch $(sort $(wildcard eco/test_13*.patch))))
 
 ECO13_FLOW     := $(ECO13)/flow
 

@@ -137,10 +137,6 @@ FAULTS_13 = {
 }
 
 SURVIVORS_13 = {
-    "bad_completion_clears": "Missed: the fault clears the bit for the one edge after a bad "
-                             "completion is sampled, and every STATUS read of the bench starts "
-                             "after its settle wait, so no read is performed at that edge. A "
-                             "read placed on that edge is needed.",
     "reset_one": "The bit is cleared again at the first edge after the core reset ends, "
                  "because no slot can be held then. A read is performed only after "
                  "core_reset_h, the core reset synchronized to hclk, has fallen, and an "
