@@ -13,15 +13,85 @@ the L2. It is one flat level named ``cgp`` with 36 SRAM macros. Its ports and
 registers are given in the interface specification.
 
 The die is 543.888 x 110.160 um, with a core of 539.568 x 105.840 um inside a
-margin of 2.16 um. The outline is fixed in ``flow/settings.tcl`` and does not
-change between layouts.
+margin of 2.16 um. The outline is fixed in ``flow/settings.tcl`` and is the
+same in every release.
 
-.. figure:: images/cgp_layout.png
+1.1 Release for each bin
+------------------------
 
-   Layout R26, drawn by ``flow/picture.py`` through ``make picture``. Standard
-   cells are coloured by unit. A gate outside the named registers takes the
-   unit of the registers it connects to. Routing and the supply mesh are not
-   drawn.
+A chip takes release 1.3 for the 1.15 GHz bin of its core and release 2.0
+for the 1.25 GHz bin. Both come from the same RTL and have the same ports,
+register map and ID (0x4347_5013), so software cannot tell them apart.
+Release 1.3 is a metal-only change on the routed layout of release 1.2.
+Release 2.0 is the same RTL laid out anew for a core clock of 0.8 ns at the
+same SS corner (0.63 V, 100 C), with its own placement, clock tree, spares and
+scan chains. Each release is signed off only at its core clock. The slacks are
+those of ``runs/signoff.csv``, which run ``cln8`` reproduced.
+
+=================== ============================== ==============================
+Item                1.15 GHz bin                   1.25 GHz bin
+=================== ============================== ==============================
+Release             1.3                            2.0
+Core clock period   869.565 ps                     800 ps
+Layout              L13, metal only on 1.2         G2, new layout
+Sign-off runs       ``e13p``, ``e13f``, ``cln8``   ``g2``, ``cln8``
+Verdict             OPEN on two tool rows          PASS
+Setup slack, SS     +9.67 ps, an estimate          +4.03 ps
+Hold slack, FF      +7.69 ps                       +8.73 ps, an estimate (section 11)
+Hand-off views      ``views/1.3/``                 ``views/2.0/``
+=================== ============================== ==============================
+
+Release 1.3 is open only on ``cells_added`` and ``cells_removed``, which the
+sign-off command reads as 1 each for the revision pair of bit 0, because it
+counts a cell without nets as absent. Both are tool rows in
+``signoff/pending``, and ``make eco13-cells`` finds no cell added, removed,
+resized or moved.
+
+1.2 One slot for both releases
+------------------------------
+
+Release 2.0 drops into the slot of release 1.3. The table lists what was
+compared between the final DEFs (``build/eco13/flow/6_final.def`` and
+``build/g125/flow/6_final.def``) and between the committed LEF views.
+
+====================================== ====================================== =============
+Compared                               How                                    Result
+====================================== ====================================== =============
+Ports, pins, pin order, outline        sign-off ``frozen`` in runs ``g2``     0 changes
+                                       and ``cln8``
+DIEAREA, PINS, SPECIALNETS             ``scripts/check_slot.py``              no difference
+``cgp.lef`` of 1.3 and 2.0             lines as sorted sets (``sort | diff``) equal
+Pin map                                ``scripts/pin_map.py`` (section 2)     identical
+====================================== ====================================== =============
+
+The script runs as ``make check-slot-g125``, one of the own checks of
+release 2.0 (``make g125-own-checks``), and printed PASS on layouts L13 and
+G2. It compares the 335 pin statements in order, the 94,662 special wire
+segments that hold every rail, strap and via of VDD and VSS, and the LEF
+lines, and fails on a moved or reordered pin, a moved or resized strap, a
+changed outline or a changed LEF line (``tests/test_checks.py``).
+
+The only difference found is the placement status of the 333 signal pins,
+PLACED in release 1.3 and FIXED in release 2.0, because the grade places each
+pin where the 1.3 DEF has it (``scripts/pin_copy.py``). The LEF does not
+carry the status, so the chip, which connects at the M9 straps and the M8
+straps that the LEF also gives as pins, sees the same block.
+``views/2.0/cgp.lef`` is byte for byte the LEF of releases 1.0 to 1.2, and
+that of release 1.3 differs only in line order.
+
+1.3 Superseded releases
+-----------------------
+
+Releases 1.0 to 1.2 are superseded by release 1.3. Their sign-offs still pass
+(``cln8``), and their views stay for a chip that still integrates one of them.
+
+======= ============================================ =========== ==============
+Release Change                                       ID          Views
+======= ============================================ =========== ==============
+1.0     layout R26 at 1.15 GHz                       0x4347_5001 ``views/``
+1.1     functional ECO, ``thread_prefetch_enable``   0x4347_5001 ``views/1.1/``
+1.2     spare cells and revision cells               0x4347_5012 ``views/1.2/``
+======= ============================================ =========== ==============
 
 2 Pin map
 =========
@@ -32,9 +102,9 @@ measured along the edge from the die's south-west corner, as x on the north
 and south edges and as y on the west and east edges.
 
 The tables below are generated by ``scripts/pin_map.py`` from the final DEF of
-layout R26 (``python3 scripts/pin_map.py --def build/flow/6_final.def``). Pin
-positions can move with each layout, so the tables must be generated again
-from the layout that is handed off.
+release 1.3 (``python3 scripts/pin_map.py --def
+build/eco13/flow/6_final.def``). The final DEF of release 2.0
+(``build/g125/flow/6_final.def``) gives the same tables line for line.
 
 .. Generated by scripts/pin_map.py from 6_final.def
 .. Signal pins: North 47 on M5, South 108 on M5, West 57 on M4, East 121 on M4
@@ -88,59 +158,72 @@ VDD M9    21     1.600      11.240       529.640     25.92
 VSS M9    21     1.600      8.640        527.040     25.92
 === ===== ====== ========== ============ =========== ==========
 
-The 29 inputs that the block does not read (``htrans[0]`` and 28 bits of
-``hwdata``) are placed together at 4.0 to 6.8 um on the east edge, which
-explains the wide spans of ``htrans`` and ``hwdata``.
+The 29 inputs that release 1.0 did not read (``htrans[0]`` and 28 bits of
+``hwdata``) were placed together at 4.0 to 6.8 um on the east edge, which
+explains the wide spans of ``htrans`` and ``hwdata``. The pins have kept
+these places, and ``hwdata[15:8]`` among them now write CTRL bits 15:8.
 
 3 Clocks
 ========
 
-The block takes two asynchronous clocks. The constraints of both modes are in
-``constraints/cgp_func.sdc`` and ``constraints/cgp_shift.sdc``.
+The block takes two asynchronous clocks. The functional constraints are
+``constraints/cgp_func.sdc`` for release 1.3 and
+``constraints/cgp_g125_func.sdc``, generated from it by
+``scripts/grade_sdc.py``, for release 2.0. Both releases share
+``constraints/cgp_shift.sdc``.
 
-=========== ============ ============= =========== ============== =============
-Clock       Function     ``func``      ``shift``   Setup          Hold
-                         period        period      uncertainty    uncertainty
-=========== ============ ============= =========== ============== =============
-``clk``     Core         869.565 ps    10 ns       26 ps          8 ps
-``hclk``    Fabric       2,000 ps      10 ns       60 ps          8 ps
-=========== ============ ============= =========== ============== =============
+=========== ======== ============ ============ ========= ============ ============
+Clock       Function ``func``     ``func``     ``shift`` Setup        Hold
+                     period, 1.3  period, 2.0  period    uncertainty  uncertainty
+=========== ======== ============ ============ ========= ============ ============
+``clk``     Core     869.565 ps   800 ps       10 ns     26 ps        8 ps
+``hclk``    Fabric   2,000 ps     2,000 ps     10 ns     60 ps        8 ps
+=========== ======== ============ ============ ========= ============ ============
 
 Cells and nets are derated by 5% early and late. The SRAM macros are derated
 by 10%, because they have a typical timing view only.
 
 The table below gives the mean clock arrival at the block's port registers,
-measured from the clock pin by the sign-off run ``full6`` on layout R26, and
-the largest spread of the port registers around it. The port budgets of
+measured from the clock pin by sign-off runs ``e13p`` and ``g2``, and the
+largest spread of the port registers around it at SS. The port budgets of
 section 5 count from this mean arrival, so the chip must balance its own
-registers on each interface against the clock pin plus this delay.
+registers on each interface against the clock pin plus this delay. Release
+2.0 uses up to 40 ps of useful skew, which also moves its port registers, and
+they stay within 15.2 ps of the mean.
 
-=========== ========== ========== ========== ============================
-Clock       SS         TT         FF         Port-register skew
-=========== ========== ========== ========== ============================
-``clk``     340 ps     254 ps     206 ps     14 ps (limit 43 ps)
-``hclk``    149 ps     114 ps     94 ps      2 ps (limit 100 ps)
-=========== ========== ========== ========== ============================
+=========== ======= ======== ======== ======== ============================
+Clock       Release SS       TT       FF       Port-register skew, SS
+=========== ======= ======== ======== ======== ============================
+``clk``     1.3     340 ps   255 ps   206 ps   12.4 ps (limit 43 ps)
+``clk``     2.0     372 ps   282 ps   231 ps   15.2 ps (limit 40 ps)
+``hclk``    1.3     155 ps   118 ps   97 ps    3.6 ps (limit 100 ps)
+``hclk``    2.0     195 ps   148 ps   121 ps   3.8 ps (limit 100 ps)
+=========== ======= ======== ======== ======== ============================
 
 Only the register block crosses between the clocks, through two-flop
 synchronizers. The paths between the clocks are bounded at one core period
-(869 ps) without clock latency in ``func`` and at 10 ns in ``shift``, and
-they have no hold check.
+without clock latency in ``func`` (869 ps in release 1.3, 800 ps in 2.0) and
+at 10 ns in ``shift``, and they have no hold check.
 
 4 Resets
 ========
 
 Each clock has one active-low reset, which may be asserted and released
 asynchronously. Each passes a reset synchronizer in its own domain, and the
-path from the pin to it is bounded at 869 ps in ``func`` and at 4 ns in
-``shift``.
+path from the pin to it is bounded at one core period in ``func`` and at 4 ns
+in ``shift``.
 
-=========== ========= ======================== ===============================
-Pin         Clock     Minimum low time         Notes
-=========== ========= ======================== ===============================
-``rst_n``   ``clk``   16 clk cycles (13.9 ns)  Core reset, shared with the L2
-``hresetn`` ``hclk``  4 hclk cycles (8 ns)     Fabric reset
-=========== ========= ======================== ===============================
+=========== ========= ================================ ===============================
+Pin         Clock     Minimum low time                 Notes
+=========== ========= ================================ ===============================
+``rst_n``   ``clk``   16 clk cycles (13.9 ns in 1.3,   Core reset, shared with the L2
+                      12.8 ns in 2.0)
+``hresetn`` ``hclk``  4 hclk cycles (8 ns)             Fabric reset
+=========== ========= ================================ ===============================
+
+The 16 cycles of section 8.3 of the design specification hold at 0.8 ns too,
+since the core reset then needs 7.6 ns plus two synchronizer apertures and
+gets 15 cycles, or 12.0 ns.
 
 After ``rst_n`` rises, the first event or miss can be accepted at the fourth
 edge after the first edge that samples it high. The table and the filter are
@@ -157,23 +240,27 @@ must drive IDLE or keep ``hsel`` low.
 ==============
 
 The budgets below are the delays outside the block, counted from the mean
-clock arrival at the block's port registers. Every input is assumed to be
-driven by ``BUFx4_ASAP7_75t_L``, and the minimum external delay is 0 on
-every port.
+clock arrival at the block's port registers, the same for inputs and outputs.
+Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``, and the minimum
+external delay is 0 on every port. Release 2.0 keeps each core-clock port's
+share of the period, since the branch unit, the instruction cache and the L2
+interface move to the same grade. The time left inside is the period less the
+external delay and the setup uncertainty (design specification, section 12.3).
 
-==================== ======== =============== ================= ==========
-Interface            Clock    Input delay     Output delay      Load
-==================== ======== =============== ================= ==========
-Event (``ev_*``)     clk      390 ps          390 ps            4 fF
-Miss (``miss_*``)    clk      350 ps          350 ps            4 fF
-L2 (``l2_*``)        clk      435 ps          435 ps            10 fF
-AHB-Lite (``h*``)    hclk     800 ps          800 ps            4 fF
-Scan (``scan_*``)    both     40% of period   40% of period     4 fF
-==================== ======== =============== ================= ==========
+==================== ===== ============= ========= ============= ========= =====
+Interface            Clock External, 1.3 Left, 1.3 External, 2.0 Left, 2.0 Load
+==================== ===== ============= ========= ============= ========= =====
+Event (``ev_*``)     clk   390 ps        453.6 ps  358.8 ps      415.2 ps  4 fF
+Miss (``miss_*``)    clk   350 ps        493.6 ps  322.0 ps      452.0 ps  4 fF
+L2 (``l2_*``)        clk   435 ps        408.6 ps  400.2 ps      373.8 ps  10 fF
+AHB-Lite (``h*``)    hclk  800 ps        1,140 ps  800 ps        1,140 ps  4 fF
+Scan (``scan_*``)    both  40% of period \-        40% of period \-        4 fF
+==================== ===== ============= ========= ============= ========= =====
 
 In ``func`` the scan ports of chains 0 to 14 and ``scan_en`` take 40% of the
-``clk`` period (348 ps), and ``scan_in[15]`` and ``scan_out[15]`` 40% of the
-``hclk`` period (800 ps). In ``shift`` every port takes 4 ns.
+``clk`` period (348 ps in release 1.3, 320 ps in 2.0), and ``scan_in[15]``
+and ``scan_out[15]`` 40% of the ``hclk`` period (800 ps). In ``shift`` every
+port takes 4 ns.
 
 Every output comes from a flip-flop, and no output depends on an input in the
 same cycle. The port registers are kept on the balanced clock tree.
@@ -185,39 +272,44 @@ The block has full mux-D scan with 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``, under ``scan_en``, which also opens every clock gate. The
 SRAM macros are not on the chains. The modes are ``func`` and ``shift``, and
 the shift mode runs both clocks at 100 MHz. The flow orders the chains along
-the clock tree, so their lengths and polarities can change with each layout.
+the clock tree, so their lengths and polarities belong to each layout. An
+inverting chain delivers at ``scan_out`` the complement of the bit loaded at
+``scan_in``.
 
-The table below gives the chains of layout R26, traced and shifted on its
-routed netlist by ``make check-scan``. An inverting chain delivers at
-``scan_out`` the complement of the bit loaded at ``scan_in``.
+The table gives the chains as traced and shifted on each routed netlist by
+the own checks of layouts L13 and G2 (``build/eco13/checks/scan.txt``,
+``build/g125/checks/scan.txt``). Release 1.3 keeps the chains of release 1.2.
+Release 2.0 cuts its chains again in the tree stage, so their record is
+``build/g125/flow/reports/3_cts_scan_chains.txt``, not the earlier
+``scan_chains.txt`` beside it.
 
-=========== ========= ================ =============
-Chains      Clock     Flip-flops each  Polarity
-=========== ========= ================ =============
-0 to 13     ``clk``   1,587            inverting
-14          ``clk``   1,588            true
-15          ``hclk``  55               inverting
-=========== ========= ================ =============
+===== ======== ========== ========== ========== ==========
+Chain Clock    Flops, 1.3 Polarity   Flops, 2.0 Polarity
+===== ======== ========== ========== ========== ==========
+0     ``clk``  1,610      true       1,596      true
+1     ``clk``  1,587      inverting  1,596      true
+2     ``clk``  1,588      true       1,596      true
+3     ``clk``  1,589      inverting  1,596      true
+4     ``clk``  1,591      inverting  1,596      true
+5     ``clk``  1,590      true       1,596      true
+6     ``clk``  1,590      true       1,596      true
+7     ``clk``  1,588      true       1,596      true
+8     ``clk``  1,590      true       1,596      true
+9     ``clk``  1,590      true       1,596      true
+10    ``clk``  1,595      inverting  1,596      true
+11    ``clk``  1,595      inverting  1,596      true
+12    ``clk``  1,607      inverting  1,596      true
+13    ``clk``  1,606      true       1,596      true
+14    ``clk``  1,614      true       1,597      inverting
+15    ``hclk`` 73         inverting  77         inverting
+===== ======== ========== ========== ========== ==========
 
-The 23,861 flip-flops, the synchronizers included, are all on the chains. One
-load of the longest chain takes 1,588 shift cycles, or 15.9 us at 100 MHz.
-
-Release 1.1 adds its eight new ``clk`` flip-flops to chain 0 as one segment
-and its eight new ``hclk`` flip-flops to chain 15. The table below gives its
-chains, traced and shifted on the ECO's routed netlist by ``make
-eco-own-checks``.
-
-=========== ========= ================ =============
-Chains      Clock     Flip-flops each  Polarity
-=========== ========= ================ =============
-0           ``clk``   1,595            inverting
-1 to 13     ``clk``   1,587            inverting
-14          ``clk``   1,588            true
-15          ``hclk``  63               inverting
-=========== ========= ================ =============
-
-Its 23,877 flip-flops are all on the chains. One load of the longest chain
-takes 1,595 shift cycles, or 16.0 us at 100 MHz.
+All 24,003 flip-flops of release 1.3 and 24,018 of release 2.0 are on the
+chains, synchronizers and spare flops included. One load takes 1,614 shift
+cycles (16.1 us at 100 MHz) in release 1.3 and 1,597 (16.0 us) in 2.0. The
+chip's test patterns must be generated from the netlist of the release it
+takes, since the chains differ and the used flop and read registers of
+release 1.3 capture new values.
 
 7 Power
 =======
@@ -227,8 +319,9 @@ takes 1,595 shift cycles, or 16.0 us at 100 MHz.
 
 The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh
 only. Its supply pins are the M9 straps of each rail, listed in section 2.
-The abstract LEF of section 8 gives the M8 straps as pins too. The grid is set in ``flow/settings.tcl`` as
-follows, with every strap a VDD and VSS pair at the given pitch.
+The abstract LEF of section 8 gives the M8 straps as pins too. The grid is
+set in ``flow/settings.tcl`` as follows, with every strap a VDD and VSS pair
+at the given pitch, and is the same in both releases.
 
 ======== ============ ========== ============ ========== =========== =========================
 Layer    Direction    Width um   Spacing um   Pitch um   Offset um   Use
@@ -260,74 +353,75 @@ VSS          20        34.56 + 51.84 k, k = 0 to 9 (to 501.12)     51.84
 ============ ========= =========================================== ==========
 
 Both rows are centred at y = 28.08 and 82.08 um, 54.0 um apart, and each bump
-feeds its strap along the 16 um that it covers. The sign-off configuration
-``signoff/cgp.toml`` lists these points under ``[power]``. The chip's bump plan
+feeds its strap along the 16 um that it covers. ``signoff/cgp.common.toml``
+lists these points under ``[power]`` for every release. The chip's bump plan
 must confirm these positions and this pitch, or the drop must be analysed
 again at the chip's own bumps.
 
 7.3 Power and drop
 ------------------
 
-The figures below come from the sign-off run ``full6`` on layout R26, with the
-workload activity of the routed netlist at the typical corner (0.7 V).
+The figures below come from sign-off runs ``e13p`` and ``g2``, with the
+workload activity of each routed netlist at the typical corner (0.7 V) and
+at the release's core clock, and ``cln8`` gave the same totals. Each macro
+counts the power that its typical Liberty view gives for the workload plus
+the fixed power per macro of the limits (``power.macro_mw``), which release
+2.0 scales by 1.25 / 1.15 and rounds up (``signoff/cgp.limits.toml``,
+``signoff/cgp_g125.limits.toml``). The static drop is computed from the same
+powers. All these figures are estimates (section 11).
 
-================================= ==========================
-Item                              Value
-================================= ==========================
-Macros                            164.5 mW
-Logic, clock and leakage          17.8 mW
-Total                             182.4 mW
-Power density over the core       3.2 W/mm2
-Static drop, VDD                  2.28% (16.0 mV)
-Static drop, VSS                  2.24% (15.7 mV)
-================================= ==========================
+================================= ================== ==================
+Item                              Release 1.3        Release 2.0
+================================= ================== ==================
+Fixed power, 256x64 and 256x34    1.4 and 0.9 mW     1.522 and 0.979 mW
+Macros                            164.5 mW           178.5 mW
+Logic, clock and leakage          18.1 mW            19.4 mW
+Total                             182.6 mW           197.9 mW
+Power density over the core       3.2 W/mm2          3.5 W/mm2
+Static drop, VDD                  2.28% (16.0 mV)    2.45% (17.2 mV)
+Static drop, VSS                  2.25% (15.7 mV)    2.41% (16.9 mV)
+================================= ================== ==================
 
 The block's static drop must stay within 3% of each rail, measured from its
 M9 supply points. The drop of the chip's grid above those points adds to it
 and must be budgeted by the chip.
 
-7.4 Estimates
--------------
-
-The SRAM macros have typical-only timing and power views. The timing of every
-path through a macro, the power and the drop therefore rest on these views and
-are estimates, and so is the timing in the Liberty views of section 8.
-
 8 Hand-off views
 ================
 
-The current views are those of release 1.1 in ``views/1.1/``, built by
-``make eco-views`` from the database of the functional ECO
-(``build/eco/flow/6_eco.odb``). The views of release 1.0 in ``views/`` stay
-for a chip that still integrates that release, and are built by ``make
-views`` from the release 1.0 database. Both releases have the same ports,
-pins and outline, so their LEF views differ in no pin, and their Liberty views
-differ only in the arcs' values. The GDS, LEF, Liberty and netlist of a chip
-must all come from one release.
-
-Both sets are made the same way. The LEF and the two Liberty files are
-committed as generated files, and each sign-off configuration compares its
-own set with the ones built from the layout it judges. GDS, netlist and SPEF
-are built only.
+A chip takes the views in ``views/1.3/`` for the 1.15 GHz bin and those in
+``views/2.0/`` for the 1.25 GHz bin. ``make eco13-views`` and ``make
+g125-views`` build them from the final databases
+(``build/eco13/flow/6_eco.odb``, ``build/g125/flow/6_eco.odb``), and the
+``-commit`` targets copy the LEF and Liberty files into ``views/``. The
+``rebuilt`` group of sign-off compares the committed files with the built
+ones and passed in ``e13p`` and ``g2``. The GDS, netlist and SPEF are built
+only. The Liberty files of the two releases have the same pins and arcs,
+with the values of each layout. The GDS, LEF, Liberty, netlist and
+constraints of a chip must all come from one release, and the functional
+constraints of release 2.0 carry the same file name, ``cgp_func.sdc``.
 
 =========== ===================================================================
 View        Contents
 =========== ===================================================================
 GDS         Layout of the block with the macro and cell layouts merged in
 LEF         Abstract with the outline, pins and their layers, and obstructions
-Liberty     Timing model of the block's ports at the sign-off corners
+Liberty     Timing model of the block's ports at SS (0.63 V, 100 C) and FF
+            (0.77 V, 0 C)
 Netlist     Verilog netlist of the routed block, with the scan chains stitched
 SPEF        Parasitics extracted from the routed layout
 SDC         Constraints of the ``func`` and ``shift`` modes
 =========== ===================================================================
 
-Each Liberty file is written in a session that loads its corner alone, from
+Each Liberty file is written with its corner loaded alone, from
 the functional constraints without ``set_driving_cell``, so the clock port's
 driver is not counted into the arcs. The arcs carry no on-chip-variation
-derate, and the chip's timing applies its own. ``make check-views`` reads both
-files back and holds the input setup of ``ev_*`` and ``miss_*`` and the
-clock-to-output of ``l2_*`` to the budgets of section 5. On layout R26 the
-least margin at SS is 49 ps, on the setup of ``l2_done_tag[0]``.
+derate, and the chip's timing applies its own. No chip-level router or timer
+has read the views yet. ``make check-views`` reads both files back and holds
+the ``ev_*``, ``miss_*`` and ``l2_*`` arcs to the budgets of section 5. The
+least margin at SS is 49.2 ps on the input setup of ``l2_done_tag[0]`` in
+release 1.3 and 22.4 ps on that of ``miss_valid`` in release 2.0 (own checks
+of layouts L13 and G2).
 
 9 Neighbours
 ============
@@ -355,8 +449,8 @@ refused access with no effect.
 
 Before the chip stops ``clk`` of an idle core, firmware makes sure that no
 completion can still arrive from the L2, since a completion that arrives
-while the clock is stopped is lost and its tag stays taken. From release 1.3
-STATUS bit 1 (``requests_outstanding``, section 3.5 of the interface
+while the clock is stopped is lost and its tag stays taken. In releases 1.3
+and 2.0 STATUS bit 1 (``requests_outstanding``, section 3.5 of the interface
 specification) gives that. The sequence is:
 
 1. Stop the traffic. The core stops fetching, so that the branch unit sends
@@ -370,8 +464,9 @@ specification) gives that. The sequence is:
    design specification (sections 4 and 5) that takes at most eight cycles
    for the four entries and a few edges through the burst generator and the
    filter stage. Firmware waits at least 64 core cycles after the write
-   (56 ns, or 28 cycles of a 500 MHz ``hclk``). This bound is derived from
-   the specification and is not measured by a bench. Lines then left in the prefetch queue, and a miss
+   (56 ns at 1.15 GHz and 51.2 ns at 1.25 GHz, so 28 cycles of a 500 MHz
+   ``hclk`` cover both). This bound is derived from the specification and is
+   not measured by a bench. Lines then left in the prefetch queue, and a miss
    left in the skid buffer, are loaded as soon as a slot and the output
    buffer are free, so they keep the bit at 1 until they have completed.
 3. Poll STATUS until bit 1 reads 0. A read of 0 at edge P means that every
@@ -386,3 +481,24 @@ their way through the hit queue, the filter stage and the prefetch queue. A
 sequence that polls the bit without step 1 and 2 can read 0 between two
 requests. A core reset clears the slots and the bit.
 
+11 Estimates
+============
+
+The SRAM macros have typical-only timing and power views, with a read of
+218 ps from the clock and a setup and a hold time of 50 ps. The constraints
+derate the macros' delays by 10% but not these times. The timing of every
+path through a macro, the power and the drop of section 7.3 rest on these
+views and are estimates. The worst setup path through a macro runs from the
+filter macro ``u_filter.u_macro1`` to the arbiter in both releases, with
++9.67 ps in ``e13p``, which is the block's worst setup path, and +17.7 ps in
+``g2``.
+
+The hold margin of release 2.0 into the table macros is the weakest estimate
+and the block's worst hold path, +8.73 ps at FF in ``g2`` (design review,
+section 5, finding 67). It runs from ``u_table.queue[0][123]`` to
+``wd_in[59]`` of the high macro of bank 3, way 1, whose clock arrives 50.5 ps
+after that of the launching register. A macro hold time 10% larger would
+leave about 3.7 ps. The figure can only be confirmed with a fast-corner
+macro view, which the kit does not have. Release 1.3 keeps 13.8 ps of hold into its table macros
+at FF in ``e13p``, and its worst hold path, +7.69 ps, runs from ``ev_pc[30]``
+to the event register.

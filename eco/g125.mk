@@ -86,7 +86,7 @@ $(G125_FLOW)/withdrawn.txt: $(call stamp,scripts/check_withdrawn.py) $(G125_FLOW
 # Path classes, spares and picture
 # ----------------------------------------------------------------------
 
-.PHONY: g125-classes check-spares-g125 g125-picture
+.PHONY: g125-classes check-spares-g125 check-slot-g125 g125-picture
 
 G125_CLASS_STAGE ?= 4_1_global_route
 
@@ -103,6 +103,13 @@ check-spares-g125:
 	$(PYTHON) scripts/check_spares.py --def $(G125_FLOW)/6_final.def --plan $(G125_FLOW)/spares.json \
 	    --chains $(G125_CHAINS) --revision 0x13 \
 	    --lef-dir $(KIT)/lef --report $(G125)/checks/spares.txt
+
+# Outline, pins, straps and abstract against release 1.3, so that both
+# releases take one slot on the chip
+check-slot-g125:
+	@mkdir -p $(G125)/checks
+	$(PYTHON) scripts/check_slot.py --def $(ECO13_FLOW)/6_final.def $(G125_FLOW)/6_final.def \
+	    --lef views/1.3/cgp.lef views/2.0/cgp.lef --report $(G125)/checks/slot.txt
 
 g125-picture: $(G125_FLOW)/6_final.gds
 	$(MAKE) picture PICTURE_DEF=$(G125_FLOW)/6_final.def PICTURE=$(G125_FLOW)/cgp.png PICTURE_SPARES=1
@@ -129,7 +136,7 @@ G125_SIGNOFF_CONFIG := signoff/cgp_g125.toml
 
 # The own checks of release 1.0 read the grade's constraints in place of
 # those of 1.15 GHz
-$(eval $(call release_own_checks,G125,$(G125_FLOW),views/2.0,check-spares-g125,$(G125_SYNTH)/cgp.v,SDC=$(G125_SDC) \
+$(eval $(call release_own_checks,G125,$(G125_FLOW),views/2.0,check-spares-g125 check-slot-g125,$(G125_SYNTH)/cgp.v,SDC=$(G125_SDC) \
     SCAN_CHAINS=$(G125_CHAINS) LATENCY_PERIOD=0.8 VIEWS_DESIGN=$(G125)/design.json \
     VIEWS_CONFIG=$(G125_SIGNOFF_CONFIG)))
 

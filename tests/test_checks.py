@@ -444,3 +444,100 @@ def test_spares_used_without_record(tmp_path):
     result = run_spares(tmp_path, 0x13, tmp_path / "changes.txt")
     assert result.returncode == 1
     assert "error: no change record" in result.stdout
+
+
+# ----------------------------------------------------------------------
+# One slot for two releases
+# ----------------------------------------------------------------------
+
+SLOT_DEF = """VERSION 5.8 ;
+DESIGN cgp ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 543888 110160 ) ;
+PINS 2 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -36 0 ) ( 36 144 )
+        + PLACED ( 268044 42 ) N ;
+    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -36 0 ) ( 36 144 )
+        + PLACED ( 267948 42 ) N ;
+END PINS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M9 1600 + SHAPE STRIPE ( 2000 0 ) ( 2000 110160 )
+      NEW M8 800 + SHAPE STRIPE ( 0 5000 ) ( 543888 5000 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M9 1600 + SHAPE STRIPE ( 6000 0 ) ( 6000 110160 ) ;
+END SPECIALNETS
+END DESIGN
+"""
+
+SLOT_LEF = """MACRO cgp
+  CLASS BLOCK ;
+  SIZE 543.888 BY 110.16 ;
+  PIN clk
+    DIRECTION INPUT ;
+  END clk
+END cgp
+"""
+
+SLOT_CLK = """    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -36 0 ) ( 36 144 )
+        + PLACED ( 268044 42 ) N ;
+"""
+
+SLOT_RST = """    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -36 0 ) ( 36 144 )
+        + PLACED ( 267948 42 ) N ;
+"""
+
+# Edits of the second release's DEF or LEF, and the item that must fail
+SLOT_FAULTS = {
+    "pin_moved": ("def", "PLACED ( 268044 42 )", "PLACED ( 268236 42 )", "pins"),
+    "pin_layer": ("def", "+ LAYER M5 ( -36 0 ) ( 36 144 )\n        + PLACED ( 268044",
+                  "+ LAYER M4 ( -36 0 ) ( 36 144 )\n        + PLACED ( 268044", "pins"),
+    "pin_order": ("def", SLOT_CLK + SLOT_RST, SLOT_RST + SLOT_CLK, "pins"),
+    "outline": ("def", "( 543888 110160 )", "( 543888 110376 )", "outline"),
+    "strap_moved": ("def", "( 6000 0 ) ( 6000 110160 )", "( 6144 0 ) ( 6144 110160 )", "straps"),
+    "strap_width": ("def", "NEW M8 800", "NEW M8 720", "straps"),
+    "lef_line": ("lef", "SIZE 543.888 BY 110.16 ;", "SIZE 543.888 BY 110.376 ;", "abstract"),
+}
+
+
+def run_slot(folder, new_def=None, new_lef=None):
+    (folder / "old.def").write_text(SLOT_DEF)
+    (folder / "old.lef").write_text(SLOT_LEF)
+    (folder / "new.def").write_text(SLOT_DEF if new_def is None else new_def)
+    (folder / "new.lef").write_text(SLOT_LEF if new_lef is None else new_lef)
+    return run("check_slot.py", "--def", folder / "old.def", folder / "new.def",
+               "--lef", folder / "old.lef", folder / "new.lef", "--report", folder / "report.txt")
+
+
+def test_slot_good(tmp_path):
+    result = run_slot(tmp_path, SLOT_DEF.replace("PLACED", "FIXED"),
+                      "\n".join(reversed(SLOT_LEF.splitlines())) + "\n")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.splitlines()[-1] == "PASS"
+
+
+@pytest.mark.parametrize("fault", sorted(SLOT_FAULTS))
+def test_slot_bad(tmp_path, fault):
+    kind, old, new, item = SLOT_FAULTS[fault]
+    source = SLOT_DEF if kind == "def" else SLOT_LEF
+    assert source.count(old) == 1, old
+    edited = source.replace(old, new)
+    result = run_slot(tmp_path, edited if kind == "def" else None, edited if kind == "lef" else None)
+    assert result.returncode == 1, result.stdout + result.stderr
+    rows = [line for line in result.stdout.splitlines() if line.startswith(item + " ")]
+    assert rows and rows[0].endswith("FAIL"), result.stdout
+
+
+def test_slot_missing_section(tmp_path):
+    layout = SLOT_DEF.split("SPECIALNETS 2 ;")[0] + "END DESIGN\n"
+    result = run_slot(tmp_path, layout)
+    assert result.returncode == 1
+    assert "error:" in result.stdout and "no SPECIALNETS" in result.stdout
