@@ -1,0 +1,474 @@
+==================
+Roseg-CGP releases
+==================
+
+1 Releases
+==========
+
+Roseg-CGP is released as one flat block, ``cgp``, on ASAP7 with 36 SRAM
+macros. Release 1.0 is the layout closed at 1.15 GHz. Releases 1.1, 1.2 and
+1.3 are changes made on the routed database of the release before, the last
+of them in metal only. Release 2.0 is the RTL of 1.3 laid out anew for
+1.25 GHz in the same outline and pins.
+
+The table lists the releases. A release is named by a commit, since the
+repository carries no tag. The commit given is the one that added the
+release's sign-off figures to ``runs/signoff.csv``, except for release 1.0,
+which ``runs/r10_release.rst`` names as ``bab846e``. That commit adds only
+documents to ``e1540fc``, the commit that recorded the sign-off of layout
+R26. The verdicts are those of run ``cln8``.
+
+.. csv-table::
+   :header: "Release", "Commit", "Built on", "Core clock", "Change", "Verdict", "Record"
+   :widths: 8, 10, 12, 10, 34, 16, 10
+
+   "1.0", "``bab846e``", "RTL", "1.15 GHz", "layout R26", "PASS ``cgp``", "R10"
+   "1.1", "``03cce6f``", "1.0", "1.15 GHz", "functional ECO, ``thread_prefetch_enable``", "PASS ``cgp-eco``", "R11"
+   "1.2", "``30115fa``", "1.1", "1.15 GHz", "spare cells and revision cells", "PASS ``cgp-eco12``", "R12"
+   "1.3", "``bd7d50e``", "1.2", "1.15 GHz", "metal only, STATUS bit 1 ``requests_outstanding``, revision 0x13", "OPEN ``cgp-eco13``", "R13"
+   "2.0", "``7efdfab``", "RTL of 1.3", "1.25 GHz", "1.25 GHz grade of 1.3", "PASS ``cgp_g125``", "R14"
+
+Run ``cln8`` ran ``make -j2 signoff SIGNOFF_FLAGS=--record`` once, without a
+break, in a clean clone of commit ``92e24f0`` with an empty build, in 178
+minutes (``runs/r14_grade.rst``, section 6). It built all five releases from
+RTL, ran the own checks and views of each, and printed SIGNOFF PASS for
+``cgp``, ``cgp-eco``, ``cgp-eco12`` and ``cgp_g125`` and SIGNOFF OPEN for
+``cgp-eco13``, which is open only on its two tool rows in
+``signoff/pending`` (section 5.3). Every figure that ``--record`` wrote
+equals the committed ``runs/signoff.csv``, the own checks of all five
+layouts passed, and the five DEFs equal those of the working build byte for
+byte. Only SIGNOFF PASS signs a release off, so release 1.3 is not signed
+off.
+
+The main sign-off figures of each release are given below, from
+``runs/signoff.csv`` and the run table (``runs/index.rst``). Power rests on
+the typical-only macro views and is an estimate.
+
+==============================  ==========  ==========  ==========  ==========  ==========
+Figure                          1.0         1.1         1.2         1.3         2.0
+==============================  ==========  ==========  ==========  ==========  ==========
+Sign-off run                    ``clean``   ``eco1``    ``e12b``    ``e13p``    ``g2``
+Core clock period (ns)          0.869565    0.869565    0.869565    0.869565    0.8
+Setup slack, SS (ps)            +10.04      +9.90       +9.76       +9.67       +4.03
+Hold slack, worst corner (ps)   +4.94       +10.12      +7.61       +7.69       +8.73
+Synthesized cells               63,734      63,893      64,594      62,808      63,975
+Placed cells                    79,413      79,597      82,188      82,188      81,408
+Standard-cell area (um2)        14,754.2    14,772.6    15,037.4    15,037.4    15,063.6
+Power, workload at TT (mW)      182.35      182.384     182.653     182.6       197.925
+Wire length (m)                 1.0592      1.0654      1.0689      1.0697      1.0586
+==============================  ==========  ==========  ==========  ==========  ==========
+
+Each release has a picture drawn by ``flow/picture.py`` from its final DEF.
+The table names the picture and its target.
+
+=======  ======================================  ======================
+Release  Picture                                 Target
+=======  ======================================  ======================
+1.0      ``doc/images/cgp_layout.png``           ``make picture``
+1.1      ``doc/images/cgp_layout_1.1.png``       ``make eco-picture``
+1.2      ``doc/images/cgp_layout_1.2.png``       ``make eco12-picture``
+1.3      ``doc/images/cgp_layout_1.3.png``       ``make eco13-picture``
+2.0      ``doc/images/cgp_layout_2.0.png``       ``make g125-picture``
+=======  ======================================  ======================
+
+2 Release 1.0
+=============
+
+2.1 Change
+----------
+
+Release 1.0 is layout R26, closed at 1.15 GHz (SS, 0.63 V, 100 C) with
+about 80,000 placed cells and 36 SRAM macros. RTL freeze is at commit
+``8c17db0``. The call-graph table is rebanked on pairs of 256x64 macros,
+because the current memory release withdraws the 256x128 shape
+(``doc/rebanked_table.rst``).
+
+2.2 Build
+---------
+
+``make gds`` (or ``make``) builds release 1.0 in ``build/flow`` from
+committed files: synthesis, every layout stage, its timing ECO stage and
+the GDS. It still rebuilds the released database.
+
+2.3 Sign-off
+------------
+
+Run ``clean`` signed release 1.0 off from a clean checkout of ``e1540fc``,
+and the release run ``rel`` followed on the same build
+(``runs/r10_release.rst``, which also holds the target table of the
+release). Its sign-off (``signoff/cgp.toml``) still passes, as in run
+``cln8``, whose recorded figures equal the committed ones.
+
+2.4 Open points and history
+---------------------------
+
+* The first global route of the routing stage, which only gives repair its
+  wire estimates, still ends with 2 overflowed edges. The routes that
+  detailed routing and the ECO stage follow end with none
+  (``runs/r09_closure.rst``, section 2).
+* The worst setup path of releases 1.0 and 1.1 runs through a filter macro,
+  whose timing rests on its typical-only view (``runs/r09_closure.rst``,
+  section 3, for release 1.0).
+* Two sign-off mutants survive, each with a written argument
+  (``runs/r08_mutants.rst``).
+* The longest ``clk`` chain holds 1,588 flip-flops (``runs/r10_release.rst``,
+  section 4).
+
+3 Release 1.1
+=============
+
+3.1 Change
+----------
+
+Release 1.1 adds ``thread_prefetch_enable`` to CTRL in bits 15:8, one bit
+per thread, each reset to 1, so CTRL resets to 0x0000_FF13. A hit enters the
+burst generator only when ``prefetch_enable`` and its thread's bit are both
+set. A write of the reset value of release 1.0, 0x0000_0013, masks every
+thread (``doc/interface.rst``, sections 3.2 and 4).
+
+The change is a functional ECO on the routed database of release 1.0, made
+by the scripted stage in ``eco/`` (``doc/eco.rst``) and held to that
+database by the ``[frozen]`` table of ``signoff/cgp_eco.toml``. Its repair
+added 42 hold buffers and 27 slew buffers, 48 of them outside the change
+(``runs/r11_eco.rst``, section 9).
+
+3.2 Build
+---------
+
+``make eco-gds`` builds the patched copy, its synthesis and the functional
+ECO on the 1.0 database in ``build/eco/``. ``make eco-views``, ``make
+eco-test``, ``make eco-own-checks``, ``make equiv-eco`` and ``make
+eco-faults`` give its views, tests, own checks, equivalence and the faults
+of the change against the patched bench.
+
+3.3 Sign-off
+------------
+
+Runs ``eco1``, ``cln3`` and ``cln4`` signed release 1.1 off, the last two
+each in one clean ``make signoff`` of releases 1.0 and 1.1
+(``runs/r11_eco.rst``, sections 7 and 8, with the target table in section
+10).
+
+3.4 Open points and history
+---------------------------
+
+* The sign-off leaves the two mutants of release 1.0 alive, as mutants 15
+  and 111. ``make eco-test`` runs the wrap test, which kills mutant 111
+  (``runs/r11_eco.rst``, section 7).
+* The bench sees only the ports, so it cannot tell a design that performs a
+  CTRL write at the third core edge after the first wait state from one that
+  performs it at the fourth. The specification allows both
+  (``runs/r11_eco.rst``, section 5).
+* The longest ``clk`` chain holds 1,595 flip-flops (``runs/r11_eco.rst``,
+  section 5).
+
+4 Release 1.2
+=============
+
+4.1 Change
+----------
+
+Release 1.2 makes the released layout ready for changes in metal only. It
+adds 126 clusters of spare cells along the strip (2,394 cells, 1.70% of the
+standard-cell area, ``doc/spares.rst``) and a revision field in ID bits 7:0,
+read from eight tie-cell pairs, so that ID reads 0x4347_5012
+(``doc/interface.rst``, section 3.4). The change is an ECO stage on the
+routed database of release 1.1 (``doc/eco_12.rst``).
+
+4.2 Build
+---------
+
+``make eco12-gds`` places the spares and revision cells on the 1.1 database
+in ``build/eco12/``. ``make check-spares`` checks the spares and revision
+cells against the plan, and ``make eco12-spare-timing`` reports the slack of
+the control endpoints, the spare flops' clocks and chain links, the
+revision read paths and the tie nets against release 1.1. ``make
+eco12-views``, ``make eco12-test``, ``make eco12-own-checks`` and ``make
+equiv-eco12`` work as for release 1.1.
+
+4.3 Sign-off
+------------
+
+Runs ``e12b`` and ``cln5`` signed release 1.2 off (``runs/r12_spares.rst``,
+sections 5 and 7, with the target table in section 9).
+
+4.4 Open points and history
+---------------------------
+
+* The spare flops lengthen the longest ``clk`` chain to 1,614 flip-flops, so
+  one load takes 1,614 shift cycles. Release 1.3 keeps the chains
+  (``runs/r12_spares.rst``, section 4).
+* The gated stacks at the east end have no spare flop within the reach,
+  since spare flops take only ungated clock leaves. A metal fix there that
+  needs a flop uses one up to 79 um away, or the base layers
+  (``doc/spares.rst``, section 8).
+* The dont-touch marks of the spares and revision cells live in the
+  database, which the DEF does not carry, so no check reads them
+  (``runs/r12_spares.rst``, section 8).
+* The read path of each revision bit held at 0 is cut by the constant and
+  not timed (``runs/r12_spares.rst``, section 8).
+
+5 Release 1.3
+=============
+
+5.1 Change
+----------
+
+Release 1.3 adds STATUS bit 1, ``requests_outstanding``, which reads 1 while
+an L2 request holds a tracker slot, so that firmware can stop an idle core's
+clock only when no completion can still arrive. The bit is defined in
+section 3.5 of ``doc/interface.rst``, and its use is described under
+stopping the core clock in ``doc/integration.rst``. The revision field moves
+to 0x13, so ID reads 0x4347_5013.
+
+The change is made in metal only on the routed layout of release 1.2, from
+30 of its spare cells (``doc/eco_13.rst``). No cell is added, moved or
+resized, and 65 nets are rerouted on M2 to M5. The masks M1 to M5 and V1 to
+V4 change, while the base layers and V5 to M9 are held, as the ``[frozen]``
+table of ``signoff/cgp_eco13.toml`` checks.
+
+.. figure:: images/cgp_layout_1.3.png
+   :alt: Floorplan of release 1.3, with the used spares and rerouted nets
+
+   Release 1.3, drawn by ``flow/picture.py`` (``make eco13-picture``) with
+   cells coloured by unit, free spare clusters boxed in yellow, the 30 used
+   spares in magenta and the 65 rerouted nets in red, without the other
+   routing and the supply mesh.
+
+5.2 Build
+---------
+
+``make eco13-gds`` runs the spare map and the metal-only stage on the 1.2
+database in ``build/eco13/``. ``make eco13-own-checks`` adds the spare check
+with the used spares (``make check-spares-13``) and the cell count against
+release 1.2 (``make eco13-cells``). ``make eco13-views``, ``make
+eco13-test``, ``make equiv-eco13`` and ``make eco13-faults`` work as for
+release 1.1.
+
+5.3 Sign-off
+------------
+
+Runs ``e13p`` (the layout groups) and ``e13f`` (the function groups)
+between them passed every check of release 1.3 except the two cell figures,
+and the clean runs ``cln6`` of releases 1.0 to 1.3 and ``cln8`` gave SIGNOFF
+OPEN for it (``runs/r13_metal.rst``, sections 5 and 7). Two items are open
+in ``signoff/pending``, both faults of the sign-off command. Its
+``cells_added`` and ``cells_removed`` figures read 1 each for the revision
+pair of bit 0, because they count a cell without nets as absent, so the
+tie-high cell that release 1.2 left unconnected counts as added once the
+change connects it. ``make eco13-cells`` stands in and finds no cell added,
+removed, resized or moved, and the ``[frozen]`` placement and base layers
+pass. Run ``tool1`` tried both rows again with the sign-off command at
+version 1.6d, and they read 1 and 1 as before.
+
+5.4 Targets
+-----------
+
+Release 1.3 met every target below in sign-off runs ``e13p`` and ``e13f``
+or, where marked, in its own checks (``make eco13-own-checks``), except the
+two cell figures that sign-off miscounts. The figures of release 1.2 are
+given in parentheses. The worst setup path starts at a filter macro's read
+(``u_filter.u_macro1``, in the report of ``e13p`` in the working build,
+``build/signoff/eco13_phys/report.json``), so its slack rests on the
+typical-only view and is an estimate.
+
+.. csv-table::
+   :header: "Target", "Limit", "Release 1.3", "Status"
+   :widths: 26, 26, 38, 10
+
+   "Core clock setup, SS, ``func``", "0.869565 ns, 26 ps uncertainty, 5% OCV", "+9.67 ps worst slack, an estimate (1.2: +9.76)", "met"
+   "Hold, FF, TT and SS, both modes", "8 ps uncertainty", "+7.69 ps worst slack, FF (1.2: +7.61)", "met"
+   "Fabric clock", "2 ns, 60 ps uncertainty", "within the slack check", "met"
+   "Scan shift", "10 ns", "+3.83 ns setup at SS", "met"
+   "Port budgets, port-register skew", "at the mean clock arrival", "``sdc`` and ``clocks`` pass, port skew 12.4 ps", "met"
+   "Clock slew at registers", "60 ps at typical", "39.3 ps", "met"
+   "Slew, capacitance, fanout", "Liberty and SDC limits", "none over, worst slew 281 ps of 320, on the new index tap ``spare_067_nor2_0/B`` (1.2: 242)", "met"
+   "Event-to-request latency, no contention", "at most 9 cycles", "6 on the patched RTL and on the routed netlist (own check)", "met"
+   "L2 requests per cycle, saturated window", "1.0", "1.000 on the RTL, 1.0 on the routed netlist (own check)", "met"
+   "Placed cells", "about 80,000", "82,188, unchanged, 30 spares now used", "met"
+   "Macros", "32 x 256x64, 4 x 256x34", "36 placed, 23,971.9 um2", "met"
+   "Withdrawn 256x128 shape", "0 in netlist and GDS", "0 and 0 (own check)", "met"
+   "Outline", "543.888 x 110.160 um die, fixed at RTL freeze", "unchanged", "met"
+   "Static IR drop at the assumed bump array", "at most 3% per rail", "2.28% (16.0 mV), an estimate on typical-only macro views", "met"
+   "Signal layers", "M1 to M7, M8 and M9 power only", "none above M7, the change's wires on M2 to M5", "met"
+   "DRC, router markers, LVS", "no error beyond a stock block's", "``drc``, ``routing``, ``lvs`` pass, 0 router markers", "met"
+   "Scan", "16 chains, full scan", "longest ``clk`` chain 1,614, ``hclk`` chain 73, used flop in its chain, all shift (own check)", "met"
+   "Equivalence", "final netlist equal to the RTL", "proved by sign-off (``equiv``, ``rtl``) and by ``make equiv-eco13``", "met"
+   "Testbench, coverage, mutants", "sign-off bars", "12 runs pass, 99.2% lines, 98.6% branches, 29 of 30 and 19 of 20 mutants caught (``e13f``, and ``f13`` with the placed STATUS reads)", "met"
+   "Faults of the change", "each fails the bench", "8 of 9 fail (``make eco13-faults``, run ``fl15``). Reset value 1 is not visible at the ports", "1 argued survivor"
+   "Hand-off views", "committed LEF and Liberty equal the built ones", "``rebuilt`` passes on ``views/1.3``, port budgets held (own check)", "met"
+   "Metal only", "base layers, placement, clock tree, pins and outline of 1.2 kept", "0 changes in 15 frozen items, masks M1 to M5 and V1 to V4 change, V5 to M9 held", "met"
+   "ECO size", "0 cells added, removed, resized, moved, nets rerouted within the map's count", "0, 0, 0, 0 by ``make eco13-cells``, 65 nets of 65", "met"
+   "ECO size, sign-off's cell figures", "as above", "cells_added 1 and cells_removed 1 for the revision pair of bit 0, which sign-off counts as absent without nets", "open, tool"
+   "STATUS bit 1 and revision", "interface specification section 3.5, ID 0x4347_5013", "bench (``+test=tracker``), spare check reads 0x13", "met"
+   "Power, workload at TT", "none", "182.6 mW, an estimate", "-"
+
+5.5 Open points and history
+---------------------------
+
+* STATUS bit 1's reset value cannot be seen at the ports, since no read is
+  performed while the core reset holds it, so the fault that resets it to 1
+  passes the bench (``runs/r13_metal.rst``, section 6).
+* The fault that clears STATUS bit 1 for the one edge after a bad completion
+  passed the bench of ``runs/r13_metal.rst`` (section 6), because every
+  STATUS read started after its settle wait, so none was performed at that
+  edge. The bench now places 36 reads on the edges around bad completions,
+  the last free and the first take, and the fault fails it
+  (``runs/r15_status_reads.rst``).
+* The wait of 64 core cycles in the firmware sequence before the core clock
+  is stopped is derived from the specification, and no bench runs the
+  sequence (``runs/r13_metal.rst``, section 8).
+* The used flop and read registers capture new values in scan, so the
+  chip's test patterns must be generated again from the netlist of release
+  1.3 (``doc/eco_13.rst``, section 7).
+* The index taps buffer only nets with less than 300 ps of slack, and the
+  unbuffered tap on ``net29514`` now has the block's worst slew, 281 ps of
+  320 at SS (``runs/r13_metal.rst``, sections 2 and 5).
+* The equivalence proof needs the used spare flop named as its RTL register
+  (``tools/equiv.py --rename``), since the checker found no relation between
+  the registers without it (``runs/r13_metal.rst``, section 3).
+* The read path of each revision bit held at 0 (bits 2, 3, 5, 6 and 7 of
+  0x13) is cut by the constant and not timed. Bit 0's select path is timed
+  from release 1.3 on.
+
+6 Release 2.0
+=============
+
+6.1 Change
+----------
+
+Release 2.0 is the 1.25 GHz grade of release 1.3. It has the same RTL,
+ports, register map and ID (0x4347_5013), laid out anew for a core clock of
+0.8 ns at the same SS corner (``signoff/cgp_g125.toml``). It keeps the
+outline, pin shapes, pin order and macro set of release 1.3, so it takes the
+same slot on the chip. Its base layout holds spare clusters and revision
+cells by the rule of the release 1.2 plan, 16 scan chains and the clock
+gates of 1.3. The router's higher effort, a lower price of area and up to
+40 ps of useful skew in the clock tree close it, with no change to the RTL
+(``runs/r14_grade.rst``).
+
+6.2 Build
+---------
+
+``make g125-gds`` builds release 2.0 in ``build/g125/``: synthesis at
+0.8 ns, every layout stage with the grade's settings, the spares, the
+revision cells and the pins of release 1.3. The targets below go with it.
+
+======================  ==================================================================
+Target                  Result
+======================  ==================================================================
+``g125-views``          hand-off views, copied to ``views/2.0/`` by ``g125-views-commit``
+``g125-own-checks``     own checks of release 1.0 with the spare check
+``equiv-g125``          equivalence of the routed netlist with the RTL of release 1.3
+``g125-classes``        worst setup path of each class at the stage ``G125_CLASS_STAGE``
+``g125-picture``        the picture of the layout
+``g125-sdc``            check that ``constraints/cgp_g125_func.sdc`` is what
+                        ``scripts/grade_sdc.py`` writes
+======================  ==================================================================
+
+6.3 Sign-off
+------------
+
+Run ``g2`` signed release 2.0 off with ``--record``, the clean run ``cln7``
+repeated it from an empty build, and ``cln8`` signed it off beside the other
+four releases (``runs/r14_grade.rst``, sections 4 and 6). Release 2.0 has no
+open sign-off item.
+
+6.4 Targets
+-----------
+
+Release 2.0 met every target below in sign-off run ``g2`` or, where marked,
+in its own checks (``make g125-own-checks``). The figures of release 1.3
+are given beside it. Hold at FF ends at a table macro whose hold time comes
+from its typical view alone, so that margin is an estimate, as are the drop
+and the power.
+
+.. csv-table::
+   :header: "Target", "Limit at 1.25 GHz", "Release 2.0", "Release 1.3", "Status"
+   :widths: 20, 24, 26, 20, 10
+
+   "Core clock setup, SS, ``func``", "0.8 ns, 26 ps uncertainty, 5% OCV", "+4.03 ps", "+9.67 ps at 0.869565 ns", "met"
+   "Hold, FF, TT and SS, both modes", "8 ps uncertainty", "+8.73 ps, FF, an estimate", "+7.69 ps", "met"
+   "Port budgets", "event 358.8, miss 322.0, L2 400.2, AHB 800 ps", "``sdc`` and ``clocks`` pass, port skew 15.2 ps", "390, 350, 435, 800 ps", "met"
+   "Slew, capacitance, fanout", "Liberty and SDC limits", "none over, worst slew 299 ps of 320", "281 ps", "met"
+   "SLVT share", "at most 32% of cells (own check)", "22.8%", "16.6%", "met"
+   "Event-to-request latency", "at most 9 cycles", "6 (bench and routed netlist)", "6", "met"
+   "L2 requests per cycle", "1.0", "1.0", "1.0", "met"
+   "Placed cells", "at most 160,000", "81,408", "82,188", "met"
+   "Macros", "36", "36, 23,971.9 um2", "36", "met"
+   "Die area, drop-in", "59,915 um2, outline, pins and pin order of 1.3", "59,914.7 um2, ``frozen`` 4 of 4", "-", "met"
+   "Static IR drop", "at most 3% per rail, macros at 1.522 and 0.979 mW", "2.45%, an estimate", "2.28%", "met"
+   "Signal layers", "M1 to M7", "none above M7", "none above M7", "met"
+   "DRC, router markers, LVS", "no error", "``drc``, ``routing``, ``lvs`` pass", "pass", "met"
+   "Equivalence", "final netlist equal to the RTL", "sign-off ``equiv``, ``rtl``, ``make equiv-g125``", "proved", "met"
+   "Testbench, coverage, mutants", "sign-off bars", "12 runs pass, 99.2% lines, 98.6% branches, 29 of 30 and 19 of 20 mutants (``g2``, and ``f20`` with the placed STATUS reads)", "same", "met"
+   "Spares and revision", "plan of 1.2 re-derived, revision 0x13", "137 clusters, 2,606 cells, 0x13 (own check)", "126 clusters", "met"
+   "Power, workload at TT", "none", "197.9 mW, an estimate", "182.6 mW", "-"
+
+The scan check of the working build (``build/g125/checks/scan.txt``) reads
+a longest ``clk`` chain of 1,597 flip-flops and an ``hclk`` chain of 77.
+
+6.5 Open points and history
+---------------------------
+
+* The grade closes with useful skew in its clock tree, so its port
+  registers sit 15.2 ps from the mean arrival against the 40 ps limit. Its
+  tightest classes are the miss input's wire to the collectors and the
+  filter read into the arbiter (``runs/r14_grade.rst``, sections 1 and 7).
+* The three closure attempts A1 to A3 before the first build ran the stage
+  scripts by hand, so only the builds G1 and G2 are made by ``make``
+  (``runs/r14_grade.rst``, section 7).
+* The free-run search that places the grade's spares and revision pairs
+  (``take_space`` in ``flow/grade_g125.tcl``) repeats the one of the release
+  1.2 stage (``eco/eco_12.tcl``). The stage of release 1.2 was left as it is
+  so that release 1.2 rebuilds unchanged.
+* Synthesis keeps each revision net (``SYNTH_KEEP_REVISION``), so every
+  bit's tie cell drives its read logic (``tools/README.rst``, section 2).
+
+7 Common targets
+================
+
+The targets below serve every release.
+
+========================  ======================================================================
+Target                    Result
+========================  ======================================================================
+``make kit``              copy of the ASAP7 kit without the withdrawn shape, from which every
+                          step reads macros
+``make python-packages``  ``pytest`` and KLayout's ``klayout`` module, installed with
+                          ``python3 -m pip install`` when missing
+``make signoff``          layouts, own checks, views and the whole sign-off of the five
+                          configurations. With ``make -j2`` two sign-off runs go side by side,
+                          which one run's 15 GB allows. ``SIGNOFF_FLAGS`` takes ``--record``
+                          or ``--release``.
+``make ci``               the test command, which ``.ci/run`` calls
+``make flow-check``       the flow's own bars: overflow, router markers, limits and
+                          unconstrained paths
+``make correlate``        the layout session's timing against a sign-off run's parasitics
+========================  ======================================================================
+
+Each release has the targets of release 1.0 under its own prefix
+(``eco-``, ``eco12-``, ``eco13-``, ``g125-``), and the equivalence targets
+take it as a suffix (``equiv-eco``). ``make test`` runs the reference
+model's tests, the tests of the own checks, every testbench run and the
+counter wrap test. Its release forms run the patched model's tests, every
+testbench run and the wrap test with its hand-made mutants in the patched
+copy. The own checks are scan shift, four-state reset, layout figures,
+netlist latency and L2 rate, the withdrawn shape and the views against the
+port budgets, and from release 1.2 on the spares and revision cells against
+the plan. The views targets build the hand-off views in ``build/views`` and
+``build/eco*/views``, and the ``-commit`` targets copy the LEF and Liberty
+into ``views/``, ``views/1.1/``, ``views/1.2/`` and ``views/1.3/``.
+
+``make ci`` runs the tests, the function groups of the five sign-off
+configurations, the 1.0 layout with its flow checks, early sign-off and
+equivalence, and the ECO stages of releases 1.1 and 1.2 with their
+frozen-table checks. It also runs the metal-only stage of release 1.3,
+which fails on a router marker, an antenna violation or negative slack,
+and for release 2.0 the check of its generated constraints, its function
+groups and its synthesis at 0.8 ns. It leaves out the grade's layout, the
+GDS, the own checks, the views, the spare timing, the equivalence of the
+ECO netlists, the faults of the changes and the sign-off of the routed
+layouts, which ``make signoff`` and the named targets run. Make redoes a
+stage when the content of one of its inputs changes, and ``build/`` may be
+a link.
