@@ -34,7 +34,7 @@ Item                1.15 GHz bin                   1.25 GHz bin
 Release             1.3                            2.0
 Core clock period   869.565 ps                     800 ps
 Layout              L13, metal only on 1.2         G2, new layout
-Sign-off runs       ``e13p``, ``e13f``, ``cln8``   ``g2``, ``cln8``
+Sign-off runs       ``e13p``, ``f13``, ``cln8``    ``g2``, ``f20``, ``cln8``
 Verdict             OPEN on two tool rows          PASS
 Setup slack, SS     +9.67 ps, an estimate          +4.03 ps
 Hold slack, FF      +7.69 ps                       +8.73 ps, an estimate (section 11)

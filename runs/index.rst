@@ -57,7 +57,7 @@ L13    register in RTL polarity, OAI21 reset        ECO           +4.57   0     
 sl13   slack and electrical of L13                  sign-off      +9.67   -           +7.69   -         -    -        -          R13
 e13p   layout groups of L13, cell figures open      sign-off      +9.67   -           +7.69   -         0    82,188   15,037     R13
 e13f   function groups of L13, 12 runs              sign-off      -       -           -       -         -    -        -          R13
-cln6   clean make -j2 signoff, 1.3 open on goals   sign-off      +9.67   -           +7.69   -         0    82,188   15,037     R13
+cln6   clean make -j2 signoff, 1.3 open on goals    sign-off      +9.67   -           +7.69   -         0    82,188   15,037     R13
 A1     grade at 0.8 ns, settings of release 1.0     global route  -44.2   -5,124      +9.6    -         -    -        -          R14
 A2     useful skew 40 ps, area price 5              global route  -24.8   -865        +9.7    -         -    -        -          R14
 A3     A2 with the router's higher effort           ECO           +17.3   0           +12.6   4         0    -        -          R14
@@ -67,6 +67,10 @@ G2     G1 with the pins of release 1.3              ECO           +9.0    0     
 g2     sign-off of G2 with --record                 sign-off      +4.03   -           +8.73   -         0    81,408   15,064     R14
 cln7   clean make g125-signoff from empty build     sign-off      +4.03   -           +8.73   -         0    81,408   15,064     R14
 sdc0   sdc group of 1.0, constraints as variable    sign-off      -       -           -       -         -    -        -          R14
-tool1  1.3 cell figures again, sign-off 1.6d       sign-off      -       -           -       -         -    -        -          R13
+tool1  1.3 cell figures again, sign-off 1.6d        sign-off      -       -           -       -         -    -        -          R13
 cln8   clean make -j2 signoff, five configurations  sign-off      +4.03   -           +8.73   -         0    81,408   15,064     R14
+pr1    1.3 bench, STATUS reads placed on an edge    testbench     -       -           -       -         -    -        -          R15
+fl15   faults of 1.3 on the placed reads            testbench     -       -           -       -         -    -        -          R15
+f13    function groups of 1.3, placed reads         sign-off      -       -           -       -         -    -        -          R15
+f20    function groups of 2.0, placed reads         sign-off      -       -           -       -         -    -        -          R15
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

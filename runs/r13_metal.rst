@@ -294,8 +294,8 @@ the held tag, which is a true completion. Every STATUS read of the bench
 starts after its settle wait of six ``hclk`` cycles, which ends after the
 injected completion, so no read is performed at the one edge that the fault
 clears. Sweeps of 24 and 48 injection points did not reach it either. The
-fault is listed as a miss in ``eco/faults.py``, and a read placed on that
-edge is still to be written.
+fault was listed as a miss in ``eco/faults.py``. The reads placed on that
+edge came later and are recorded in ``runs/r15_status_reads.rst``.
 
 7. Clean run and CI
 -------------------
