@@ -52,10 +52,14 @@ W + 1, and the first slot loaded at W + 3 and at W + 1. Each event is
 placed so that a read at W + 3 and one at W + 4 give the same value, and
 ``check_status`` accepts either edge, as the specification leaves it free.
 
-The reference model (``model/cgp_model.py``) holds the same rule in
-``status()`` and is tested on it by ``tests/test_model.py``, but it is not
-run inside the tracker run: the sign-off bench is one simulation per run and
-the directed STATUS tests have no generated expectation file.
+The planned values are those of the reference model (``model/cgp_model.py``,
+``status()``) at the same edges, and the patched ``tests/test_model.py``
+checks the model at exactly these edges: L + 1 and L + 2 of a load, C, C + 1
+and C + 2 of the last completion, and every edge around bad completions
+beside a held slot. The model itself is not run inside the tracker run,
+because the sign-off bench is one simulation per run and the directed
+STATUS tests have no generated expectation file, so at run time each read
+is compared with the bench's record of the slots.
 
 2. Runs
 -------
@@ -90,8 +94,10 @@ SIGNOFF PARTIAL with every group that ran passed:
    PASS  mutants      2 of 2 items passed, 656 s
    SIGNOFF PARTIAL cgp-eco13 (not signed off): 6 passed; not applicable: record; ...
 
-``--record`` wrote the three bench figures of each configuration, and
-``runs/signoff.csv`` did not change. ``make eco13-test`` and ``make
+The ``gatesim`` group ran the 12 runs, the placed reads among them, on the
+synthesized netlist and on the routed netlist of each release, from three
+random starts and from all ones. ``--record`` wrote the three bench figures
+of each configuration, and ``runs/signoff.csv`` did not change. ``make eco13-test`` and ``make
 g125-test`` passed the model tests, the 12 runs (2.34 s in all on the RTL of
 1.3, the tracker run 0.38 s), the four-state smoke run and the wrap tests.
 
@@ -145,7 +151,9 @@ the fault clears the bit for one edge only.
 4. What was not checked
 -----------------------
 
-The fault that resets the bit to 1 stays the argued survivor, since no read
+The placed reads are compared at run time with the bench's record of the
+slots, not with a run of the reference model on the same stimulus. The
+fault that resets the bit to 1 stays the argued survivor, since no read
 can be performed before the first edge after the core reset clears it. The
 placed reads are checked only at the race write's offset of three, the one
 that zero-delay simulation gives, and at the pair of allowed edges. The
