@@ -121,6 +121,10 @@ The two survivors of both function runs are mutants 15 and 111, the same as
 before (``runs/r08_mutants.rst``, ``runs/r11_eco.rst`` section 7), so no
 new survivor needed a test.
 
+CI (``.ci/run`` on a clean clone of ``5e1d665`` with an empty ``build/``
+and HOME) passed in 18 min 15 s, with the function groups of all five
+configurations and the new slot tests.
+
 3. Faults
 ---------
 
