@@ -1,6 +1,6 @@
 diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
---- a/tb/cgp_tb.sv	2026-12-24 21:53:03.513597736 +0000
-+++ b/tb/cgp_tb.sv	2026-12-24 21:53:03.516103376 +0000
+--- a/tb/cgp_tb.sv	2026-12-24 23:25:24.664466950 +0000
++++ b/tb/cgp_tb.sv	2026-12-24 23:25:24.667113484 +0000
 @@ -404,9 +404,11 @@
    int  peak_outstanding = 0;
    bit  done_valid[4096];
@@ -43,7 +43,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      end else if (inject_bad) begin
        l2_done_valid <= 1'b1;
        l2_done_tag <= 4'(inject_tag);
-@@ -720,6 +728,27 @@
+@@ -720,6 +728,29 @@
    int ahb_wait_edge;
    // hclk edge at the end of the last access
    int ahb_done_hclk = -100;
@@ -53,6 +53,8 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
 +  longint clk_edge_ps = 0;
 +  longint clk_period_ps = 0;
 +
++  // $realtime is read into a real first, because the simulator takes it as
++  // whole ns inside a cast
 +  always @(posedge clk) begin
 +    real now_ns;
 +
@@ -71,7 +73,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
  
    task automatic ahb(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                       input logic [2:0] size, output logic [31:0] rdata, output bit error,
-@@ -735,6 +764,7 @@
+@@ -735,6 +766,7 @@
      haddr = address;
      hwrite = write;
      hsize = size;
@@ -79,7 +81,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      wait_cycles = 0;
      do begin
        @(posedge hclk);
-@@ -1790,6 +1820,8 @@
+@@ -1790,6 +1822,8 @@
      status_first("both resets with five outstanding");
      status_expect(STATUS_SWEEP, "second read after both resets with five outstanding");
  
@@ -88,7 +90,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
      // Every read edge around a take, a free and a swap
      if (!take_seen[1] || !take_seen[2])
        fail($sformatf("take sweep read STATUS %s at L + 1 and %s at L + 2", take_seen[1] ? "" : "never",
-@@ -1805,6 +1837,259 @@
+@@ -1805,6 +1839,259 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -348,7 +350,7 @@ diff -ruN a/tb/cgp_tb.sv b/tb/cgp_tb.sv
    // Tracker full across a core reset
    // ----------------------------------------------------------------------
  
-@@ -1868,7 +2153,11 @@
+@@ -1868,7 +2155,11 @@
    // and take at the same edge at every read edge from before to after,
    // with each of the 16 tags alone, with all 16, around bad completions,
    // after writes to STATUS, and in the first access after a core reset, a
