@@ -123,7 +123,9 @@ new survivor needed a test.
 
 CI (``.ci/run`` on a clean clone of ``5e1d665`` with an empty ``build/``
 and HOME) passed in 18 min 15 s, with the function groups of all five
-configurations and the new slot tests.
+configurations and the new slot tests. A later commit (``40265b6``) adds one
+comment to ``eco/test_13_placed.patch`` and no code, and ``make eco13-test``
+passed on it.
 
 3. Faults
 ---------
