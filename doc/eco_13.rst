@@ -20,19 +20,21 @@ eco12-gds`` still rebuild them.
 ============
 
 The change is held in ``eco/rtl_13.patch``, which applies after the patches
-of releases 1.1 and 1.2, and ``eco/test_13.patch`` for the testbench. The
-following table lists what it adds or changes.
+of releases 1.1 and 1.2, and ``eco/test_13.patch`` and
+``eco/test_13_placed.patch`` for the testbench, the second with the STATUS
+reads placed on an edge (``runs/r15_status_reads.rst``). The following table
+lists what the RTL patch adds or changes.
 
-=============================== ====== ==============================================
-Item                            Clock  Change
-=============================== ====== ==============================================
-``u_arbiter.requests_outstanding`` clk New register beside the tracker. It takes the
-                                       OR of the 16 slots at each edge and is cleared
-                                       by ``reset``.
-``u_regs`` read value, bit 1    clk    Reads ``requests_outstanding`` for STATUS.
-``REVISION`` in ``cgp_pkg``     none   0x13, so that revision bit 0 reads its tie-high
-                                       cell.
-=============================== ====== ==============================================
+==================================== ====== ==============================================
+Item                                 Clock  Change
+==================================== ====== ==============================================
+``u_arbiter.requests_outstanding``   clk    New register beside the tracker. It takes the
+                                            OR of the 16 slots at each edge and is cleared
+                                            by ``reset``.
+``u_regs`` read value, bit 1         clk    Reads ``requests_outstanding`` for STATUS.
+``REVISION`` in ``cgp_pkg``          none   0x13, so that revision bit 0 reads its tie-high
+                                            cell.
+==================================== ====== ==============================================
 
 3 Gates of the change
 =====================

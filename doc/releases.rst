@@ -455,8 +455,9 @@ counter wrap test. Its release forms run the patched model's tests, every
 testbench run and the wrap test with its hand-made mutants in the patched
 copy. The own checks are scan shift, four-state reset, layout figures,
 netlist latency and L2 rate, the withdrawn shape and the views against the
-port budgets, and from release 1.2 on the spares and revision cells against
-the plan. The views targets build the hand-off views in ``build/views`` and
+port budgets, from release 1.2 on the spares and revision cells against
+the plan, and for release 2.0 the slot check against release 1.3
+(``make check-slot-g125``). The views targets build the hand-off views in ``build/views`` and
 ``build/eco*/views``, and the ``-commit`` targets copy the LEF and Liberty
 into ``views/``, ``views/1.1/``, ``views/1.2/`` and ``views/1.3/``.
 
