@@ -246,4 +246,5 @@ include eco/eco.mk
 include eco/eco_12.mk
 include eco/eco_13.mk
 include eco/g125.mk
+include eco/lp.mk
 include ci.mk

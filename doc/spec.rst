@@ -26,6 +26,13 @@ behaviour at every port are those of release 1.3, cycle for cycle. It keeps
 the outline, pin shapes, pin order and macro set, so that it takes the same
 place on the chip. Section 12 gives the budgets of both grades.
 
+Release 2.1 is the low-power revision of the 1.25 GHz grade. Each table
+bank-way pair and each filter macro takes its clock through a clock gate of
+its own, so that a macro is clocked only in the cycles that access it. The
+behaviour at every port, cycle for cycle, and the register map stay those of
+release 2.0, the ID reads revision 0x21, and the block takes the slot of
+release 2.0. Section 10.1 gives its power plan.
+
 The port signals and the register map are given in the interface
 specification.
 
@@ -804,6 +811,86 @@ other M9 strap of the rail, about 52 um apart, in two rows at y = 28.08 and
 draws 182.4 mW, of which 164.5 mW are in the macros, and the worse rail drops
 2.28% (16.0 mV at the 0.7 V typical corner, sign-off run full6 on layout R26). These figures rest on
 the macros' typical-only views and are estimates.
+
+10.1 Gated macro clocks
+-----------------------
+
+In release 2.0 every macro clock runs every cycle, and the typical-only
+macro view charges its clock pin about 1.35 pJ on each edge whether
+``ce_in`` is asserted or not. Of the 197.9 mW that release 2.0 draws in
+the workload (sign-off run g2), 178.5 mW are in the macros: 52.6 mW of
+fixed IR basis from ``[power]``, 121.1 mW of internal power, almost all of
+it that clock-pin charge, 4.6 mW of leakage and 0.1 mW of switching. The
+standard cells draw the other 19.4 mW (clock tree 7.1 mW, registers
+10.3 mW, logic 2.1 mW).
+
+Release 2.1 gates each macro clock with the project's clock-gate cell,
+opened by ``scan_en`` as the register gates are. A table pair's gate takes
+the pair's chip enable itself (sweep, lookup of its bank, or the write of
+its way), which comes from registers through a few gates. The filter's
+chip enable comes late out of the probe logic, so each filter gate takes a
+superset built from registers: the sweep, an insert waiting in the insert
+buffer for that macro, or a remaining line of the burst's current entry
+whose low two bits select that macro. Every cycle with ``ce_in`` high is
+then a cycle with the gate open. An assertion in the RTL checks this at
+every rising edge in every RTL simulation, and an own check counts the
+clock edges of each macro against its ``ce_in`` cycles in the workload on
+the routed netlist.
+
+After its gate, each pair and each filter macro is driven by a clock buffer
+beside its clock pins, since the gate alone cannot drive two macro clock
+pins within the view's slew table. The gate is fed one level above the
+branch that feeds its nearest leaf buffer, so that the gate and buffer
+take the place of the leaf buffer copy that clocked the macro in release
+2.0 and the macro clock arrives about where it did.
+
+The table below gives the measured access duty of each macro group in the
+workload of run g2 (2,073 ns, reset and sweep included), as the fraction of
+the run with ``ce_in`` high. The 256-cycle sweep after reset alone is 9.9%
+of the run.
+
+=============================== ======== =======
+Macro group                     Macros   Duty
+=============================== ======== =======
+Table bank 0                    8        22.5%
+Table bank 1                    8        11.1%
+Table bank 2                    8        10.5%
+Table bank 3                    8        10.5%
+Filter macro 0                  1        56.5%
+Filter macro 1                  1        45.5%
+Filter macro 2                  1        33.5%
+Filter macro 3                  1        22.6%
+=============================== ======== =======
+
+The prediction scales each macro's internal power by its duty and keeps
+the fixed basis, leakage and switching. The cell figure is that of release
+2.0 less the macro clock nets and their buffers (about 0.6 mW), before any
+recovery. The filter's superset is counted as exact here; the run record
+gives its measured cost.
+
+=============================== ============ ============
+Item                            2.0 (g2)     2.1 plan
+=============================== ============ ============
+Table macros, internal          107.6 mW     14.7 mW
+Filter macros, internal         13.5 mW      5.3 mW
+Macro leakage and switching     4.8 mW       4.8 mW
+Fixed basis of ``[power]``      52.6 mW      52.6 mW
+Standard cells                  19.4 mW      18.8 mW
+Total                           197.9 mW     96.2 mW
+=============================== ============ ============
+
+The limits ask at most 110 mW in all and at most 19.0 mW in the standard
+cells. The project's own target for the standard cells is 18.0 mW, which
+the gates and buffers of the macro clocks must not exceed after recovery
+where the breakdown of release 2.0 shows a cause: registers clocked every
+cycle without need (6,370 ungated registers draw 10.0 mW, against 0.3 mW
+for the 17,648 registers of the stacks behind their gates), clock-tree
+buffering, cells oversized after routing, and SLVT cells with slack.
+Leakage is small at the typical corner and is recorded only.
+
+Every macro figure here is an estimate from a typical-only view. A real
+macro draws less at an edge with ``ce_in`` low than the view charges, so
+the saving on silicon is smaller than these figures show.
 
 11 Cells
 ========

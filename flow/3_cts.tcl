@@ -125,6 +125,7 @@ foreach entry $macro_clocks {
     $buffer setPlacementStatus PLACED
     incr index
 }
+grade_step after_macro_clocks
 global_connect
 detailed_placement
 hook_balance_clocks

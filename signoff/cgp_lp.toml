@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# cgp_lp.toml
+# Sign-off configuration of release 2.1, the low-power revision of the
+# 1.25 GHz grade
+# ----------------------------------------------------------------------
+
+include  = ["signoff/cgp_lp.limits.toml", "signoff/cgp.common.toml"]
+name     = "cgp_lp"
+design   = "$grade_dir/design.json"
+patience = 3
+
+[vars]
+grade_dir = "build/lp"
+func_sdc  = "constraints/cgp_g125_func.sdc"
+
+[files]
+synth = "$grade_dir/synth/cgp.v"
+def   = "$grade_dir/flow/6_final.def"
+gds   = "$grade_dir/flow/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ev_target[0]", "ev_target[1]", "ev_target[2]", "ev_target[3]", "htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[6]", "hwdata[7]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the key hash drops the low four bits of a function entry, AHB-Lite needs no SEQ and NONSEQ distinction here, and CTRL holds only bits 0, 1, 4, 5 and 8 to 15 of a write"
+
+# ----------------------------------------------------------------------
+# Hand-off views of release 2.1
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/2.1/cgp.lef"
+built     = "$grade_dir/views/cgp.lef"
+
+[[rebuilt]]
+committed = "views/2.1/cgp_*.lib"
+built     = "$grade_dir/views/cgp_*.lib"
+
+# ----------------------------------------------------------------------
+# Drop-in against release 2.0
+# ----------------------------------------------------------------------
+
+# Release 2.1 takes the slot of release 2.0, so its outline, pin shapes
+# and pin order are held. Everything inside the outline is laid out anew.
+[frozen]
+start = "build/g125/flow/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
