@@ -205,7 +205,7 @@ picture: $(PICTURE)
 
 $(PICTURE): $(call stamp,flow/picture.py $(PICTURE_DEF))
 	$(KLAYOUT) -zz -r flow/picture.py -rd kit=$(KIT) -rd def_file=$(PICTURE_DEF) \
-	    -rd out=$@ > $(basename $@).log 2>&1 \
+	    $(if $(filter 1,$(PICTURE_GATES)),-rd gates=1) -rd out=$@ > $(basename $@).log 2>&1 \
 	    || { tail -20 $(basename $@).log; exit 1; }
 	@head -2 $(basename $@).log
 

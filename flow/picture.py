@@ -20,6 +20,8 @@ def_file = globals()["def_file"]
 out = globals()["out"]
 # spares=1, or PICTURE_SPARES=1 in the environment, marks the spare cells
 show_spares = str(globals().get("spares", os.environ.get("PICTURE_SPARES", "0"))) not in ("", "0")
+# gates=1, or PICTURE_GATES=1, marks the macro clock gates and their buffers
+show_gates = str(globals().get("gates", os.environ.get("PICTURE_GATES", "0"))) not in ("", "0")
 # used=<change record>, or PICTURE_USED, marks the spares that a metal
 # change used and draws the nets that it rerouted
 used_record = str(globals().get("used", os.environ.get("PICTURE_USED", "")))
@@ -62,6 +64,8 @@ SPARE_CELL       = (0xFFE600, 0x000000)
 SPARE_MARK_PX    = 5
 USED_CELL        = (0xFF00FF, 0xA000A0)
 USED_MARK_PX     = 5
+GATE_CELL        = (0x0040FF, 0x000000)
+GATE_MARK_PX     = 6
 REROUTED_WIRE    = 0xFF0000
 VIA_MARK_PX      = 2
 
@@ -418,6 +422,20 @@ print("gates placed by the walk, level by level: %s" % " ".join(str(count) for c
 for owner, count in counts.most_common():
     print("%-16s %7d" % (owner, count))
 
+# Macro clock gates, each with the buffer on its gated clock
+gate_groups = {}
+if show_gates:
+    for name in components:
+        if re.search(r"\.u_macro_gate\.u_cell$", name.replace("\\", "")):
+            gate_groups[name] = [name]
+    if not gate_groups:
+        fail("no macro clock gate (*.u_macro_gate.u_cell) in %s" % def_file)
+    for net in nets:
+        gates_on_net = [inst for inst in net["cells"] if inst in gate_groups]
+        buffers = [inst for inst in net["cells"] if re.match(r"clkbuf_macro_gate_\d+$", inst)]
+        if len(gates_on_net) == 1 and buffers:
+            gate_groups[gates_on_net[0]].extend(buffers)
+
 
 # ----------------------------------------------------------------------
 # Macros and pins
@@ -506,6 +524,8 @@ if spare_cells:
                            len(spare_cells - used_cells)))
 if used_cells:
     legend_entries.append(("used spare cells", USED_CELL, len(used_cells)))
+if gate_groups:
+    legend_entries.append(("macro clock gate", GATE_CELL, len(gate_groups)))
 if wires:
     legend_entries.append(("rerouted nets", (REROUTED_WIRE, REROUTED_WIRE), len(wires)))
 macro_styles = {macro_label(name)[1] for name, component in components.items()
@@ -532,6 +552,9 @@ if spare_cells:
 if used_cells:
     notes.append("Each spare cell that the change used has a box of its own, at least %d pixels wide."
                  % USED_MARK_PX)
+if gate_groups:
+    notes.append("Each macro clock gate is marked with the clock buffer after it by a box at least %d pixels wide."
+                 % GATE_MARK_PX)
 if wires:
     notes.append("The rerouted nets are drawn as their routed segments, one pixel wide, with a dot at each via.")
 
@@ -623,6 +646,17 @@ if used_cells:
     for name in sorted(used_cells):
         used_shapes.insert(grown(placed_box(components[name]), USED_MARK_PX * um))
     print("%d used spare cells" % len(used_cells))
+
+# Macro clock gates over all other marks
+if gate_groups:
+    gate_shapes = layer(GATE_CELL[0], GATE_CELL[1], 1)
+    for gate in sorted(gate_groups):
+        boxes = [placed_box(components[name]) for name in gate_groups[gate]]
+        gate_shapes.insert(grown(db.DBox(min(box.left for box in boxes), min(box.bottom for box in boxes),
+                                         max(box.right for box in boxes), max(box.top for box in boxes)),
+                                 GATE_MARK_PX * um))
+    print("%d macro clock gates, %d of them with a clock buffer" % (
+        len(gate_groups), sum(1 for names in gate_groups.values() if len(names) > 1)))
 
 # Ticks outward from the die edge, at least two pixels wide
 tick_length = TICK_PX * um
