@@ -25,7 +25,7 @@ python-packages:
 	@$(PYTHON) -c "import klayout.db" 2> /dev/null || $(PYTHON) -m pip install --quiet klayout
 
 model-test: python-packages
-	$(PYTHON) -m pytest -q tests/test_model.py tests/test_checks.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_checks.py tests/test_gates.py tests/test_power_report.py
 
 test: model-test bench
 	SIMULATOR="$(SIMULATOR_RUN)" $(PYTHON) tests/wrap/run_wrap.py
