@@ -166,3 +166,15 @@ check-gates-lp:
 	$(PYTHON) scripts/check_gates.py --netlist $(LP_FLOW)/cgp_final.v --bench $(LP_SRC)/tb/cgp_tb.sv \
 	    --cases $(LP_SRC)/tests/cases/ --period-ns 0.8 --work $(LP)/checks/gates \
 	    --report $(LP)/checks/gates.txt
+
+# Clock arrival at each macro at SS (late) and FF (early), from paths that
+# start at the macro, for releases 2.0 and 2.1
+.PHONY: macro-clock-g125 macro-clock-lp
+
+macro-clock-g125 macro-clock-lp: macro-clock-%:
+	@mkdir -p $(BUILD)/$*/checks
+	FLOW_DIR=$(BUILD)/$*/flow SDC_FILE=$(G125_SDC) CLOCK_STAGE=6_eco \
+	    MACRO_CLOCK_REPORT=$(BUILD)/$*/checks/macro_clock.txt \
+	    $(PNR) -threads 4 -no_splash -exit -log $(BUILD)/$*/checks/macro_clock.log scripts/macro_clock.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/$*/checks/macro_clock.log; exit 1; }
+	@cat $(BUILD)/$*/checks/macro_clock.txt
