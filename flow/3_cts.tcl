@@ -314,6 +314,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
 detailed_placement
 check_placement
+grade_step after_repair
 
 estimate_parasitics -placement
 report_clock_skew

@@ -46,11 +46,16 @@ foreach net [$block getNets] {
     }
 }
 
+# A grade may ask this stage for more setup margin than the earlier ones
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin $setup_margin
+}
+
 # Fillers make way for the new cells.
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use

@@ -9,6 +9,15 @@
 source [file join [file dirname [info script]] grade_g125.tcl]
 
 # ----------------------------------------------------------------------
+# Last repair
+# ----------------------------------------------------------------------
+
+# Sign-off read the worst setup path of the routed layout 0.7 and 1.5 ps
+# below the router's own timing in two layouts of this release (lp2, and
+# L21 before this margin), so the last repair keeps 4 ps in hand.
+set eco_setup_margin 4
+
+# ----------------------------------------------------------------------
 # Macro clock gates
 # ----------------------------------------------------------------------
 
@@ -154,12 +163,43 @@ proc macro_gates_on {} {
     }
 }
 
+# ----------------------------------------------------------------------
+# Fabric-clock registers held through the tree stage
+# ----------------------------------------------------------------------
+
+# The spare plan covers each hclk register with one of the few hclk spare
+# flops, from the placement before the tree. Repair in the tree stage of
+# the first layout moved u_regs.u_core_reset_sync.first by 22.7 um, beyond
+# the reach of its spare flop, so the hclk registers are locked from the
+# macro clocks to the end of repair.
+set held_registers {}
+
+proc hold_hclk_registers {} {
+    global held_registers
+    foreach entry [dict get [scan_flops] hclk] {
+        set inst [lindex $entry 0]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held_registers $inst
+        }
+    }
+    puts "hclk registers held: [llength $held_registers]"
+}
+
+proc release_hclk_registers {} {
+    global held_registers
+    foreach inst $held_registers {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 proc grade_step {point} {
     switch $point {
         after_pins         { source $::env(PIN_PLAN) }
         before_repair      { keep_revision_cells }
         after_legal        { pair_revision_cells }
         before_cts         { place_spares; macro_gates_off }
-        after_macro_clocks { macro_gates_on }
+        after_macro_clocks { macro_gates_on; hold_hclk_registers }
+        after_repair       { release_hclk_registers }
     }
 }
