@@ -839,7 +839,194 @@ The table lists each finding with the same columns as section 1.
        left at 1.25 GHz.
      - Sign-off ``slack``, run g2
 
-6 Examined and not raised
+6 Release 2.1 power plan
+========================
+
+The power plan of release 2.1 (section 10.1 of the specification) was
+reviewed twice against the limits of ``signoff/cgp_lp.limits.toml`` and the
+targets of the block, by reading. The first reading, of the plan as first
+drafted, found five faults (71 to 75), which were folded into the plan before
+any RTL was written. A second reviewer, who had no part in the plan, then read
+only the targets, the limits and section 10.1 and tried to break it (76 to
+86). Each finding below gives the case, the change it led to and the test or
+run that covers it. Figures of runs are from the run record R16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 71
+     - With every macro gated the block comes to about 98 mW, so a power goal
+       of 125 mW would still pass with four table pairs or the whole filter
+       left ungated, and nothing else would see a gate held open.
+     - High
+     - The goal is 110 mW. An own check counts each macro's clock edges in
+       the workload run of the routed netlist against its ``ce_in`` cycles,
+       and section 10.1 predicts the duty with the reset sweep counted.
+     - ``make check-gates-lp``, seen to fail on a netlist with one table gate
+       held open and on release 2.0; ``power`` and ``goals`` of ``cgp_lp``
+   * - 72
+     - Gating the macro clock nets alone takes standard-cell power from 19.4
+       to about 18.8 mW, so the 19.0 mW goal asks for no recovery and leaves
+       0.2 mW for the cells that the gates bring.
+     - Medium
+     - The goal stays at 19.0 mW. Section 10.1 sets the project's own target
+       at 18.0 mW from the breakdown of release 2.0 by cause, and release 2.1
+       gates 4,808 register bits whose enables come from registers.
+     - ``goals`` of ``cgp_lp``; breakdown and before-and-after table in R16
+   * - 73
+     - The tree stage joins each macro clock pin to a copy of its nearest leaf
+       buffer. Behind a gate it finds none and leaves the pair on the
+       ``ICGx1``: 50 fF against its 46 fF limit, about 530 ps of transition at
+       SS against the macro's 227 ps table, and the macro clock 100 to 200 ps
+       later than in release 2.0, which fails the filter read path and hold
+       into the table macros at FF.
+     - High
+     - A clock buffer follows each gate beside the macro clock pins. The tree
+       stage takes the gates off the tree and feeds each one level above the
+       branch of its nearest leaf buffer (``flow/grade_lp.tcl``).
+     - Sign-off ``slack``, ``electrical`` and ``clocks`` of ``cgp_lp``; macro
+       clock arrival and hold at FF in R16
+   * - 74
+     - The filter's exact enable comes out of the burst and probe logic. Its
+       gate sees the clock before the macro, so the clock-gating check loses
+       that time against a design whose worst setup slack is +4.03 ps.
+     - Medium
+     - Each filter gate takes a superset built from registers: the sweep, a
+       waiting insert of that macro, or a remaining line of the current burst
+       entry that maps to it. It cost no clock edge over ``ce_in`` in the
+       workload.
+     - Sign-off ``slack`` of ``cgp_lp``; ``make check-gates-lp`` (0 extra
+       edges on each filter macro)
+   * - 75
+     - Sign-off strips RTL assertions for mutants and runs none on netlists,
+       and the locked description already holds twelve bench runs, so a
+       mutant that holds a gate open can be answered neither by an assertion
+       nor by a new bench run.
+     - Medium
+     - A surviving mutant is answered by an own check (a gate held open fails
+       ``check-gates-lp``) or by an ``[[extra_bench]]``; the release bar does
+       not count an extra bench. Open items are kept in ``signoff/pending``.
+     - ``mutants`` of ``cgp_lp``; ``make check-gates-lp``
+   * - 76
+     - The filter gate opens on a remaining line of the burst's current
+       entry. If a line were probed in the cycle after it left that set, its
+       macro would be read on a closed gate and the line sent twice or
+       dropped. An insert written without passing the insert buffer would
+       have no term either.
+     - Not a fault
+     - The probe of a line and its chip enable come in the same cycle from
+       the same current entry, so the term covers the probe in that cycle,
+       and every filter write comes from the insert buffer, whose waiting
+       lines are a term. The RTL assertion at every rising edge fails when
+       the burst term is removed (workload run, 498 ns).
+     - RTL assertion in all 12 bench runs; per-cycle count of
+       ``check-gates-lp`` (late 0 on every filter macro)
+   * - 77
+     - A count of edges against ``ce_in`` cycles cannot tell which cycles
+       matched. An enable that reaches the gate one cycle late gives equal
+       totals while an access is lost, and for the filter extra edges can
+       hide a lost access.
+     - High
+     - The check judges every cycle: at each falling edge of ``clk`` it
+       counts a cycle with an access and no edge (late) and one with an edge
+       and no access (surplus). A table macro must show equal totals, no late
+       and no surplus cycle, a filter macro no late cycle and a surplus
+       within the stated bound (0). A structural check of the 36 clock pins
+       was not added.
+     - ``check-gates-lp``, seen to fail on a copy of the routed netlist with
+       one table gate's enable one cycle late, which the bench passes
+   * - 78
+     - If the tree builder balanced each gate's clock pin with the registers,
+       the macro clock would arrive an ``ICGx1`` and a buffer delay (50 to
+       80 ps at SS) later than in release 2.0, taken from the one-cycle read
+       paths out of the macros.
+     - High
+     - The gates are in the RTL. The tree stage takes them off the tree and
+       feeds each one level above the branch of its nearest leaf buffer. The
+       arrival at each macro is compared with release 2.0 at SS and FF
+       (``make macro-clock-lp``).
+     - Sign-off ``slack`` of ``cgp_lp``; arrival table in R16
+   * - 79
+     - With the gate fed early, its enable must meet the gate's setup about
+       an ``ICGx1`` and a buffer delay before the macro clock, an eighth of
+       the period earlier than ``ce_in`` at the macro, and the plan gave no
+       slack for the 20 enables.
+     - Medium
+     - Every enable comes from registers through a few gates. Sign-off times
+       the clock-gating setup of all gates at SS.
+     - Sign-off ``slack`` of ``cgp_lp`` (gating checks included)
+   * - 80
+     - The plan gives no arrival of the macro clock at FF, where a later
+       clock can fail hold into the macro inputs, and the typical-only view
+       overstates hold slack on paths from ``rd_out``.
+     - Medium
+     - Hold is repaired after the tree is final and timed at FF by sign-off;
+       the FF arrival of each macro is in R16. The view remains typical only,
+       so hold on paths from ``rd_out`` is an estimate, as sign-off notes.
+     - Sign-off ``slack`` of ``cgp_lp``; arrival table in R16
+   * - 81
+     - Both power goals pass with gates held open: two table pairs of bank 2
+       held open give about 108 mW and all four filter gates about 104 mW, and
+       a mutant that ties one enable high changes no function.
+     - Medium
+     - The per-cycle check is two-sided: a surplus edge on a table macro
+       fails it. A held-open gate is the answer to such a mutant.
+     - ``check-gates-lp``, seen to fail on a copy with one table gate's
+       enable tied high
+   * - 82
+     - The prediction holds only at the table activity of the workload. At
+       the table's stated rate (one lookup and one update per cycle) the
+       block would draw 122 to 141 mW, and 110 mW allows a mean table duty
+       of about 26.5%.
+     - Medium
+     - Section 10.1 states that the figures rest on the workload run, reset
+       and sweep included, whose duty it gives by group. No second power
+       run at the table's stated rate was made.
+     - Sign-off ``power`` on the workload; the higher rate is listed as not
+       run in R16
+   * - 83
+     - The whole macro saving comes from edges with ``ce_in`` low, which the
+       view charges in full. The figure is the view's, not an estimate for
+       silicon.
+     - Low
+     - Section 10.1, the integration notes and R16 mark every macro figure as
+       the view's and give the ungated figure of release 2.0 beside it.
+     - Text
+   * - 84
+     - The cell figure of 18.8 mW before recovery leaves out the gates, their
+       buffers and the gated nets, so it is at least 18.93 mW against the
+       19.0 mW limit, and no recovery item has a figure.
+     - Low
+     - Measured, not estimated: with the macro gates alone the standard cells
+       drew 18.33 mW (run lp1), and the register gates took them to the
+       figure of R16.
+     - ``goals`` of ``cgp_lp``; R16
+   * - 85
+     - An assertion sampled on a gated clock can never fire, and at the first
+       edge of a random-start reset test the filter could show ``ce_in``
+       with its superset low.
+     - Not a fault
+     - The assertion is sampled at the free-running ``clk``. Each filter
+       superset contains that macro's chip enable as logic over the same
+       registers in the same cycle, so it holds from any start state, and
+       the ``resets`` run passes.
+     - RTL assertion in all 12 bench runs
+   * - 86
+     - In the workload 84% of the table's duty outside the sweep is in
+       bank 0, so two banks busy in one cycle are hardly exercised.
+     - Low
+     - The workload is part of the locked bench and is not changed. The
+       table gate of each pair follows its own chip enable, whatever the
+       bank mix. The duty of each bank is given in section 10.1.
+     - ``check-gates-lp`` (each pair exact); ``table`` case of the bench
+
+7 Examined and not raised
 =========================
 
 Two cases were examined and found to need no change. The update queue drops
@@ -847,3 +1034,15 @@ about a quarter of the updates at one event per cycle with in-order service,
 which is accepted and stated in the specification. Filter inserts compete with
 probes for the single-port filter macros, which the insert buffer absorbs,
 because probes also compare against it.
+
+For release 2.1 the following were examined and need no change. The figures
+of section 10.1 recompute from the run of release 2.0. For a table pair the
+gate enable is the chip enable itself, so a lookup and a write in one bank in
+one cycle, and a core reset asserted or released in any cycle of the sweep,
+leave the two equal. During shift ``scan_en`` opens every gate as in release
+2.0, and in a capture cycle a table gate follows ``ce_in``. Static drop
+follows the fixed macro figures, which gating does not change, and the
+standard cells move it by little. The new clock gates and buffers are far
+inside the SLVT cap, and the port registers stay on their own leaves, so port
+skew is judged by sign-off as before.
+
