@@ -80,3 +80,12 @@ equiv-g125: SYNTH_OUT = $(BUILD)/g125/synth
 equiv-g125: $(BUILD)/g125/synth/cgp.v
 	@test -f $(BUILD)/g125/flow/cgp_final.v || { echo "equiv: no $(BUILD)/g125/flow/cgp_final.v"; exit 1; }
 	$(EQUIV_RUN) --scan --netlist $(BUILD)/g125/flow/cgp_final.v --name g125_final $(G125_RTL)
+
+# Release 2.1, the low-power revision of the grade, against its own RTL
+# with the gated macro and register clocks
+.PHONY: equiv-lp
+
+equiv-lp: SYNTH_OUT = $(BUILD)/lp/synth
+equiv-lp: $(BUILD)/lp/synth/cgp.v
+	@test -f $(BUILD)/lp/flow/cgp_final.v || { echo "equiv: no $(BUILD)/lp/flow/cgp_final.v"; exit 1; }
+	$(EQUIV_RUN) --scan --netlist $(BUILD)/lp/flow/cgp_final.v --name lp_final $(LP_RTL)
