@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # macro_clock.tcl
-# Clock arrival at the macros and their gates
+# Clock arrival and hold at the macros
 # ----------------------------------------------------------------------
 
 set input_db     $::env(CLOCK_STAGE)
@@ -23,10 +23,24 @@ proc clock_arrival {inst corner delay} {
     error "no clock network delay on a path from $inst at $corner"
 }
 
+# Worst hold slack at FF on the paths into a macro's pins
+proc hold_in {inst} {
+    sta::redirect_string_begin
+    report_checks -to [get_pins $inst/*] -path_delay min -corner ff -format end -digits 2
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {[regexp {\s([-\d.]+)\s+\(?(MET|VIOLATED)\)?\s*$} $line -> value]} {
+            return $value
+        }
+    }
+    error "no hold path into $inst at ff"
+}
+
 set report [open $::env(MACRO_CLOCK_REPORT) w]
-puts $report [format "%-52s %9s %9s" macro ss_late ff_early]
+puts $report [format "%-52s %9s %9s %11s" macro ss_late ff_early ff_hold_in]
 foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
         expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] {
-    puts $report [format "%-52s %9s %9s" $inst [clock_arrival $inst ss max] [clock_arrival $inst ff min]]
+    puts $report [format "%-52s %9s %9s %11s" $inst [clock_arrival $inst ss max] [clock_arrival $inst ff min] \
+        [hold_in $inst]]
 }
 close $report
