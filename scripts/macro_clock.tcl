@@ -43,4 +43,24 @@ foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
     puts $report [format "%-52s %9s %9s %11s" $inst [clock_arrival $inst ss max] [clock_arrival $inst ff min] \
         [hold_in $inst]]
 }
+
+# Clock-gating setup at SS of each macro clock gate, on its enable pin
+proc gate_setup {inst} {
+    sta::redirect_string_begin
+    report_checks -to [get_pins $inst/ENA] -path_delay max -corner ss -format end -digits 2
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {[regexp {\s([-\d.]+)\s+\(?(MET|VIOLATED)\)?\s*$} $line -> value]} {
+            return $value
+        }
+    }
+    error "no setup path to $inst/ENA at ss"
+}
+
+puts $report ""
+puts $report [format "%-52s %11s" "macro clock gate" ss_setup]
+foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match *u_macro_gate.u_cell [$inst getName]] ? [$inst getName] : [continue]}}]] {
+    puts $report [format "%-52s %11s" $inst [gate_setup $inst]]
+}
 close $report
