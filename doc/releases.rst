@@ -9,7 +9,8 @@ Roseg-CGP is released as one flat block, ``cgp``, on ASAP7 with 36 SRAM
 macros. Release 1.0 is the layout closed at 1.15 GHz. Releases 1.1, 1.2 and
 1.3 are changes made on the routed database of the release before, the last
 of them in metal only. Release 2.0 is the RTL of 1.3 laid out anew for
-1.25 GHz in the same outline and pins.
+1.25 GHz in the same outline and pins, and release 2.1 its low-power
+revision with gated macro and register clocks in the same slot.
 
 The table lists the releases. A release is named by a commit, since the
 repository carries no tag. The commit given is the one that added the
@@ -425,7 +426,66 @@ a longest ``clk`` chain of 1,597 flip-flops and an ``hclk`` chain of 77.
 * Synthesis keeps each revision net (``SYNTH_KEEP_REVISION``), so every
   bit's tie cell drives its read logic (``tools/README.rst``, section 2).
 
-7 Common targets
+7 Release 2.1
+=============
+
+7.1 Change
+----------
+
+Release 2.1 is the low-power revision of the 1.25 GHz grade. Its ports,
+register map and behaviour at every port, cycle for cycle, are those of
+releases 1.3 and 2.0, and its ID reads revision 0x21 (0x4347_5021). Each
+table bank-way pair and each filter macro takes its clock through a clock
+gate with a clock buffer after it, and 105 more gates clock 4,808 register
+bits only when they load (``eco/rtl_21.patch``, ``eco/rtl_21_regs.patch``,
+section 10.1 of the specification). The bench is that of release 1.3 with
+the expected ID changed (``eco/test_21.patch``). The layout is new, in the
+outline, pins, pin order and straps of release 2.0, with spares, revision
+cells and 16 scan chains by the rules of 2.0 (``signoff/cgp_lp.toml``,
+``runs/r16_power.rst``).
+
+7.2 Build
+---------
+
+``make lp-gds`` builds release 2.1 in ``build/lp/``. The targets below go
+with it.
+
+======================  ==================================================================
+Target                  Result
+======================  ==================================================================
+``lp-views``            hand-off views, copied to ``views/2.1/`` by ``lp-views-commit``
+``lp-own-checks``       own checks of release 2.0, the slot check against 2.0
+                        (``check-slot-lp``) and the macro clock check (``check-gates-lp``)
+``equiv-lp``            equivalence of the routed netlist with the RTL of release 2.1
+``power-lp``            breakdown of the power of sign-off run ``build/signoff/cgp_lp``
+                        (``power-g125`` for release 2.0)
+``macro-clock-lp``      clock arrival at each macro at SS and FF (``macro-clock-g125``)
+``lp-picture``          the picture of the layout, with ``PICTURE_GATES=1`` for the gates
+======================  ==================================================================
+
+7.3 Sign-off and targets
+------------------------
+
+The figures of release 2.1 and its runs are in ``runs/r16_power.rst`` and
+in the README. Against release 2.0 it draws 86.8 mW instead of 197.9 mW in
+the workload at TT, 9.53 mW of it in the standard cells instead of 19.4 mW,
+with +5.24 ps of setup and +11.77 ps of hold.
+
+7.4 Open points and history
+---------------------------
+
+* The macro power is the figure of a typical-only view that charges every
+  clock edge, so the saving on silicon is smaller and unknown.
+* The power figures rest on the workload of the locked bench. No power run
+  at the table's stated rate of one lookup and one update per cycle was
+  made (design review, finding 82).
+* The RTL of release 2.1 is not proved equal to that of release 2.0, since
+  the macro and register clocks differ. The locked bench, the RTL assertion
+  and the macro clock check stand for it.
+* Layouts P1 to P3 came before L21 (``runs/r16_power.rst``, section 3), and
+  only L21 is made by ``make``.
+
+8 Common targets
 ================
 
 The targets below serve every release.

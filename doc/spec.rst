@@ -868,16 +868,16 @@ the fixed basis, leakage and switching. The cell figure is that of release
 recovery. The filter's superset is counted as exact here; the run record
 gives its measured cost.
 
-=============================== ============ ============
-Item                            2.0 (g2)     2.1 plan
-=============================== ============ ============
-Table macros, internal          107.6 mW     14.7 mW
-Filter macros, internal         13.5 mW      5.3 mW
-Macro leakage and switching     4.8 mW       4.8 mW
-Fixed basis of ``[power]``      52.6 mW      52.6 mW
-Standard cells                  19.4 mW      18.8 mW
-Total                           197.9 mW     96.2 mW
-=============================== ============ ============
+=============================== ============ ============ ============
+Item                            2.0 (g2)     2.1 plan     2.1 (l21p)
+=============================== ============ ============ ============
+Table macros, internal          107.6 mW     14.7 mW      14.7 mW
+Filter macros, internal         13.5 mW      5.3 mW       5.3 mW
+Macro leakage and switching     4.8 mW       4.8 mW       4.6 mW
+Fixed basis of ``[power]``      52.6 mW      52.6 mW      52.6 mW
+Standard cells                  19.4 mW      18.8 mW      9.5 mW
+Total                           197.9 mW     96.2 mW      86.8 mW
+=============================== ============ ============ ============
 
 The limits ask at most 110 mW in all and at most 19.0 mW in the standard
 cells. The project's own target for the standard cells is 18.0 mW, which
@@ -886,7 +886,10 @@ where the breakdown of release 2.0 shows a cause: registers clocked every
 cycle without need (6,370 ungated registers draw 10.0 mW, against 0.3 mW
 for the 17,648 registers of the stacks behind their gates), clock-tree
 buffering, cells oversized after routing, and SLVT cells with slack.
-Leakage is small at the typical corner and is recorded only.
+Leakage is small at the typical corner and is recorded only. The last
+column gives the measured figures of the routed layout of release 2.1 (run
+l21p): the gates clock each macro exactly in its access cycles, and 4,808
+register bits behind 105 more gates took the standard cells to 9.5 mW.
 
 Every macro figure here is an estimate from a typical-only view. A real
 macro draws less at an edge with ``ce_in`` low than the view charges, so

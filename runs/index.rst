@@ -73,4 +73,16 @@ pr1    1.3 bench, STATUS reads placed on an edge    testbench     -       -     
 fl15   faults of 1.3 on the placed reads            testbench     -       -           -       -         -    -        -          R15
 f13    function groups of 1.3, placed reads         sign-off      -       -           -       -         -    -        -          R15
 f20    function groups of 2.0, placed reads         sign-off      -       -           -       -         -    -        -          R15
+P1     2.1, macro clocks behind gates               ECO           -4.14   -           +10.41  -         0    -        -          R16
+lp1    slack, power and clocks of P1                sign-off      -0.99   -           +3.82   -         -    -        -          R16
+P2     P1 with 4,808 register bits behind gates     ECO           +0.91   0           +12.29  -         0    -        -          R16
+lp2    slack, power and clocks of P2                sign-off      +0.22   -           +11.90  -         -    -        -          R16
+f21    whole sign-off started on P2, P3 built in    sign-off      +0.22   -           +11.90  -         -    -        -          R16
+P3     P2 with the hclk registers held              ECO           +0.03   0           +12.36  -         0    -        -          R16
+lp3s   slack of P3, two endpoints miss              sign-off      -1.49   -           +11.77  -         -    -        -          R16
+L21    P3 with 4 ps kept by the last repair         ECO           +4.45   0           +12.36  -         0    77,531   -          R16
+lp4s   slack of L21                                 sign-off      +5.24   -           +11.77  -         -    -        -          R16
+l21    whole sign-off of L21, stopped by memory     sign-off      pass    -           pass    -         -    -        -          R16
+l21p   power, drop and clocks of L21                sign-off      -       -           -       -         -    -        -          R16
+eq20   RTL of 2.0 against the 2.1 netlist           equivalence   -       -           -       -         -    -        -          R16
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======
