@@ -213,6 +213,16 @@ pins and the gated register clocks different (NOT-EQUIVALENT, 249 points),
 as the gates make them. The locked bench, the RTL assertion and the macro
 clock check stand for the equality of behaviour.
 
+The own checks of release 2.1 (``make lp-own-checks``) passed on L21: scan
+shift through all 16 chains (15 of 1,595 flops and one of 79), four-state
+reset, layout figures (SLVT 19.8%, utilization 68.5%), no withdrawn shape
+in netlist and GDS, latency 6 cycles and one L2 request per cycle on the
+routed netlist, the views against the port budgets (least margin 31.2 ps),
+the spares against their plan with revision 0x21, the slot against release
+2.0 (outline, 335 pins in order, 94,662 strap segments, LEF lines) and the
+gate check of section 5. The mutants of ``f21`` ran on the RTL of release
+2.1, which L21 did not change.
+
 The clean run ``cln9`` (``make -j2 signoff SIGNOFF_FLAGS=--record`` in a
 clean clone of ``2840c97`` with an empty build and the lock beside it)
 started at 03:16 and builds and signs off all six configurations; its
