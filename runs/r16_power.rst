@@ -223,6 +223,10 @@ the spares against their plan with revision 0x21, the slot against release
 gate check of section 5. The mutants of ``f21`` ran on the RTL of release
 2.1, which L21 did not change.
 
+``.ci/run`` passed on a clean clone of ``278803a`` with an empty home and
+build in 20 min 48 s, beside the clean run, with the function groups and
+synthesis of release 2.1 added to ``make ci``.
+
 The clean run ``cln9`` (``make -j2 signoff SIGNOFF_FLAGS=--record`` in a
 clean clone of ``2840c97`` with an empty build and the lock beside it)
 started at 03:16 and builds and signs off all six configurations; its

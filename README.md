@@ -31,9 +31,12 @@ in [doc/releases.rst](doc/releases.rst).
 | 1.2 | `30115fa` | spare cells and revision cells | PASS `cgp-eco12` | [R12](runs/r12_spares.rst) |
 | 1.3 | `bd7d50e` | metal only, STATUS bit 1 `requests_outstanding`, revision 0x13 | OPEN `cgp-eco13` | [R13](runs/r13_metal.rst) |
 | 2.0 | `7efdfab` | 1.25 GHz grade of 1.3 | PASS `cgp_g125` | [R14](runs/r14_grade.rst) |
-| 2.1 | RELEASE21 | low-power 1.25 GHz grade, gated macro and register clocks, revision 0x21 | VERDICT21 | [R16](runs/r16_power.rst) |
+| 2.1 | - | low-power 1.25 GHz grade, gated macro and register clocks, revision 0x21 | not in `cln8`; groups pass in `l21`, `lp4s`, `l21p` | [R16](runs/r16_power.rst) |
 
-Only SIGNOFF PASS signs a release off. Release 1.3 is not signed off
+Release 2.1 has no whole sign-off yet. Its run with `--record` was stopped
+by the memory limit after 16 groups, the other groups passed apart, and its
+figures are not yet in `runs/signoff.csv`. Only SIGNOFF PASS signs a
+release off. Release 1.3 is not signed off
 (SIGNOFF OPEN), because sign-off's `cells_added` and `cells_removed` read 1
 each for the revision pair of bit 0, where a metal-only change allows 0.
 These two tool rows stay open in [signoff/pending](signoff/pending), and
