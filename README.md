@@ -71,12 +71,10 @@ are in [doc/releases.rst](doc/releases.rst).
 
 ## Open points
 
-Points of releases 1.0 to 2.0 that are not repeated here are in
-[doc/releases.rst](doc/releases.rst).
+Further points of each release are in [doc/releases.rst](doc/releases.rst).
 
 - 1.3 stays open on its two tool rows, which `tool1` read as 1 and 1 again ([R13](runs/r13_metal.rst) section 5, [signoff/pending](signoff/pending)).
 - The fault that resets STATUS bit 1 to 1 passes the bench, since no read is performed during the core reset. The other eight faults of the change fail it ([R15](runs/r15_status_reads.rst)).
-- No bench runs the firmware sequence that stops the core clock, and its 64-cycle wait is derived from the specification ([R13](runs/r13_metal.rst) section 8).
 - 1.3's used flop and read registers capture new values in scan, so the chip's test patterns must be generated again ([doc/eco_13.rst](doc/eco_13.rst) section 7).
 - 2.1's macro power is the figure of a typical-only view that charges every clock edge, so the silicon saving of the gated macro clocks is smaller, and its power rests on the locked workload, not on the table's stated rate ([R16](runs/r16_power.rst) section 7).
 - 2.1's RTL is not proved equal to 2.0's, since the clocks differ; the locked bench, the RTL assertion and `make check-gates-lp` stand for it ([R16](runs/r16_power.rst) section 6).
@@ -89,14 +87,11 @@ Points of releases 1.0 to 2.0 that are not repeated here are in
 ## Building
 
 The installed `signoff` command is the project's sign-off and a tool that
-the project needs. The synthesis, layout, simulation and equivalence tools,
-their versions and steps are listed in [tools/README.rst](tools/README.rst),
-and every tool-dependent step lives in `tools/`. KLayout and GNU make come
-with the machine. Only the ASAP7 kit is used, and `make kit` builds a copy
-without the withdrawn shape, from which every step reads macros. Python 3.11
-or later runs the model, tests and own checks, and make installs their
-`pytest` and `klayout` modules with pip when they are missing. The main
-targets are listed below.
+the project needs. The synthesis, layout, simulation and equivalence tools
+and their steps are listed in [tools/README.rst](tools/README.rst). Only the
+ASAP7 kit is used, through a copy without the withdrawn shape (`make kit`).
+Python 3.11 or later runs the model, tests and own checks, and make installs
+`pytest` and `klayout` with pip when they are missing.
 
 | Command | Result |
 |---|---|
