@@ -257,3 +257,9 @@ outcome is not part of this record.
 * The RTL assertion for a table pair compares the chip enable with the gate
   enable, which is the same signal, so it guards the connection only; the
   edge count on the netlist checks the clock.
+* The search for a macro gate's nearest leaf buffer in ``flow/grade_lp.tcl``
+  repeats the one of the tree stage for macro pins, ``eco/lp.mk`` repeats
+  the layout rules of ``eco/g125.mk`` with the release's names, and the
+  bench-result parsing of ``scripts/check_gates.py`` repeats that of
+  ``scripts/check_latency.py``. They were left as they are, so that the
+  tree stage and the rules of the earlier releases stay unchanged.
