@@ -41,16 +41,15 @@ Release             1.3                            2.1
 Core clock period   869.565 ps                     800 ps
 Layout              L13, metal only on 1.2         L21, new layout
 Sign-off runs       ``e13p``, ``f13``, ``cln8``    ``l21``, clean run ``cln9``
-Verdict             OPEN on two tool rows          whole run in ``cln9``
+Verdict             OPEN on two tool rows          PASS in ``cln9``
 Setup slack, SS     +9.67 ps, an estimate          +5.24 ps
 Hold slack, FF      +7.69 ps                       +11.77 ps
 Hand-off views      ``views/1.3/``                 ``views/2.1/``
 =================== ============================== ==============================
 
-The whole sign-off of release 2.1 (``l21``) passed its first 16 groups and
-was stopped by the machine's memory limit. Its slack, power, drop and clock
-groups passed apart (``lp4s``, ``l21p``), and the clean run ``cln9`` runs
-every group (``runs/r16_power.rst``, section 6).
+The whole sign-off of release 2.1 is that of the clean run ``cln9``, which
+printed SIGNOFF PASS ``cgp_lp`` with the figures of ``lp4s`` and ``l21p``
+(``runs/r16_power.rst``, section 6).
 
 Release 1.3 is open only on ``cells_added`` and ``cells_removed``, which the
 sign-off command reads as 1 each for the revision pair of bit 0, because it

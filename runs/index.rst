@@ -85,4 +85,5 @@ lp4s   slack of L21                                 sign-off      +5.24   -     
 l21    whole sign-off of L21, stopped by memory     sign-off      pass    -           pass    -         -    -        -          R16
 l21p   power, drop and clocks of L21                sign-off      -       -           -       -         -    -        -          R16
 eq20   RTL of 2.0 against the 2.1 netlist           equivalence   -       -           -       -         -    -        -          R16
+cln9   clean make -j2 signoff, six configurations   sign-off      +5.24   -           +11.77  -         0    77,531   14,758     R16
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

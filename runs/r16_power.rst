@@ -227,10 +227,27 @@ gate check of section 5. The mutants of ``f21`` ran on the RTL of release
 build in 20 min 48 s, beside the clean run, with the function groups and
 synthesis of release 2.1 added to ``make ci``.
 
-The clean run ``cln9`` (``make -j2 signoff SIGNOFF_FLAGS=--record`` in a
-clean clone of ``2840c97`` with an empty build and the lock beside it)
-started at 03:16 and builds and signs off all six configurations; its
-outcome is not part of this record.
+The clean run ``cln9`` ran ``make -j2 signoff SIGNOFF_FLAGS=--record``
+once, without a break, in a clean clone of ``2840c97`` with an empty build
+and the lock beside the clone, in 184 minutes. It built all six releases
+from RTL, ran the own checks and views of each and their sign-offs two at a
+time, and make ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS cgp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS cgp-eco: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS cgp-eco12: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF OPEN cgp-eco13 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS cgp_g125: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS cgp_lp: 30 passed; not applicable: antenna, levels, faults, record
+
+Its six DEFs equal those of the working build byte for byte (MD5
+``bc78ac7d``, ``892f085a``, ``93acd76b``, ``1b25b622``, ``f68635c2`` and
+``98919cc6``), so the first five are those of ``cln8``. The figures that
+``--record`` wrote for releases 1.0 to 2.0 equal the committed
+``runs/signoff.csv``, and those of ``cgp_lp`` were added to it from this
+run. Release 1.3 stays open on its two tool rows only.
 
 7. What failed or was not checked
 ---------------------------------

@@ -31,12 +31,11 @@ in [doc/releases.rst](doc/releases.rst).
 | 1.2 | `30115fa` | spare cells and revision cells | PASS `cgp-eco12` | [R12](runs/r12_spares.rst) |
 | 1.3 | `bd7d50e` | metal only, STATUS bit 1 `requests_outstanding`, revision 0x13 | OPEN `cgp-eco13` | [R13](runs/r13_metal.rst) |
 | 2.0 | `7efdfab` | 1.25 GHz grade of 1.3 | PASS `cgp_g125` | [R14](runs/r14_grade.rst) |
-| 2.1 | - | low-power 1.25 GHz grade, gated macro and register clocks, revision 0x21 | not in `cln8`; groups pass in `l21`, `lp4s`, `l21p` | [R16](runs/r16_power.rst) |
+| 2.1 | `0683e68` | low-power 1.25 GHz grade, gated macro and register clocks, revision 0x21 | PASS `cgp_lp` in `cln9` | [R16](runs/r16_power.rst) |
 
-Release 2.1 has no whole sign-off yet. Its run with `--record` was stopped
-by the memory limit after 16 groups, the other groups passed apart, and its
-figures are not yet in `runs/signoff.csv`. Only SIGNOFF PASS signs a
-release off. Release 1.3 is not signed off
+Run `cln9` rebuilt all six in one clean clone of `2840c97`, gave the same
+verdicts for 1.0 to 2.0 and SIGNOFF PASS `cgp_lp` for 2.1, whose figures it
+recorded. Only SIGNOFF PASS signs a release off. Release 1.3 is not signed off
 (SIGNOFF OPEN), because sign-off's `cells_added` and `cells_removed` read 1
 each for the revision pair of bit 0, where a metal-only change allows 0.
 These two tool rows stay open in [signoff/pending](signoff/pending), and
@@ -64,7 +63,7 @@ are in [doc/releases.rst](doc/releases.rst).
 | Placed cells, SLVT share | 160,000, 32% | 77,531, 19.8% | 82,188, 16.6% | `L21`, `L13` |
 | Die area, macros | 59,915 um2, 36 macros | 59,914.7 um2, 36, slot of 2.0 held | 59,914.7 um2, 36 | `L21`, `e13p` |
 | Static IR drop | 3% per rail, macros at 1.522 and 0.979 mW (2.1), 1.4 and 0.9 mW (1.3) | 1.68% (est.) | 2.28% (est.) | `l21p`, `e13p` |
-| DRC, LVS, layers | no error, M1 to M7 | routing and LVS pass, DRC in `cln9` | pass | `l21`, `cln9`, `e13p` |
+| DRC, LVS, layers | no error, M1 to M7 | pass | pass | `cln9`, `e13p` |
 | Equivalence | netlist equal to the RTL | proved | proved | `l21`, `e13p`, `cln8` |
 | Testbench, coverage, mutants | sign-off bars | 12 runs, coverage and mutants pass (29 of 30, survivor of 2.0) | 12 runs, 29 of 30 and 19 of 20 mutants | `f21`, `f13` |
 | Metal-only change | no cell changed, at most 65 nets | - | 0 cells, 65 nets, sign-off 1 and 1 (open) | `L13`, `e13p`, `tool1` |
@@ -78,7 +77,6 @@ Further points of each release are in [doc/releases.rst](doc/releases.rst).
 - 1.3's used flop and read registers capture new values in scan, so the chip's test patterns must be generated again ([doc/eco_13.rst](doc/eco_13.rst) section 7).
 - 2.1's macro power is the figure of a typical-only view that charges every clock edge, so the silicon saving of the gated macro clocks is smaller, and its power rests on the locked workload, not on the table's stated rate ([R16](runs/r16_power.rst) section 7).
 - 2.1's RTL is not proved equal to 2.0's, since the clocks differ; the locked bench, the RTL assertion and `make check-gates-lp` stand for it ([R16](runs/r16_power.rst) section 6).
-- The whole sign-off of 2.1 with `--record` was stopped by the memory limit after 16 groups; its other groups passed apart (`lp4s`, `l21p`), and the clean run `cln9` runs the whole of it ([R16](runs/r16_power.rst) section 6).
 - The SRAM macros have typical-only views, so macro timing, power and drop are estimates ([doc/spec.rst](doc/spec.rst) section 12.1).
 - The bump array is assumed and must be confirmed by the chip's bump plan ([doc/integration.rst](doc/integration.rst)).
 - No chip-level router or timer has read the LEF and Liberty views, whose arcs carry no OCV derate ([R10](runs/r10_release.rst) section 3, [doc/integration.rst](doc/integration.rst)).
