@@ -17,7 +17,9 @@ repository carries no tag. The commit given is the one that added the
 release's sign-off figures to ``runs/signoff.csv``, except for release 1.0,
 which ``runs/r10_release.rst`` names as ``bab846e``. That commit adds only
 documents to ``e1540fc``, the commit that recorded the sign-off of layout
-R26. The verdicts are those of run ``cln8``.
+R26. The verdicts are those of run ``cln8`` for releases 1.0 to 2.0 and of
+run ``cln9`` for release 2.1; ``cln9`` gave the same verdicts for the other
+five (``runs/r16_power.rst``, section 6).
 
 .. csv-table::
    :header: "Release", "Commit", "Built on", "Core clock", "Change", "Verdict", "Record"
@@ -28,6 +30,7 @@ R26. The verdicts are those of run ``cln8``.
    "1.2", "``30115fa``", "1.1", "1.15 GHz", "spare cells and revision cells", "PASS ``cgp-eco12``", "R12"
    "1.3", "``bd7d50e``", "1.2", "1.15 GHz", "metal only, STATUS bit 1 ``requests_outstanding``, revision 0x13", "OPEN ``cgp-eco13``", "R13"
    "2.0", "``7efdfab``", "RTL of 1.3", "1.25 GHz", "1.25 GHz grade of 1.3", "PASS ``cgp_g125``", "R14"
+   "2.1", "``0683e68``", "RTL of 2.0", "1.25 GHz", "gated macro and register clocks, revision 0x21", "PASS ``cgp_lp``", "R16"
 
 Run ``cln8`` ran ``make -j2 signoff SIGNOFF_FLAGS=--record`` once, without a
 break, in a clean clone of commit ``92e24f0`` with an empty build, in 178
@@ -466,8 +469,9 @@ Target                  Result
 7.3 Sign-off and targets
 ------------------------
 
-The figures of release 2.1 and its runs are in ``runs/r16_power.rst`` and
-in the README. Against release 2.0 it draws 86.8 mW instead of 197.9 mW in
+Run ``cln9`` signed release 2.1 off with ``--record`` in a clean clone,
+beside the other five releases. The figures of release 2.1 and its runs are
+in ``runs/r16_power.rst`` and in the README. Against release 2.0 it draws 86.8 mW instead of 197.9 mW in
 the workload at TT, 9.53 mW of it in the standard cells instead of 19.4 mW,
 with +5.24 ps of setup and +11.77 ps of hold.
 
