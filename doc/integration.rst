@@ -257,6 +257,12 @@ three hclk edges, because an access sampled while the fabric reset is still
 held inside the block ends with ERROR. While ``hresetn`` is low the fabric
 must drive IDLE or keep ``hsel`` low.
 
+At power-up, ``hresetn`` must fall, with ``hclk`` running, no later than
+``rst_n``. Otherwise a ``req`` left high by power-up is performed as a
+register access with a random address and data when the core leaves reset,
+because only the fabric reset clears ``req`` and the request fields have no
+reset.
+
 5 Port budgets
 ==============
 
@@ -553,6 +559,9 @@ that the instruction cache still holds, and prefetch lines that are still on
 their way through the hit queue, the filter stage and the prefetch queue. A
 sequence that polls the bit without step 1 and 2 can read 0 between two
 requests. A core reset clears the slots and the bit.
+
+The fabric must not access the block while ``clk`` is stopped, because the
+access holds ``hreadyout`` low until ``clk`` runs again.
 
 11 Estimates
 ============

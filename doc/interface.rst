@@ -187,9 +187,10 @@ zero-wait OKAY. Every accepted access ends in one of the responses below.
 
 An ERROR takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp``
 high with ``hreadyout`` high. In all other cycles ``hresp`` is low. ``hrdata`` is
-defined only in the last cycle of an OKAY read. While ``hresetn`` is low,
-``hreadyout`` is high and ``hresp`` low, and the fabric must drive IDLE or keep
-``hsel`` low.
+defined only in the last cycle of an OKAY read. From the third hclk edge after
+the edge that first samples ``hresetn`` low until ``hresetn`` rises,
+``hreadyout`` is high and ``hresp`` low. The fabric must drive IDLE or keep
+``hsel`` low while ``hresetn`` is low.
 
 A new access can be presented in the last cycle of the previous one, as usual.
 If the previous handshake between the clocks has not finished, the new access
@@ -266,7 +267,8 @@ prefetch_enable        0      1       Qualifying hits enter the burst generator.
                                       on, entries already in the hit queue are still expanded,
                                       and demand misses are unaffected.
 learn_enable           1      1       Contexts that end with a result and deltas write an update.
-                                      When clear, no update is made and nothing is counted.
+                                      When clear, no update is made. UPDATES_DROPPED_STALE still
+                                      counts.
 threshold              5:4    1       Minimum confidence of a hit that is sent to the burst
                                       generator. Values 0 and 1 behave alike.
 thread_prefetch_enable 15:8   0xFF    Bit 8 + t lets the qualifying hits of thread t enter the
@@ -307,10 +309,23 @@ CTRL with bits 15:8 set and reading it back: release 1.0 returns them as 0.
 
 A counter is 32 bits wide and wraps from 0xFFFF_FFFF to 0 without a flag.
 Several counters can count up to four in one cycle (PREFETCH_CANDIDATES,
-PREFETCH_FILTERED and PREFETCH_DROPPED). A read returns the count at the core
-edge at which the access is performed, and a read does not clear. A write
-clears the counter at the edge at which it is performed, and a count that
-reaches the counter at that same edge is lost, so the counter reads 0.
+PREFETCH_FILTERED and PREFETCH_DROPPED). A read returns the value that the
+counter holds in the cycle before the core edge at which the access is
+performed, and a read does not clear. A write clears the counter at the edge
+at which it is performed, and a count that reaches the counter at that same
+edge is lost, so the counter reads 0.
+
+A count reaches its counter at the second edge after the edge that decides
+it, so a read performed at edge P includes the counts decided at edge P - 3
+and before. Counted from the event concerned (for the update counters, the
+event that ends the context), the deciding edge is edge 1 for EVENTS,
+STACK_OVERFLOWS, STACK_UNDERFLOWS and UPDATES_DROPPED_STALE, edge 2 for
+LOOKUPS and UPDATES_DROPPED_FULL, edge 4 for HITS and edge 5 for
+HITS_DROPPED. It is the edge that latches the probe for PREFETCH_CANDIDATES
+and the edge after it for PREFETCH_FILTERED, the load edge for
+DEMAND_REQUESTS, PREFETCH_REQUESTS and PREFETCH_DROPPED, the write edge for
+UPDATES_WRITTEN and the edge that samples the completion for
+BAD_COMPLETIONS.
 
 EVENTS counts every accepted event, including the reserved kind. HITS counts
 lookups that hit in the table or on a pending update. A miss that takes its way
@@ -376,11 +391,12 @@ the read is performed:
 * A slot freed and another taken at the same edge keep the bit at 1.
 
 A read is performed at the same core edge as a write of the same access
-would be, the third or the fourth ``clk`` edge after the ``hclk`` edge that
-ends the access's first wait state (section 3.2), because reads and writes
-cross to the core side on one request. An access that closely follows the
-one before it stays in its first wait state until the previous handshake has
-ended, and is performed that much later.
+would be (section 3.2), because reads and writes cross to the core side on one
+request. An access that closely follows the one before it stays in its first
+wait state until the previous handshake has ended. Its ``req`` rises at the
+third, fourth or fifth hclk edge after the edge at which the previous
+access's ``hreadyout`` rose, and it is performed at the third or fourth
+``clk`` edge after the edge at which its ``req`` rises.
 
 A core reset clears every slot and the bit at each edge while
 ``core_reset`` is high. An access during the core reset ends with ERROR
@@ -413,7 +429,8 @@ free, the entry says so.
      - The lookup takes the bank. The update stays at the head of the queue,
        and the updates behind it wait too.
    * - Lookup of a key whose update is pending (in the collector's output
-       register, the queue, or being written)
+       register and not dropped by a full queue, in the queue, or being
+       written)
      - Hit with the way and the entry of the newest pending update
    * - Lookup of a key that another thread's open context holds, with no
        table entry and no pending update
@@ -454,7 +471,7 @@ free, the entry says so.
    * - Tracker full with a demand miss waiting
      - The demand miss waits in the miss skid buffer, and ``miss_ready`` falls
        once both entries are held. The first tag freed by a completion goes to
-       the demand miss at the completion edge.
+       the demand miss at the edge after the completion edge.
    * - Output buffer full
      - Nothing is loaded until an entry leaves. ``l2_ready`` low holds the
        buffer full.
@@ -474,8 +491,8 @@ free, the entry says so.
      - The function entry becomes unknown, no lookup is made, the thread
        collects nothing until its next call, and STACK_UNDERFLOWS counts one.
    * - Flush naming a slot never saved since reset
-     - The stack becomes empty with the function entry unknown. No lookup is
-       made.
+     - The stack becomes empty with the function entry unknown and the
+       pointer unchanged. No lookup is made.
    * - Checkpoint saved on a slot that holds an older save
      - The new save replaces the old one.
    * - Reserved event kind

@@ -290,7 +290,8 @@ writes the saved top entry back below the pointer when the saved count is not
 zero. Entries below the top are not restored, so a wrong path that popped two
 entries and pushed one leaves a wrong entry under the restored top. A flush
 that names a slot never saved since reset, or one saved while the current
-entry was unknown, leaves an empty stack with the current entry unknown.
+entry was unknown, leaves an empty stack with the current entry unknown and
+the pointer unchanged.
 
 A mispredicted indirect call is corrected by the branch unit with a flush to a
 checkpoint saved before the call, followed by the call again with the right
@@ -367,7 +368,7 @@ In cycle 3 a lookup compares its bank, set and tag with the pending updates,
 which are the updates that its read data cannot contain:
 
 * the update in the collector's output register, from a context that ended at
-  edge 3;
+  edge 3, unless the queue holds four entries before edge 4 and so drops it;
 * the entries of the update queue;
 * the update written at edge 3.
 
@@ -458,9 +459,8 @@ requested twice.
 
 At most one request is loaded into the output buffer per edge. It is loaded
 when the buffer held fewer than two entries before the edge and a tracker slot
-is free at the edge, counting a slot freed by a completion sampled at the same
-edge. ``l2_ready`` never takes part in this decision. The request is chosen as
-follows:
+was free before the edge. ``l2_ready`` never takes part in this decision. The
+request is chosen as follows:
 
 1. a demand miss from the miss skid buffer;
 2. otherwise the head of the prefetch queue;
@@ -471,10 +471,11 @@ space in the 16-entry queue is counted before the edge, so the head that leaves
 at that edge does not make room. Candidates that do not fit are dropped from
 the last in line order, and PREFETCH_DROPPED counts each one.
 
-A loaded request takes the lowest tag that was free before the edge. A tag
-freed by a completion at that edge is free from the next edge on, because the
-completion input arrives late in the cycle and must not steer the load. DEMAND_REQUESTS or PREFETCH_REQUESTS counts it. An output buffer entry
-leaves at an edge at which ``l2_valid`` and ``l2_ready`` are both high.
+A loaded request takes the lowest tag that was free before the edge, and
+DEMAND_REQUESTS or PREFETCH_REQUESTS counts it. A tag freed by a completion at
+that edge is free from the next edge on, because the completion input arrives
+late in the cycle and must not steer the load. An output buffer entry leaves at
+an edge at which ``l2_valid`` and ``l2_ready`` are both high.
 
 A tracker slot is outstanding from the edge that loads its request until the
 edge that samples ``l2_done_valid`` with its tag. A completion whose tag is not
@@ -619,10 +620,12 @@ No port accepts a transfer while the logic behind it is in reset.
      - Every access gets an ERROR response while ``core_reset_h`` is set,
        which lasts two or three hclk cycles beyond the core reset.
    * - AHB during a fabric reset
-     - ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low, and
-       the fabric must drive no transfer then. An address phase sampled while
-       ``fabric_reset`` is still high, which covers the first two or three hclk
-       edges after ``hresetn`` rises, gets an ERROR response.
+     - From the third hclk edge after the edge that first samples ``hresetn``
+       low until ``hresetn`` rises, ``hreadyout`` is high and ``hresp`` low.
+       The fabric must drive no transfer while ``hresetn`` is low. An address
+       phase sampled while ``fabric_reset`` is still high, which covers the
+       first two or three hclk edges after ``hresetn`` rises, gets an ERROR
+       response.
 
 8.3 Minimum reset lengths
 -------------------------
@@ -971,8 +974,8 @@ Scan port, ``hclk`` chain (shift)           10,000   4,000 ps   5,940 ps
 Every ready output and every L2 and AHB output comes from a flip-flop. The
 event and miss inputs enter their skid buffers. ``l2_ready`` drives only the
 output buffer's pop. The tightest input is ``l2_done_valid`` with
-``l2_done_tag``, whose 408.565 ps must hold the tag decode, the lowest-free
-search over 16 slots and the load of the output buffer's tag field.
+``l2_done_tag``, whose 408.565 ps must hold the tag decode and the update of
+the 16 tracker slots.
 
 The 1.25 GHz grade keeps each core-clock port's share of the period, since
 the branch unit, the instruction cache and the L2 interface move to the same
@@ -991,7 +994,7 @@ AHB inputs and outputs                      800        1,140     800        1,14
 
 A port path loses 34.8 to 41.6 ps (about 8.5% of its room), because its
 external delay shrinks with the period, so no port class changes its
-structure. The ``l2_done_valid`` decode and slot search keeps
+structure. The ``l2_done_valid`` decode and slot update keeps
 373.8 ps. The event and miss inputs still end at their skid buffers.
 
 12.4 Internal cycle budgets
@@ -1041,7 +1044,7 @@ class is as follows.
 * Address wire to the macros (cycles 1 and 4): repeaters sized for the
   450 um and 200 um wires. The macros keep their columns, because the wire
   lengths follow from the table's width.
-* ``l2_done`` decode and slot search, and the event and miss skid buffers:
+* ``l2_done`` decode and slot update, and the event and miss skid buffers:
   SLVT and sizing, with the port budgets above.
 * Stack, collector and register block paths: SLVT and sizing first. Where
   these cannot close a path, the logic is restructured within its cycle,
