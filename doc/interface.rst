@@ -355,6 +355,10 @@ Release ID            Revision field
 1.2     0x4347_5012   0x12, from the revision cells
 1.3     0x4347_5013   0x13, from the revision cells (bit 0 moved to its
                       tie-high cell)
+2.0     0x4347_5013   0x13, the RTL of 1.3 laid out anew
+2.1     0x4347_5021   0x21, from the revision cells
+2.2     0x4347_5022   0x22, from the revision cells of 2.1 (bit 0 moved
+                      to its tie-low cell, bit 1 to its tie-high cell)
 ======= ============= ==================================================
 
 From release 1.2 the field reads the release number in two hexadecimal
@@ -514,7 +518,9 @@ free, the entry says so.
      - ERROR, no effect
    * - AHB access cut by a fabric reset
      - A write whose request was raised is performed in full, otherwise not at
-       all. The transfer itself is abandoned.
+       all. The transfer itself is abandoned. The write data is taken at the
+       first hclk edge of the data phase, so the master must hold ``hwdata``
+       up to that edge even when ``hresetn`` falls before it.
    * - AHB access cut by a core reset
      - ERROR, or OKAY if the acknowledge reached the fabric side first. An OKAY
        read returns the value read before the reset.

@@ -33,6 +33,14 @@ behaviour at every port, cycle for cycle, and the register map stay those of
 release 2.0, the ID reads revision 0x21, and the block takes the slot of
 release 2.0. Section 10.1 gives its power plan.
 
+Release 2.2 is release 2.1 with the register block's crossing mended: the
+request fields take the write data in the first cycle of the data phase and
+hold through a fabric reset, and no access is performed while the core reset
+is high (sections 6 and 8.1). The ID reads revision 0x22. Releases 1.0 to
+2.1 load the write data when the request is raised and perform accesses in
+the core reset, so a write cut by a fabric reset can take other data and a
+read cut by a core reset can end OKAY with reset values.
+
 The port signals and the register map are given in the interface
 specification.
 
@@ -524,23 +532,29 @@ side sees the other's true level as soon as its own reset ends.
      - Two-flop synchronizer, gives ``core_reset_h``
    * - Request address, write flag, write data
      - hclk to clk
-     - Registers without reset, loaded only at the edge at which a new
-       request starts and stable until the next one starts
+     - Registers without reset. The address and write flag are loaded at the
+       edge that takes an access in its address phase, and the write data at
+       the next edge, the first of the data phase. None is loaded while
+       ``fabric_reset`` is high, and all hold until the next access is taken.
    * - Read data
      - clk to hclk
      - Register without reset, loaded at the edge at which the core performs
-       the access
+       the access. No access is performed while ``core_reset`` is high.
 
 The held fields are sampled at least two destination edges after they are
 loaded. Their paths are constrained to one core period (869 ps) without clock
 latency, which keeps their skew well inside that interval.
 
-The core side samples the request fields at most three core cycles after
-``req`` rises (2.61 ns plus the synchronizer aperture). The fabric side can
-load them again no sooner than two hclk cycles (4 ns) after ``req`` rose, even
-when a fabric reset cuts the request short, so the core never reads a
-half-loaded request. The margin depends on the clock ratio and must be checked
-again if either clock changes.
+The fields are loaded at or before the edge at which ``req`` rises, and the
+core side samples them at most three core cycles later (2.61 ns plus the
+synchronizer aperture). The fabric side takes the next access, and loads the
+fields again, no sooner than three hclk cycles (6 ns) after ``req`` rose,
+because it waits for ``ack``. When a fabric reset cuts the request short, the
+fields are not loaded while ``fabric_reset`` is high, which lasts at least
+three hclk edges, so the next load comes at least four hclk cycles (8 ns)
+after ``req`` rose. The core therefore never reads a half-loaded request. The
+margin depends on the clock ratio and must be checked again if either clock
+changes.
 
 7 Modes and scan
 ================
@@ -587,14 +601,18 @@ A core reset alone does the following:
 * drops every outstanding request, since the L2 shares ``rst_n`` and returns
   no completion for them;
 * ignores ``l2_done_valid`` while the reset is high;
+* performs no register access while ``core_reset`` is high, so the read data
+  register keeps the value of a read performed before the reset;
 * makes the register block answer ERROR while ``core_reset_h`` is set, while
   the ``hclk`` side keeps running.
 
 A fabric reset alone returns the AHB side to idle with ``hreadyout`` high,
 ``hresp`` low and ``req`` low, and leaves the core running. A register access
 whose request had already been raised is still performed by the core, in full
-and with its own address and data. The fabric side starts no new request until
-it sees ``ack`` low.
+and with its own address and data, which the request fields hold through the
+reset (section 6). A write that had not raised its request when the reset
+acted is not performed. The fabric side starts no new request until it sees
+``ack`` low.
 
 8.2 Ports during reset
 ----------------------
