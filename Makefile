@@ -247,4 +247,5 @@ include eco/eco_12.mk
 include eco/eco_13.mk
 include eco/g125.mk
 include eco/lp.mk
+include eco/lp22.mk
 include ci.mk

@@ -52,7 +52,7 @@ flow-check: $(FLOW)/reports/7_checks.rpt
 
 ci: test function eco flow-check equiv early check eco-function eco-layout eco-frozen-check \
     eco12-function eco12-layout eco12-frozen-check eco13-function eco13-layout \
-    g125-sdc g125-function g125-synth lp-function lp-synth
+    g125-sdc g125-function g125-synth lp22-function lp22-synth
 
 # ----------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS
@@ -63,11 +63,12 @@ ci: test function eco flow-check equiv early check eco-function eco-layout eco-f
 SIGNOFF_FLAGS ?=
 
 # Releases 1.0 to 1.3, each on the routed database of the one before, and
-# releases 2.0 and 2.1 of the 1.25 GHz grade. With make -j2 two sign-off runs go side by side once
-# their layouts are built.
+# releases 2.0 and 2.2 of the 1.25 GHz grade, 2.2 on the routed database of
+# 2.1. With make -j2 two sign-off runs go side by side once their layouts
+# are built.
 .PHONY: base-signoff
 
-signoff: base-signoff eco-signoff eco12-signoff eco13-signoff g125-signoff lp-signoff
+signoff: base-signoff eco-signoff eco12-signoff eco13-signoff g125-signoff lp22-signoff
 
 # The own checks never start a layout stage, so they follow the GDS here
 base-signoff: gds

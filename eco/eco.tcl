@@ -271,14 +271,23 @@ while {$sweep ne {}} {
         if {$live} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            set upstream [$iterm getNet]
-            if {[$iterm isInputSignal] && $upstream ne "NULL" && ![$upstream isSpecial]} {
-                lappend sweep [$upstream getName]
+
+        # A held cell, such as the unread half of a revision cell, stays
+        # in place without a net
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            [lindex $drivers 0] disconnect
+            $inst setDoNotTouch 1
+        } else {
+            foreach iterm [$inst getITerms] {
+                set upstream [$iterm getNet]
+                if {[$iterm isInputSignal] && $upstream ne "NULL" && ![$upstream isSpecial]} {
+                    lappend sweep [$upstream getName]
+                }
             }
+            lappend removed_cells [$inst getName]
+            odb::dbInst_destroy $inst
         }
-        lappend removed_cells [$inst getName]
-        odb::dbInst_destroy $inst
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
@@ -325,14 +334,20 @@ proc net_centre {net inst added placed} {
 }
 set added [concat $new_registers $new_cells]
 set placed [dict create]
-for {set pass 0} {$pass < 6} {incr pass} {
+# A cell whose every net is wide, such as a decoder between two wide
+# nets, is placed in a last pass by those nets
+for {set pass 0} {$pass < 7} {incr pass} {
+    set widest [expr {$pass < 6 ? 16 : 1000000}]
     foreach inst $added {
+        if {$pass == 6 && [dict exists $placed [$inst getName]]} {
+            continue
+        }
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {SE SI CLK}
-                    || [llength [$net getITerms]] + [llength [$net getBTerms]] > 16} {
+                    || [llength [$net getITerms]] + [llength [$net getBTerms]] > $widest} {
                 continue
             }
             set centre [net_centre $net $inst $added $placed]

@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------
 # lp.mk
 # Release 2.1, the low-power revision of the 1.25 GHz grade: gated macro
-# clocks, laid out anew in the slot of release 2.0
+# clocks, laid out anew in the slot of release 2.0. Its routed database
+# carries release 2.2 (lp22.mk), which is signed off in its place.
 # ----------------------------------------------------------------------
 
 # The RTL and bench of release 1.3 as release 2.0 builds them, then the
@@ -83,10 +84,10 @@ $(LP_FLOW)/withdrawn.txt: $(call stamp,scripts/check_withdrawn.py) $(LP_FLOW)/6_
 	    --gds $(LP_FLOW)/6_final.gds --report $@
 
 # ----------------------------------------------------------------------
-# Path classes, spares, slot and picture
+# Path classes and picture
 # ----------------------------------------------------------------------
 
-.PHONY: lp-classes check-spares-lp check-slot-lp lp-picture
+.PHONY: lp-classes lp-picture
 
 LP_CLASS_STAGE ?= 4_1_global_route
 
@@ -98,54 +99,14 @@ lp-classes: $(LP_FLOW)/$(LP_CLASS_STAGE).odb
 	    || { tail -20 $(LP_FLOW)/classes_$(LP_CLASS_STAGE).log; exit 1; }
 	@cat $(LP_FLOW)/reports/classes_$(LP_CLASS_STAGE).txt
 
-check-spares-lp:
-	@mkdir -p $(LP)/checks
-	$(PYTHON) scripts/check_spares.py --def $(LP_FLOW)/6_final.def --plan $(LP_FLOW)/spares.json \
-	    --chains $(LP_CHAINS) --revision 0x21 \
-	    --lef-dir $(KIT)/lef --report $(LP)/checks/spares.txt
-
-# Outline, pins, straps and abstract against release 2.0, so that 2.1
-# takes the slot of 2.0 on the chip
-check-slot-lp:
-	@mkdir -p $(LP)/checks
-	$(PYTHON) scripts/check_slot.py --def $(G125_FLOW)/6_final.def $(LP_FLOW)/6_final.def \
-	    --lef views/2.0/cgp.lef views/2.1/cgp.lef --report $(LP)/checks/slot.txt
-
 lp-picture: $(LP_FLOW)/6_final.gds
 	$(MAKE) picture PICTURE_DEF=$(LP_FLOW)/6_final.def PICTURE=$(LP_FLOW)/cgp.png PICTURE_SPARES=1
 
 # ----------------------------------------------------------------------
-# Views, own checks, tests and sign-off
+# Power breakdown and macro clocks
 # ----------------------------------------------------------------------
 
-$(eval $(call release_views,LP,$(LP_FLOW),views/2.1,$(LP_SDC)))
-
-# The functional constraints are those of release 2.0, copied under the
-# name of the mode as there
-LP_VIEW_MODE_SDCS := $(LP_VIEWS)/modes/cgp_func.sdc constraints/cgp_shift.sdc
-
-$(LP_VIEWS)/modes/cgp_func.sdc: $(call stamp,$(LP_SDC))
-	@mkdir -p $(dir $@)
-	cp $(LP_SDC) $@
-
-$(LP_VIEWS)/raw/cgp_ss.lib $(LP_VIEWS)/raw/cgp_ff.lib $(LP_VIEWS)/raw/cgp.lef $(LP_VIEWS)/cgp.v \
-        $(LP_VIEWS)/cgp.spef $(VIEW_MODES:%=$(LP_VIEWS)/cgp_%.sdc): VIEW_MODE_SDCS = $(LP_VIEW_MODE_SDCS)
-$(LP_VIEWS)/raw/cgp_ss.lib $(LP_VIEWS)/raw/cgp_ff.lib: $(LP_VIEWS)/modes/cgp_func.sdc
-
-LP_SIGNOFF_CONFIG := signoff/cgp_lp.toml
-
-$(eval $(call release_own_checks,LP,$(LP_FLOW),views/2.1,check-spares-lp check-slot-lp check-gates-lp,$(LP_SYNTH)/cgp.v,SDC=$(LP_SDC) \
-    SCAN_CHAINS=$(LP_CHAINS) LATENCY_PERIOD=0.8 VIEWS_DESIGN=$(LP)/design.json \
-    VIEWS_CONFIG=$(LP_SIGNOFF_CONFIG)))
-
-$(eval $(call release_tests,LP,$(LP_SIGNOFF_CONFIG), \
-    $(LP_SYNTH)/cgp.v lp-gds lp-own-checks lp-views))
-
-# ----------------------------------------------------------------------
-# Power breakdown and gated macro clocks
-# ----------------------------------------------------------------------
-
-.PHONY: power-g125 power-lp check-gates-lp
+.PHONY: power-g125
 
 # Breakdown of a finished sign-off run's power by class, unit, threshold
 # voltage and macro duty. It reads the run and starts none.
@@ -154,24 +115,11 @@ power-g125:
 	$(PYTHON) scripts/power_report.py --power $(SIGNOFF_OUT)/cgp_g125 --netlist $(G125_FLOW)/cgp_final.v \
 	    --config signoff/cgp_g125.toml --lef-dir $(KIT)/lef --report $(G125)/checks/power.txt
 
-power-lp:
-	@mkdir -p $(LP)/checks
-	$(PYTHON) scripts/power_report.py --power $(SIGNOFF_OUT)/cgp_lp --netlist $(LP_FLOW)/cgp_final.v \
-	    --config signoff/cgp_lp.toml --lef-dir $(KIT)/lef --report $(LP)/checks/power.txt
-
-# Clock edges of each macro against its chip enable cycles in the workload
-# run of the routed netlist
-check-gates-lp:
-	@mkdir -p $(LP)/checks
-	$(PYTHON) scripts/check_gates.py --netlist $(LP_FLOW)/cgp_final.v --bench $(LP_SRC)/tb/cgp_tb.sv \
-	    --cases $(LP_SRC)/tests/cases/ --period-ns 0.8 --work $(LP)/checks/gates \
-	    --report $(LP)/checks/gates.txt
-
 # Clock arrival at each macro at SS (late) and FF (early), from paths that
-# start at the macro, for releases 2.0 and 2.1
-.PHONY: macro-clock-g125 macro-clock-lp
+# start at the macro, for releases 2.0, 2.1 and 2.2
+.PHONY: macro-clock-g125 macro-clock-lp macro-clock-lp22
 
-macro-clock-g125 macro-clock-lp: macro-clock-%:
+macro-clock-g125 macro-clock-lp macro-clock-lp22: macro-clock-%:
 	@mkdir -p $(BUILD)/$*/checks
 	FLOW_DIR=$(BUILD)/$*/flow SDC_FILE=$(G125_SDC) CLOCK_STAGE=6_eco \
 	    MACRO_CLOCK_REPORT=$(BUILD)/$*/checks/macro_clock.txt \
