@@ -89,3 +89,12 @@ equiv-lp: SYNTH_OUT = $(BUILD)/lp/synth
 equiv-lp: $(BUILD)/lp/synth/cgp.v
 	@test -f $(BUILD)/lp/flow/cgp_final.v || { echo "equiv: no $(BUILD)/lp/flow/cgp_final.v"; exit 1; }
 	$(EQUIV_RUN) --scan --netlist $(BUILD)/lp/flow/cgp_final.v --name lp_final $(LP_RTL)
+
+# Release 2.2, the functional ECO of 2.1 on its routed database, against
+# its own RTL
+.PHONY: equiv-lp22
+
+equiv-lp22: SYNTH_OUT = $(BUILD)/lp22/synth
+equiv-lp22: $(BUILD)/lp22/synth/cgp.v
+	@test -f $(BUILD)/lp22/flow/cgp_final.v || { echo "equiv: no $(BUILD)/lp22/flow/cgp_final.v"; exit 1; }
+	$(EQUIV_RUN) --scan --netlist $(BUILD)/lp22/flow/cgp_final.v --name lp22_final $(LP22_RTL)
