@@ -86,4 +86,15 @@ l21    whole sign-off of L21, stopped by memory     sign-off      pass    -     
 l21p   power, drop and clocks of L21                sign-off      -       -           -       -         -    -        -          R16
 eq20   RTL of 2.0 against the 2.1 netlist           equivalence   -       -           -       -         -    -        -          R16
 cln9   clean make -j2 signoff, six configurations   sign-off      +5.24   -           +11.77  -         0    77,531   14,758     R16
+tool2  1.3 cell figures again, empty build          sign-off      -       -           -       -         -    -        -          R13
+f22b   2.1 and 2.2 RTL under the new reset sweeps   testbench     -       -           -       -         -    -        -          R17
+N22    mended RTL laid out anew in the 2.1 flow     ECO           -18.60  -299.6      +10.64  -         0    -        -          R17
+N22a   N22, last repair at 20 area per period       ECO           -20.22  -           +10.45  -         0    -        -          R17
+E22a   ECO on L21, repair margin 4 ps               ECO           -0.95   -           +12.36  -         0    -        -          R17
+E22b   ECO, margin 0, clock pins of --changed       sign-off      +4.04   -           +12.29  -         -    -        -          R17
+E22c   E22b, clock pins kept                        sign-off      +5.04   -           +12.26  -         -    -        -          R17
+E22d   E22c, slew repair on routed wires            sign-off      +5.07   -           +12.25  -         -    -        -          R17
+E22    E22d, new register beside a spare flop       sign-off      +3.40   -           +12.21  -         -    -        -          R17
+eq22   routed netlist of E22 against its RTL        equivalence   -       -           -       -         -    -        -          R17
+e22    whole sign-off of E22 with --record          sign-off      +3.40   -           +12.21  -         0    77,625   14,763     R17
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

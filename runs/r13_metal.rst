@@ -206,6 +206,9 @@ Run ``tool1`` tried the two rows again with the sign-off command at version
 1.6d (``signoff run signoff/cgp_eco13.toml --only frozen,size,goals`` on the
 working build's 1.3 layout, 2026-12-24): frozen passed 15 of 15 items and the
 figures read as before, cells_added 1 and cells_removed 1, so both rows stay.
+Run ``tool2`` tried them once more on 2026-12-25 (``--only goals,frozen``,
+version 1.6d, working build rebuilt from an empty folder): frozen passed,
+and cells_added and cells_removed read 1 and 1 again.
 
 ``signoff run signoff/cgp_eco13.toml --only slack,electrical`` (``sl13``) on
 L13 passed both groups in 11 minutes, with setup +9.67 ps at SS and hold

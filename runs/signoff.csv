@@ -82,17 +82,17 @@ cgp_g125,wire_length_um,1.0586e+06
 cgp_lp,bench_event_to_request_cycles,6
 cgp_lp,bench_l2_requests_per_cycle,1
 cgp_lp,bench_l2_requests_per_cycle_slow_completion,0.889
-cgp_lp,cell_area_um2,14758.2
-cgp_lp,cell_power_mw,9.53191
+cgp_lp,cell_area_um2,14763.3
+cgp_lp,cell_power_mw,9.53676
 cgp_lp,core_area_um2,57107.9
 cgp_lp,die_area_um2,59914.7
 cgp_lp,excepted_endpoints,2244
 cgp_lp,exceptions,14
-cgp_lp,hold_slack_ns,0.011768
+cgp_lp,hold_slack_ns,0.012206
 cgp_lp,max_delays_ns,14.8
 cgp_lp,period_ns,0.8
-cgp_lp,power_mw,86.8489
-cgp_lp,setup_slack_ns,0.005244
-cgp_lp,synth_cells,59490
-cgp_lp,timed_endpoints,101572
-cgp_lp,wire_length_um,1.11863e+06
+cgp_lp,power_mw,86.8537
+cgp_lp,setup_slack_ns,0.003403
+cgp_lp,synth_cells,59135
+cgp_lp,timed_endpoints,101576
+cgp_lp,wire_length_um,1.12168e+06
