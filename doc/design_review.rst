@@ -175,7 +175,8 @@ testbench run or layout check that covers it.
        1.
      - Medium
      - The collector's output register is compared as the newest pending
-       update. Lookups still read the lowest matching way, so no deltas are
+       update, unless the full queue drops it (block specification section
+       5.4). Lookups still read the lowest matching way, so no deltas are
        merged, but the duplicate wastes a way and breaks the check that no set
        holds a tag twice.
      - ``+test=case +case=review`` (one thread ends a context while another looks up

@@ -10,7 +10,9 @@ macros. Release 1.0 is the layout closed at 1.15 GHz. Releases 1.1, 1.2 and
 1.3 are changes made on the routed database of the release before, the last
 of them in metal only. Release 2.0 is the RTL of 1.3 laid out anew for
 1.25 GHz in the same outline and pins, and release 2.1 its low-power
-revision with gated macro and register clocks in the same slot.
+revision with gated macro and register clocks in the same slot. Release 2.2
+mends the register block's clock crossing by a functional ECO on the routed
+database of release 2.1.
 
 The table lists the releases. A release is named by a commit, since the
 repository carries no tag. The commit given is the one that added the
@@ -31,6 +33,7 @@ five (``runs/r16_power.rst``, section 6).
    "1.3", "``bd7d50e``", "1.2", "1.15 GHz", "metal only, STATUS bit 1 ``requests_outstanding``, revision 0x13", "OPEN ``cgp-eco13``", "R13"
    "2.0", "``7efdfab``", "RTL of 1.3", "1.25 GHz", "1.25 GHz grade of 1.3", "PASS ``cgp_g125``", "R14"
    "2.1", "``0683e68``", "RTL of 2.0", "1.25 GHz", "gated macro and register clocks, revision 0x21", "PASS ``cgp_lp``", "R16"
+   "2.2", "``f545828``", "2.1", "1.25 GHz", "register crossing mended, revision 0x22", "PASS ``cgp_lp``", "R17"
 
 Run ``cln8`` ran ``make -j2 signoff SIGNOFF_FLAGS=--record`` once, without a
 break, in a clean clone of commit ``92e24f0`` with an empty build, in 178
@@ -106,6 +109,10 @@ release). Its sign-off (``signoff/cgp.toml``) still passes, as in run
 2.4 Open points and history
 ---------------------------
 
+* It keeps both defects of the register block's clock crossing that
+  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
+  waits can take other data, and a read cut by a core reset can end OKAY
+  with reset values.
 * The first global route of the routing stage, which only gives repair its
   wire estimates, still ends with 2 overflowed edges. The routes that
   detailed routing and the ECO stage follow end with none
@@ -156,6 +163,10 @@ each in one clean ``make signoff`` of releases 1.0 and 1.1
 3.4 Open points and history
 ---------------------------
 
+* It keeps both defects of the register block's clock crossing that
+  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
+  waits can take other data, and a read cut by a core reset can end OKAY
+  with reset values.
 * The sign-off leaves the two mutants of release 1.0 alive, as mutants 15
   and 111. ``make eco-test`` runs the wrap test, which kills mutant 111
   (``runs/r11_eco.rst``, section 7).
@@ -199,6 +210,10 @@ sections 5 and 7, with the target table in section 9).
 4.4 Open points and history
 ---------------------------
 
+* It keeps both defects of the register block's clock crossing that
+  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
+  waits can take other data, and a read cut by a core reset can end OKAY
+  with reset values.
 * The spare flops lengthen the longest ``clk`` chain to 1,614 flip-flops, so
   one load takes 1,614 shift cycles. Release 1.3 keeps the chains
   (``runs/r12_spares.rst``, section 4).
@@ -310,6 +325,10 @@ typical-only view and is an estimate.
 5.5 Open points and history
 ---------------------------
 
+* It keeps both defects of the register block's clock crossing that
+  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
+  waits can take other data, and a read cut by a core reset can end OKAY
+  with reset values.
 * STATUS bit 1's reset value cannot be seen at the ports, since no read is
   performed while the core reset holds it, so the fault that resets it to 1
   passes the bench (``runs/r13_metal.rst``, section 6).
@@ -415,6 +434,10 @@ a longest ``clk`` chain of 1,597 flip-flops and an ``hclk`` chain of 77.
 6.5 Open points and history
 ---------------------------
 
+* It keeps both defects of the register block's clock crossing that
+  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
+  waits can take other data, and a read cut by a core reset can end OKAY
+  with reset values.
 * The grade closes with useful skew in its clock tree, so its port
   registers sit 15.2 ps from the mean arrival against the 40 ps limit. Its
   tightest classes are the miss input's wire to the collectors and the
@@ -450,21 +473,12 @@ cells and 16 scan chains by the rules of 2.0 (``signoff/cgp_lp.toml``,
 7.2 Build
 ---------
 
-``make lp-gds`` builds release 2.1 in ``build/lp/``. The targets below go
-with it.
-
-======================  ==================================================================
-Target                  Result
-======================  ==================================================================
-``lp-views``            hand-off views, copied to ``views/2.1/`` by ``lp-views-commit``
-``lp-own-checks``       own checks of release 2.0, the slot check against 2.0
-                        (``check-slot-lp``) and the macro clock check (``check-gates-lp``)
-``equiv-lp``            equivalence of the routed netlist with the RTL of release 2.1
-``power-lp``            breakdown of the power of sign-off run ``build/signoff/cgp_lp``
-                        (``power-g125`` for release 2.0)
-``macro-clock-lp``      clock arrival at each macro at SS and FF (``macro-clock-g125``)
-``lp-picture``          the picture of the layout, with ``PICTURE_GATES=1`` for the gates
-======================  ==================================================================
+``make lp-gds`` builds the layout of release 2.1 in ``build/lp/``, which is
+the base of release 2.2. ``make equiv-lp``, ``make macro-clock-lp`` and
+``make lp-picture`` still serve it. Its views, own checks, power breakdown
+and sign-off were made by the targets of commit ``d7d2859``
+(``lp-views``, ``lp-own-checks``, ``power-lp``, ``lp-signoff``), and
+``signoff/cgp_lp.toml`` now names release 2.2.
 
 7.3 Sign-off and targets
 ------------------------
@@ -478,6 +492,10 @@ with +5.24 ps of setup and +11.77 ps of hold.
 7.4 Open points and history
 ---------------------------
 
+* It keeps both defects of the register block's clock crossing that
+  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
+  waits can take other data, and a read cut by a core reset can end OKAY
+  with reset values.
 * The macro power is the figure of a typical-only view that charges every
   clock edge, so the saving on silicon is smaller and unknown.
 * The power figures rest on the workload of the locked bench. No power run
@@ -489,7 +507,62 @@ with +5.24 ps of setup and +11.77 ps of hold.
 * Layouts P1 to P3 came before L21 (``runs/r16_power.rst``, section 3), and
   only L21 is made by ``make``.
 
-8 Common targets
+8 Release 2.2
+=============
+
+8.1 Change
+----------
+
+Release 2.2 mends two defects of the register block's clock crossing, which
+releases 1.0 to 2.1 keep. In those releases the write data register is
+loaded when the request rises, so a write that waits behind the previous
+handshake and is cut by a fabric reset can take the data that the reset
+master drives. The read data register is loaded at every core edge at which
+the request synchronizer reads 1 and ``ack`` is low, which a core reset
+brings about, so a read cut by a core reset can end OKAY with reset values.
+Release 2.2 takes the write data at the first edge of the data phase, loads
+no request field while the fabric reset is high, and performs no access
+while the core reset is high (``eco/rtl_22.patch``, sections 6 and 8.1 of
+the specification). Its ID reads revision 0x22 (0x4347_5022), and its bench
+adds a sweep of each reset over such accesses (``eco/test_22.patch``).
+
+The change is a functional ECO on the routed database of release 2.1
+(``eco/lp22.mk``): 152 logic cells and the register ``u_regs.data_phase``
+added, 184 cells removed and 50 pins changed, with the revision halves of
+bits 0 and 1 that no longer drive left in place without a net. The
+placement, clock tree, spares, scan chains and slot of release 2.1 stay
+but for the change.
+
+8.2 Build
+---------
+
+``make lp22-gds`` builds release 2.1's layout and the ECO on it in
+``build/lp22/``. ``make lp22-views`` (copied to ``views/2.2/`` by
+``lp22-views-commit``), ``make lp22-own-checks`` (with
+``check-spares-lp22``, ``check-slot-lp22`` and ``check-gates-lp22``),
+``make equiv-lp22``, ``make power-lp22``, ``make macro-clock-lp22``,
+``make lp22-test`` and ``make lp22-picture`` go with it, and
+``make lp22-signoff`` runs ``signoff/cgp_lp.toml``.
+
+8.3 Sign-off and targets
+------------------------
+
+Run ``e22`` signed release 2.2 off with ``--record`` on the working build
+(``runs/r17_crossing.rst``), with +3.40 ps of setup, +12.21 ps of hold and
+86.85 mW in the workload at TT, 9.54 mW of it in the standard cells.
+
+8.4 Open points and history
+---------------------------
+
+* The block takes the write data at the first hclk edge of the data phase.
+  A master that drops ``hwdata`` as soon as ``hresetn`` falls in that cycle
+  can still give a waiting write other data, so the interface asks the
+  master to hold it to that edge.
+* The other open points of release 2.1 (section 7.4) hold for release 2.2.
+* A new layout of the mended RTL (N22) missed setup by 18.6 ps on the
+  counters' carry chains, which is why the mend is an ECO.
+
+9 Common targets
 ================
 
 The targets below serve every release.
@@ -501,7 +574,7 @@ Target                    Result
                           step reads macros
 ``make python-packages``  ``pytest`` and KLayout's ``klayout`` module, installed with
                           ``python3 -m pip install`` when missing
-``make signoff``          layouts, own checks, views and the whole sign-off of the five
+``make signoff``          layouts, own checks, views and the whole sign-off of the six
                           configurations. With ``make -j2`` two sign-off runs go side by side,
                           which one run's 15 GB allows. ``SIGNOFF_FLAGS`` takes ``--record``
                           or ``--release``.
@@ -512,7 +585,7 @@ Target                    Result
 ========================  ======================================================================
 
 Each release has the targets of release 1.0 under its own prefix
-(``eco-``, ``eco12-``, ``eco13-``, ``g125-``), and the equivalence targets
+(``eco-``, ``eco12-``, ``eco13-``, ``g125-``, ``lp22-``), and the equivalence targets
 take it as a suffix (``equiv-eco``). ``make test`` runs the reference
 model's tests, the tests of the own checks, every testbench run and the
 counter wrap test. Its release forms run the patched model's tests, every
@@ -520,18 +593,21 @@ testbench run and the wrap test with its hand-made mutants in the patched
 copy. The own checks are scan shift, four-state reset, layout figures,
 netlist latency and L2 rate, the withdrawn shape and the views against the
 port budgets, from release 1.2 on the spares and revision cells against
-the plan, and for release 2.0 the slot check against release 1.3
-(``make check-slot-g125``). The views targets build the hand-off views in ``build/views`` and
-``build/eco*/views``, and the ``-commit`` targets copy the LEF and Liberty
-into ``views/``, ``views/1.1/``, ``views/1.2/`` and ``views/1.3/``.
+the plan, for release 2.0 the slot check against release 1.3
+(``make check-slot-g125``), and for release 2.2 the slot check against 2.0
+and the macro clock check. The views targets build the hand-off views in
+each release's ``views`` folder under ``build/``, and the ``-commit``
+targets copy the LEF and Liberty into ``views/`` and ``views/1.1/`` to
+``views/2.2/``.
 
-``make ci`` runs the tests, the function groups of the five sign-off
+``make ci`` runs the tests, the function groups of the six sign-off
 configurations, the 1.0 layout with its flow checks, early sign-off and
 equivalence, and the ECO stages of releases 1.1 and 1.2 with their
 frozen-table checks. It also runs the metal-only stage of release 1.3,
 which fails on a router marker, an antenna violation or negative slack,
-and for release 2.0 the check of its generated constraints, its function
-groups and its synthesis at 0.8 ns. It leaves out the grade's layout, the
+for release 2.0 the check of its generated constraints, its function
+groups and its synthesis at 0.8 ns, and the function groups and synthesis
+of release 2.2. It leaves out the grade's layout, the
 GDS, the own checks, the views, the spare timing, the equivalence of the
 ECO netlists, the faults of the changes and the sign-off of the routed
 layouts, which ``make signoff`` and the named targets run. Make redoes a
