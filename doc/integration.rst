@@ -52,8 +52,8 @@ Item                1.15 GHz bin                   1.25 GHz bin
 Release             1.3                            2.2
 Core clock period   869.565 ps                     800 ps
 Layout              L13, metal only on 1.2         E22, ECO on L21
-Sign-off runs       ``e13p``, ``f13``, ``cln8``    ``e22``
-Verdict             OPEN on two tool rows          PASS in ``e22``
+Sign-off runs       ``e13p``, ``f13``, ``cln8``    ``e22``, ``cln10``
+Verdict             OPEN on two tool rows          PASS in ``e22`` and ``cln10``
 Setup slack, SS     +9.67 ps, an estimate          +3.40 ps
 Hold slack, FF      +7.69 ps                       +12.21 ps
 Hand-off views      ``views/1.3/``                 ``views/2.2/``
@@ -61,7 +61,9 @@ Hand-off views      ``views/1.3/``                 ``views/2.2/``
 
 The whole sign-off of release 2.2 is that of run ``e22`` on layout E22 in
 the working build, which printed SIGNOFF PASS ``cgp_lp`` with 30 groups
-passed and antenna, levels, faults and record not applicable
+passed and antenna, levels, faults and record not applicable. The clean
+run ``cln10`` built it again from committed files, gave the same final DEF
+and printed SIGNOFF PASS ``cgp_lp`` with the same figures
 (``runs/r17_crossing.rst``, section 4).
 
 Release 1.3 is open only on ``cells_added`` and ``cells_removed``, which the

@@ -549,7 +549,10 @@ but for the change.
 
 Run ``e22`` signed release 2.2 off with ``--record`` on the working build
 (``runs/r17_crossing.rst``), with +3.40 ps of setup, +12.21 ps of hold and
-86.85 mW in the workload at TT, 9.54 mW of it in the standard cells.
+86.85 mW in the workload at TT, 9.54 mW of it in the standard cells. Run
+``cln10`` built it again in a clean clone of ``f545828`` with release 2.0,
+printed SIGNOFF PASS ``cgp_lp`` and ``cgp_g125``, recorded the same
+figures, and gave the same final DEFs as the working build.
 
 8.4 Open points and history
 ---------------------------

@@ -97,4 +97,5 @@ E22d   E22c, slew repair on routed wires            sign-off      +5.07   -     
 E22    E22d, new register beside a spare flop       sign-off      +3.40   -           +12.21  -         -    -        -          R17
 eq22   routed netlist of E22 against its RTL        equivalence   -       -           -       -         -    -        -          R17
 e22    whole sign-off of E22 with --record          sign-off      +3.40   -           +12.21  -         0    77,625   14,763     R17
+cln10  clean build, 2.0 and 2.2 signed off          sign-off      +3.40   -           +12.21  -         0    77,625   14,763     R17
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

@@ -140,6 +140,18 @@ Macro clock edges against chip enables     exact         exact
 Scan chain 15, ``hclk`` flops              79            80
 ========================================== ============= =============
 
+Run ``cln10`` checked the release from a clean clone of ``f545828`` with
+an empty build. A whole ``make -j2 signoff SIGNOFF_FLAGS=--record`` was
+started first and stopped after 42 minutes, while the sign-offs of 1.0 and
+1.1 were still running, because at two runs at a time release 2.2 would
+have come last. ``make -j2 lp22-signoff g125-signoff
+SIGNOFF_FLAGS=--record`` then built the chain from 1.0 to 2.2 and printed
+SIGNOFF PASS ``cgp_g125`` and SIGNOFF PASS ``cgp_lp`` in 92 minutes. The
+figures it recorded equal the committed ones, and the final DEFs of
+releases 1.0 to 2.2 and of the layout of 2.1 equal those of the working
+build byte for byte (``lp22`` MD5 801372ea). The sign-offs of releases 1.0
+to 1.3 were not run again in this clone.
+
 The synthesized cell count is that of the netlist of 2.2's own synthesis,
 which the ECO takes its new cones from. The layout keeps the cells of 2.1
 but for the change. The one surviving mutant is that of releases 2.0 and

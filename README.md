@@ -18,11 +18,11 @@ memory release withdraws the 256x128 shape
 ## Releases
 
 Each release is named by the commit that added its sign-off figures to
-[runs/signoff.csv](runs/signoff.csv), since the repository has no tags.
-Release 1.0 is `bab846e`, which adds only documents to that commit
-(`e1540fc`). Run `cln8` rebuilt all five in one clean clone of `92e24f0`
-and gave these verdicts. The history and make targets of each release are
-in [doc/releases.rst](doc/releases.rst).
+[runs/signoff.csv](runs/signoff.csv), as the repository has no tags (1.0:
+`bab846e`, documents on `e1540fc`). Run `cln8` rebuilt all five in one
+clean clone of `92e24f0` and gave these verdicts; `cln10` rebuilt 2.0 and
+2.2 in a clean clone of `f545828`. The history and make targets of each
+release are in [doc/releases.rst](doc/releases.rst).
 
 | Release | Commit | Change | Verdict in `cln8` | Record |
 |---|---|---|---|---|
@@ -32,22 +32,19 @@ in [doc/releases.rst](doc/releases.rst).
 | 1.3 | `bd7d50e` | metal only, STATUS bit 1 `requests_outstanding`, revision 0x13 | OPEN `cgp-eco13` | [R13](runs/r13_metal.rst) |
 | 2.0 | `7efdfab` | 1.25 GHz grade of 1.3 | PASS `cgp_g125` | [R14](runs/r14_grade.rst) |
 | 2.1 | `0683e68` | low-power 1.25 GHz grade, gated macro and register clocks, revision 0x21 | PASS `cgp_lp` in `cln9` | [R16](runs/r16_power.rst) |
-| 2.2 | `f545828` | ECO on 2.1, register crossing mended, revision 0x22 | PASS `cgp_lp` in `e22` | [R17](runs/r17_crossing.rst) |
+| 2.2 | `f545828` | ECO on 2.1, register crossing mended, revision 0x22 | PASS `cgp_lp` in `cln10` | [R17](runs/r17_crossing.rst) |
 
-Run `cln9` rebuilt all six in one clean clone of `2840c97`, gave the same
-verdicts for 1.0 to 2.0 and SIGNOFF PASS `cgp_lp` for 2.1, whose figures it
-recorded. Only SIGNOFF PASS signs a release off. Release 1.3 is not signed off
-(SIGNOFF OPEN), because sign-off's `cells_added` and `cells_removed` read 1
-each for the revision pair of bit 0, where a metal-only change allows 0.
-These two tool rows stay open in [signoff/pending](signoff/pending), and
-`make eco13-cells`, which finds no cell added, removed, resized or moved,
-stands in for them.
+Run `cln9` (clean clone of `2840c97`) gave the same verdicts for 1.0 to
+2.0 and PASS for 2.1. Only SIGNOFF PASS signs a release off. Release 1.3 is
+OPEN because sign-off's `cells_added` and `cells_removed` read 1 each for
+the revision pair of bit 0, where a metal-only change allows 0. These tool
+rows stay in [signoff/pending](signoff/pending), and `make eco13-cells`,
+which finds no cell added, removed, resized or moved, stands in for them.
 
-Releases 1.0 to 2.1 keep two defects of the register block's clock
-crossing, which 2.2 mends: a write cut by a fabric reset while it waits can
-take other data, and a read cut by a core reset can end OKAY with reset
-values. So the 1.15 GHz bin (release 1.3) keeps them, and the 1.25 GHz bin
-takes 2.2 in place of 2.1.
+Releases 1.0 to 2.1 keep two defects of the register crossing that 2.2
+mends: a write cut by a fabric reset while it waits can take other data,
+and a read cut by a core reset can end OKAY with reset values. The
+1.15 GHz bin (1.3) keeps them; the 1.25 GHz bin takes 2.2.
 
 ## Targets
 
@@ -69,8 +66,8 @@ are in [doc/releases.rst](doc/releases.rst).
 | L2 requests per cycle | 1.0 | 1.0 | 1.0 | `E22`, `e13f` |
 | Placed cells, SLVT share | 160,000, 32% | 77,625, 19.8% | 82,188, 16.6% | `E22`, `L13` |
 | Die area, macros | 59,915 um2, 36 macros | 59,914.7 um2, 36, slot of 2.0 held | 59,914.7 um2, 36 | `E22`, `e13p` |
-| Static IR drop | 3% per rail, macros at 1.522 and 0.979 mW (2.2), 1.4 and 0.9 mW (1.3) | 1.68% (est.) | 2.28% (est.) | `e22`, `e13p` |
-| DRC, LVS, layers | no error, M1 to M7 | pass | pass | `e22`, `e13p` |
+| Static IR drop | 3% per rail | 1.68% (est.) | 2.28% (est.) | `e22`, `e13p` |
+| DRC, LVS, layers | no error, M1 to M7 | pass | pass | `cln10`, `e13p` |
 | Equivalence | netlist equal to the RTL | proved | proved | `e22`, `eq22`, `e13p`, `cln8` |
 | Testbench, coverage, mutants | sign-off bars | 12 runs, coverage and mutants pass (29 of 30, survivor of 2.0) | 12 runs, 29 of 30 and 19 of 20 mutants | `e22`, `f13` |
 | Metal-only change | no cell changed, at most 65 nets | - | 0 cells, 65 nets, sign-off 1 and 1 (open) | `L13`, `e13p`, `tool1` |
@@ -79,22 +76,22 @@ are in [doc/releases.rst](doc/releases.rst).
 
 Further points of each release are in [doc/releases.rst](doc/releases.rst).
 
-- 1.3 stays open on its two tool rows, which `tool1` and `tool2` read as 1 and 1 again ([R13](runs/r13_metal.rst) section 5, [signoff/pending](signoff/pending)).
-- The fault that resets STATUS bit 1 to 1 passes the bench, since no read is performed during the core reset. The other eight faults of the change fail it ([R15](runs/r15_status_reads.rst)).
-- 1.3's used flop and read registers capture new values in scan, so the chip's test patterns must be generated again ([doc/eco_13.rst](doc/eco_13.rst) section 7).
-- 2.2 takes the write data at the first data-phase edge, so a master that drops `hwdata` as soon as `hresetn` falls in that cycle can still give a waiting write other data; the interface asks the master to hold it ([R17](runs/r17_crossing.rst) section 5).
-- 2.2's macro power is the figure of a typical-only view that charges every clock edge, so the silicon saving of the gated macro clocks is smaller, and its power rests on the locked workload, not on the table's stated rate ([R16](runs/r16_power.rst) section 7).
+- 1.3 stays open on its two tool rows, which `tool1` and `tool2` read as 1 and 1 again ([R13](runs/r13_metal.rst) section 5).
+- The fault that resets STATUS bit 1 to 1 passes the bench ([R15](runs/r15_status_reads.rst)).
+- 1.3's test patterns must be generated again ([doc/eco_13.rst](doc/eco_13.rst) section 7).
+- 2.2 takes the write data at the first data-phase edge, so a master must hold `hwdata` to it even when `hresetn` falls first ([R17](runs/r17_crossing.rst) section 5).
+- 2.2's macro power is that of a typical-only view that charges every clock edge, so the silicon saving is smaller, and it rests on the locked workload ([R16](runs/r16_power.rst) section 7).
 - The RTL of 2.1 and 2.2 is not proved equal to 2.0's, since the clocks differ; the locked bench, the RTL assertion and `make check-gates-lp22` stand for it ([R16](runs/r16_power.rst) section 6).
-- The SRAM macros have typical-only views, so macro timing, power and drop are estimates ([doc/spec.rst](doc/spec.rst) section 12.1).
-- The bump array is assumed and must be confirmed by the chip's bump plan ([doc/integration.rst](doc/integration.rst)).
-- No chip-level router or timer has read the LEF and Liberty views, whose arcs carry no OCV derate ([R10](runs/r10_release.rst) section 3, [doc/integration.rst](doc/integration.rst)).
-- Equivalence runs with the control rule off, so glitches and `clk`/`hclk` paths rest on the crossing check and the testbench ([tools/README.rst](tools/README.rst) section 4).
+- The SRAM macros have typical-only views, so their timing, power and drop are estimates ([doc/spec.rst](doc/spec.rst) section 12.1).
+- The bump array is assumed and must be confirmed by the chip ([doc/integration.rst](doc/integration.rst)).
+- No chip-level tool has read the views, whose arcs carry no OCV derate ([R10](runs/r10_release.rst) section 3).
+- Equivalence runs with the control rule off, so glitches and `clk`/`hclk` paths rest on the crossing check and bench ([tools/README.rst](tools/README.rst) section 4).
 
 ## Building
 
 The installed `signoff` command is the project's sign-off and a tool that
-the project needs. The synthesis, layout, simulation and equivalence tools
-and their steps are listed in [tools/README.rst](tools/README.rst). Only the
+the project needs. The other tools and their steps are listed in
+[tools/README.rst](tools/README.rst). Only the
 ASAP7 kit is used, through a copy without the withdrawn shape (`make kit`).
 Python 3.11 or later runs the model, tests and own checks, and make installs
 `pytest` and `klayout` with pip when they are missing.
@@ -109,8 +106,7 @@ Python 3.11 or later runs the model, tests and own checks, and make installs
 
 The test command is `make ci`, which `.ci/run` calls once make and `pytest`
 are installed. It runs the tests, the function groups of all six
-configurations, the 1.0 layout with its flow checks, early sign-off and
-equivalence, the stages of 1.1 to 1.3, the constraints and synthesis of
-2.0 and the synthesis of 2.2. The layouts, GDS, own checks and views of 2.0
-and 2.2 and the sign-off of routed layouts are left to `make signoff`. Make redoes a step when an input's
-content changes, and `build/` may be a link.
+configurations, the 1.0 layout with its checks and equivalence, the stages
+of 1.1 to 1.3, and the synthesis of 2.0 and 2.2. The other layouts and the
+sign-off of routed layouts are left to `make signoff`. Make redoes a step
+when an input's content changes, and `build/` may be a link.
