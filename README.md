@@ -44,14 +44,15 @@ which finds no cell added, removed, resized or moved, stands in for them.
 Releases 1.0 to 2.1 keep two defects of the register crossing that 2.2
 mends: a write cut by a fabric reset while it waits can take other data,
 and a read cut by a core reset can end OKAY with reset values. The
-1.15 GHz bin (1.3) keeps them; the 1.25 GHz bin takes 2.2.
+1.15 GHz bin (1.3) keeps them; the 1.25 GHz bin takes 2.2. The layout of
+2.1 stays as the base of 2.2, and its own checks, views and sign-off run
+at `d7d2859`.
 
 ## Targets
 
 The table gives the figures of releases 2.2 and 1.3 and their runs, where
 `E22` and `L13` stand for the own checks on those layouts. Figures resting
-on the typical-only macro views are estimates (est.). Release 2.0's figures
-are in [doc/releases.rst](doc/releases.rst).
+on the typical-only macro views are estimates (est.).
 
 | Target | Limit | 2.2 | 1.3 | Run |
 |---|---|---|---|---|
@@ -65,7 +66,7 @@ are in [doc/releases.rst](doc/releases.rst).
 | Event-to-request latency | at most 9 cycles | 6 | 6 | `E22`, `e13f` |
 | L2 requests per cycle | 1.0 | 1.0 | 1.0 | `E22`, `e13f` |
 | Placed cells, SLVT share | 160,000, 32% | 77,625, 19.8% | 82,188, 16.6% | `E22`, `L13` |
-| Die area, macros | 59,915 um2, 36 macros | 59,914.7 um2, 36, slot of 2.0 held | 59,914.7 um2, 36 | `E22`, `e13p` |
+| Die area, macros | 59,915 um2, 36 macros | 59,914.7 um2, 36, slot of 2.0 | 59,914.7 um2, 36 | `E22`, `e13p` |
 | Static IR drop | 3% per rail | 1.68% (est.) | 2.28% (est.) | `e22`, `e13p` |
 | DRC, LVS, layers | no error, M1 to M7 | pass | pass | `cln10`, `e13p` |
 | Equivalence | netlist equal to the RTL | proved | proved | `e22`, `eq22`, `e13p`, `cln8` |
@@ -93,14 +94,14 @@ The installed `signoff` command is the project's sign-off and a tool that
 the project needs. The other tools and their steps are listed in
 [tools/README.rst](tools/README.rst). Only the
 ASAP7 kit is used, through a copy without the withdrawn shape (`make kit`).
-Python 3.11 or later runs the model, tests and own checks, and make installs
-`pytest` and `klayout` with pip when they are missing.
+Python 3.11 or later runs the model, tests and own checks; make installs
+`pytest` and `klayout` with pip if missing.
 
 | Command | Result |
 |---|---|
 | `make` | release 1.0 from committed files, from synthesis to GDS |
 | `make eco-gds`, `eco12-gds`, `eco13-gds`, `g125-gds`, `lp22-gds` | releases 1.1 to 1.3, each on the database of the one before, 2.0, and 2.2 on the database of 2.1 |
-| `make test`, `own-checks`, `views`, `equiv` | tests, own checks, hand-off views and equivalence of 1.0, and the same for each later release (`eco13-test`, `g125-own-checks`, `equiv-g125`) |
+| `make test`, `own-checks`, `views`, `equiv` | tests, own checks, hand-off views and equivalence of 1.0, and of each later release (`eco13-test`, `lp22-own-checks`, `equiv-lp22`) |
 | `make signoff` | layouts, own checks, views and sign-off of all six configurations (`-j2` runs two side by side, `SIGNOFF_FLAGS=--record` or `--release`) |
 | `make ci` | the test command |
 
