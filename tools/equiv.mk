@@ -98,3 +98,12 @@ equiv-lp22: SYNTH_OUT = $(BUILD)/lp22/synth
 equiv-lp22: $(BUILD)/lp22/synth/cgp.v
 	@test -f $(BUILD)/lp22/flow/cgp_final.v || { echo "equiv: no $(BUILD)/lp22/flow/cgp_final.v"; exit 1; }
 	$(EQUIV_RUN) --scan --netlist $(BUILD)/lp22/flow/cgp_final.v --name lp22_final $(LP22_RTL)
+
+# Release 2.3, the functional ECO of 2.2 on its routed database, against
+# its own RTL
+.PHONY: equiv-lp23
+
+equiv-lp23: SYNTH_OUT = $(BUILD)/lp23/synth
+equiv-lp23: $(BUILD)/lp23/synth/cgp.v
+	@test -f $(BUILD)/lp23/flow/cgp_final.v || { echo "equiv: no $(BUILD)/lp23/flow/cgp_final.v"; exit 1; }
+	$(EQUIV_RUN) --scan --netlist $(BUILD)/lp23/flow/cgp_final.v --name lp23_final $(LP23_RTL)
