@@ -248,4 +248,5 @@ include eco/eco_13.mk
 include eco/g125.mk
 include eco/lp.mk
 include eco/lp22.mk
+include eco/lp23.mk
 include ci.mk

@@ -52,7 +52,7 @@ flow-check: $(FLOW)/reports/7_checks.rpt
 
 ci: test function eco flow-check equiv early check eco-function eco-layout eco-frozen-check \
     eco12-function eco12-layout eco12-frozen-check eco13-function eco13-layout \
-    g125-sdc g125-function g125-synth lp22-function lp22-synth
+    g125-sdc g125-function g125-synth lp23-function lp23-synth lp115-function
 
 # ----------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS
@@ -62,13 +62,13 @@ ci: test function eco flow-check equiv early check eco-function eco-layout eco-f
 # with them. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-# Releases 1.0 to 1.3, each on the routed database of the one before, and
-# releases 2.0 and 2.2 of the 1.25 GHz grade, 2.2 on the routed database of
-# 2.1. With make -j2 two sign-off runs go side by side once their layouts
-# are built.
+# Releases 1.0 to 1.3, each on the routed database of the one before,
+# release 2.0 of the 1.25 GHz grade, and release 2.3 on the routed database
+# of 2.2 and 2.1, at the limits of both grades. With make -j2 two sign-off
+# runs go side by side once their layouts are built.
 .PHONY: base-signoff
 
-signoff: base-signoff eco-signoff eco12-signoff eco13-signoff g125-signoff lp22-signoff
+signoff: base-signoff eco-signoff eco12-signoff eco13-signoff g125-signoff lp23-signoff lp115-signoff
 
 # The own checks never start a layout stage, so they follow the GDS here
 base-signoff: gds

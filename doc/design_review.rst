@@ -143,10 +143,15 @@ testbench run or layout check that covers it.
        register or a wrong value.
      - High
      - The request's address, write flag and write data are held in registers
-       without reset, loaded only when a new request starts.
+       without reset, loaded only when a new access is taken. From release
+       2.3 a write's request is raised only once the fabric reset
+       synchronizer shows that the edge that took its data sampled
+       ``hresetn`` high, since a reset master can drive other data from the
+       fall.
      - ``+test=resets`` (fabric reset in every cycle of a write
-       handshake, the register holds the old or the new value and never
-       another)
+       handshake, and from release 2.3 at steps through its first two
+       data-phase cycles with the master driving other data from the fall;
+       the register holds the old or the new value and never another)
    * - 12
      - A lookup matches an open allocation of another thread or a queued
        update. Unless the outcome is defined, the lookup can return another

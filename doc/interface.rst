@@ -170,7 +170,8 @@ zero-wait OKAY. Every accepted access ends in one of the responses below.
      - Response
    * - Word access to a mapped register
      - OKAY after wait states. ``hreadyout`` stays low until the core side has
-       performed the access, typically for four or five hclk cycles.
+       performed the access, typically for four or five hclk cycles for a read
+       and six or seven for a write.
    * - Write to a read-only register (ID, STATUS)
      - OKAY, no effect
    * - ``hsize`` other than word, ``haddr[1:0]`` not zero, or an unmapped
@@ -292,9 +293,11 @@ Lines of a thread that are already in the hit queue, the filter stage, the
 prefetch queue or the output buffer when its bit is cleared are still issued.
 
 A CTRL write is performed at the third or the fourth ``clk`` edge after the
-``hclk`` edge that ends the access's first wait state, at which ``req``
-rises, depending on where the request falls in the synchronizer's sampling
-window. A testbench that cannot see W can therefore accept either outcome for
+``hclk`` edge at which its ``req`` rises, depending on where the request
+falls in the synchronizer's sampling window. The ``req`` of a write rises at
+the earliest at the edge that ends the access's third wait state, two hclk
+edges after the edge that takes the write data, so that the block knows
+whether that edge sampled ``hresetn`` low (section 4). A testbench that cannot see W can therefore accept either outcome for
 a hit whose edge 4 falls in that window, as long as a single W explains every
 hit of the write.
 
@@ -359,6 +362,8 @@ Release ID            Revision field
 2.1     0x4347_5021   0x21, from the revision cells
 2.2     0x4347_5022   0x22, from the revision cells of 2.1 (bit 0 moved
                       to its tie-low cell, bit 1 to its tie-high cell)
+2.3     0x4347_5023   0x23, from the revision cells of 2.2 (bit 0 moved
+                      to its tie-high cell)
 ======= ============= ==================================================
 
 From release 1.2 the field reads the release number in two hexadecimal
@@ -394,13 +399,14 @@ the read is performed:
   the bit unchanged.
 * A slot freed and another taken at the same edge keep the bit at 1.
 
-A read is performed at the same core edge as a write of the same access
-would be (section 3.2), because reads and writes cross to the core side on one
-request. An access that closely follows the one before it stays in its first
-wait state until the previous handshake has ended. Its ``req`` rises at the
-third, fourth or fifth hclk edge after the edge at which the previous
-access's ``hreadyout`` rose, and it is performed at the third or fourth
-``clk`` edge after the edge at which its ``req`` rises.
+Reads and writes cross to the core side on one request. The ``req`` of a
+read rises at the edge that ends its first wait state, two hclk edges before
+that of a write (section 3.2), and the read is performed at the third or
+fourth ``clk`` edge after the edge at which its ``req`` rises. An access that
+closely follows the one before it waits until the previous handshake has
+ended. Its ``req`` rises at the third, fourth or fifth hclk edge after the
+edge at which the previous access's ``hreadyout`` rose, and a write's at the
+fourth or fifth.
 
 A core reset clears every slot and the bit at each edge while
 ``core_reset`` is high. An access during the core reset ends with ERROR
@@ -517,10 +523,11 @@ free, the entry says so.
        ``fabric_reset`` is still high
      - ERROR, no effect
    * - AHB access cut by a fabric reset
-     - A write whose request was raised is performed in full, otherwise not at
-       all. The transfer itself is abandoned. The write data is taken at the
-       first hclk edge of the data phase, so the master must hold ``hwdata``
-       up to that edge even when ``hresetn`` falls before it.
+     - A write is not performed when ``hresetn`` falls before the first hclk
+       edge of its data phase, which takes the write data. Otherwise a write
+       whose request was raised is performed in full with its own data, and
+       one whose request was not raised is not performed. The transfer itself
+       is abandoned.
    * - AHB access cut by a core reset
      - ERROR, or OKAY if the acknowledge reached the fabric side first. An OKAY
        read returns the value read before the reset.

@@ -33,13 +33,15 @@ behaviour at every port, cycle for cycle, and the register map stay those of
 release 2.0, the ID reads revision 0x21, and the block takes the slot of
 release 2.0. Section 10.1 gives its power plan.
 
-Release 2.2 is release 2.1 with the register block's crossing mended: the
-request fields take the write data in the first cycle of the data phase and
-hold through a fabric reset, and no access is performed while the core reset
-is high (sections 6 and 8.1). The ID reads revision 0x22. Releases 1.0 to
-2.1 load the write data when the request is raised and perform accesses in
-the core reset, so a write cut by a fabric reset can take other data and a
-read cut by a core reset can end OKAY with reset values.
+Release 2.3 is release 2.1 with the register block's crossing mended. The
+request fields take the write data at the first edge of the data phase and
+hold through a fabric reset, a write's request is raised only once the
+fabric reset synchronizer shows that this edge sampled ``hresetn`` high, and
+no access is performed while the core reset is high (sections 6 and 8.1).
+The ID reads revision 0x23. Release 2.3 serves both bins: it is signed off
+at the 1.15 GHz limits in the slot of release 1.3, and at the limits of the
+low-power 1.25 GHz grade. The releases before it keep the defects listed in
+the release notes.
 
 The port signals and the register map are given in the interface
 specification.
@@ -536,6 +538,9 @@ side sees the other's true level as soon as its own reset ends.
        edge that takes an access in its address phase, and the write data at
        the next edge, the first of the data phase. None is loaded while
        ``fabric_reset`` is high, and all hold until the next access is taken.
+       A write's ``req`` rises two edges after its data is loaded at the
+       earliest, and only if the fabric reset synchronizer's sample taken
+       at that load edge shows ``hresetn`` high.
    * - Read data
      - clk to hclk
      - Register without reset, loaded at the edge at which the core performs
@@ -545,7 +550,7 @@ The held fields are sampled at least two destination edges after they are
 loaded. Their paths are constrained to one core period (869 ps) without clock
 latency, which keeps their skew well inside that interval.
 
-The fields are loaded at or before the edge at which ``req`` rises, and the
+The fields are loaded before the edge at which ``req`` rises, and the
 core side samples them at most three core cycles later (2.61 ns plus the
 synchronizer aperture). The fabric side takes the next access, and loads the
 fields again, no sooner than three hclk cycles (6 ns) after ``req`` rose,
@@ -613,6 +618,16 @@ and with its own address and data, which the request fields hold through the
 reset (section 6). A write that had not raised its request when the reset
 acted is not performed. The fabric side starts no new request until it sees
 ``ack`` low.
+
+A master that is reset with the fabric can drive other data on ``hwdata`` as
+soon as ``hresetn`` falls, before the block has sampled it. A write whose
+first data-phase edge samples ``hresetn`` low is therefore never performed.
+Its data is loaded at that edge, which is edge e of the synchronizer, and
+the fabric side raises a write's ``req`` no sooner than edge e + 2, where
+``reset_early`` shows that sample. If the sample was low, ``req`` stays low
+and the fabric reset clears the access at edge e + 3. A fall that the first
+data-phase edge samples high comes after the data was taken, so the write
+then proceeds with its own data and is performed if its ``req`` rises.
 
 8.2 Ports during reset
 ----------------------

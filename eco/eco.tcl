@@ -84,12 +84,21 @@ proc layout_name {name} {
 }
 
 # A pin name with a bit, such as rd_out[3], is an MTerm of that name.
+# A held cell that an earlier change left without a net, such as the
+# unread half of a revision cell, gets a new net when it is read again.
 proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "no pin $pin on [$inst getName]"
     }
     set net [$iterm getNet]
+    if {$net eq "NULL" && [$inst isDoNotTouch] && [$iterm isOutputSignal]} {
+        set net [odb::dbNet_create [ord::get_db_block] "${::prefix}_held_[$inst getId]"]
+        $inst setDoNotTouch 0
+        $iterm connect $net
+        $inst setDoNotTouch 1
+        puts "ECO: held cell [$inst getName] read again on [$net getName]"
+    }
     if {$net eq "NULL"} {
         error "pin [$inst getName]/$pin has no net"
     }

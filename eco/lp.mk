@@ -116,10 +116,10 @@ power-g125:
 	    --config signoff/cgp_g125.toml --lef-dir $(KIT)/lef --report $(G125)/checks/power.txt
 
 # Clock arrival at each macro at SS (late) and FF (early), from paths that
-# start at the macro, for releases 2.0, 2.1 and 2.2
-.PHONY: macro-clock-g125 macro-clock-lp macro-clock-lp22
+# start at the macro, for releases 2.0, 2.1, 2.2 and 2.3
+.PHONY: macro-clock-g125 macro-clock-lp macro-clock-lp22 macro-clock-lp23
 
-macro-clock-g125 macro-clock-lp macro-clock-lp22: macro-clock-%:
+macro-clock-g125 macro-clock-lp macro-clock-lp22 macro-clock-lp23: macro-clock-%:
 	@mkdir -p $(BUILD)/$*/checks
 	FLOW_DIR=$(BUILD)/$*/flow SDC_FILE=$(G125_SDC) CLOCK_STAGE=6_eco \
 	    MACRO_CLOCK_REPORT=$(BUILD)/$*/checks/macro_clock.txt \

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # lp22.mk
-# Release 2.2 functional ECO on the routed layout of 2.1
+# Release 2.2 functional ECO on the routed layout of 2.1. Its routed
+# database carries release 2.3 (lp23.mk), which is signed off in its place.
 # ----------------------------------------------------------------------
 
 # The patches of release 2.1, then the register block's mend and its
@@ -60,62 +61,3 @@ $(LP22_FLOW)/6_final.gds: $(call stamp,flow/stream_gds.py) $(LP22_FLOW)/6_eco.od
 $(LP22_FLOW)/withdrawn.txt: $(call stamp,scripts/check_withdrawn.py) $(LP22_FLOW)/6_final.gds
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(LP22_FLOW)/cgp_final.v --netlist $(LP22_SYNTH)/cgp.v \
 	    --gds $(LP22_FLOW)/6_final.gds --report $@
-
-# ----------------------------------------------------------------------
-# Spares, slot and picture
-# ----------------------------------------------------------------------
-
-.PHONY: check-spares-lp22 check-slot-lp22 check-gates-lp22 lp22-picture
-
-# The spares of release 2.1 stay as its plan placed them
-check-spares-lp22:
-	@mkdir -p $(LP22)/checks
-	$(PYTHON) scripts/check_spares.py --def $(LP22_FLOW)/6_final.def --plan $(LP_FLOW)/spares.json \
-	    --chains $(LP22_FLOW)/reports/scan_chains.txt --revision 0x22 \
-	    --lef-dir $(KIT)/lef --report $(LP22)/checks/spares.txt
-
-check-slot-lp22:
-	@mkdir -p $(LP22)/checks
-	$(PYTHON) scripts/check_slot.py --def $(G125_FLOW)/6_final.def $(LP22_FLOW)/6_final.def \
-	    --lef views/2.0/cgp.lef views/2.2/cgp.lef --report $(LP22)/checks/slot.txt
-
-check-gates-lp22:
-	@mkdir -p $(LP22)/checks
-	$(PYTHON) scripts/check_gates.py --netlist $(LP22_FLOW)/cgp_final.v --bench $(LP22_SRC)/tb/cgp_tb.sv \
-	    --cases $(LP22_SRC)/tests/cases/ --period-ns 0.8 --work $(LP22)/checks/gates \
-	    --report $(LP22)/checks/gates.txt
-
-lp22-picture: $(LP22_FLOW)/6_final.gds
-	$(MAKE) picture PICTURE_DEF=$(LP22_FLOW)/6_final.def PICTURE=$(LP22_FLOW)/cgp.png PICTURE_SPARES=1
-
-# ----------------------------------------------------------------------
-# Views, own checks, tests and sign-off
-# ----------------------------------------------------------------------
-
-$(eval $(call release_views,LP22,$(LP22_FLOW),views/2.2,$(LP_SDC)))
-
-LP22_VIEW_MODE_SDCS := $(LP22_VIEWS)/modes/cgp_func.sdc constraints/cgp_shift.sdc
-
-$(LP22_VIEWS)/modes/cgp_func.sdc: $(call stamp,$(LP_SDC))
-	@mkdir -p $(dir $@)
-	cp $(LP_SDC) $@
-
-$(LP22_VIEWS)/raw/cgp_ss.lib $(LP22_VIEWS)/raw/cgp_ff.lib $(LP22_VIEWS)/raw/cgp.lef $(LP22_VIEWS)/cgp.v \
-        $(LP22_VIEWS)/cgp.spef $(VIEW_MODES:%=$(LP22_VIEWS)/cgp_%.sdc): VIEW_MODE_SDCS = $(LP22_VIEW_MODE_SDCS)
-$(LP22_VIEWS)/raw/cgp_ss.lib $(LP22_VIEWS)/raw/cgp_ff.lib: $(LP22_VIEWS)/modes/cgp_func.sdc
-
-LP22_SIGNOFF_CONFIG := signoff/cgp_lp.toml
-
-$(eval $(call release_own_checks,LP22,$(LP22_FLOW),views/2.2,check-spares-lp22 check-slot-lp22 check-gates-lp22,$(LP22_SYNTH)/cgp.v,SDC=$(LP_SDC) \
-    LATENCY_PERIOD=0.8 VIEWS_DESIGN=$(LP22)/design.json VIEWS_CONFIG=$(LP22_SIGNOFF_CONFIG)))
-
-$(eval $(call release_tests,LP22,$(LP22_SIGNOFF_CONFIG), \
-    $(LP22_SYNTH)/cgp.v lp22-gds lp22-own-checks lp22-views))
-
-.PHONY: power-lp22
-
-# Breakdown of the finished sign-off run's power, as for release 2.0
-power-lp22:
-	@mkdir -p $(LP22)/checks
-	$(PYTHON) scripts/power_report.py --power $(SIGNOFF_OUT)/cgp_lp22 --netlist $(LP22_FLOW)/cgp_final.v \
-	    --config $(LP22_SIGNOFF_CONFIG) --lef-dir $(KIT)/lef --report $(LP22)/checks/power.txt

@@ -82,8 +82,8 @@ cgp_g125,wire_length_um,1.0586e+06
 cgp_lp,bench_event_to_request_cycles,6
 cgp_lp,bench_l2_requests_per_cycle,1
 cgp_lp,bench_l2_requests_per_cycle_slow_completion,0.889
-cgp_lp,cell_area_um2,14763.3
-cgp_lp,cell_power_mw,9.53676
+cgp_lp,cell_area_um2,14786
+cgp_lp,cell_power_mw,9.58182
 cgp_lp,core_area_um2,57107.9
 cgp_lp,die_area_um2,59914.7
 cgp_lp,excepted_endpoints,2244
@@ -91,8 +91,24 @@ cgp_lp,exceptions,14
 cgp_lp,hold_slack_ns,0.012206
 cgp_lp,max_delays_ns,14.8
 cgp_lp,period_ns,0.8
-cgp_lp,power_mw,86.8537
-cgp_lp,setup_slack_ns,0.003403
-cgp_lp,synth_cells,59135
-cgp_lp,timed_endpoints,101576
-cgp_lp,wire_length_um,1.12168e+06
+cgp_lp,power_mw,86.8987
+cgp_lp,setup_slack_ns,0.002971
+cgp_lp,synth_cells,59071
+cgp_lp,timed_endpoints,101588
+cgp_lp,wire_length_um,1.12369e+06
+cgp_lp115,bench_event_to_request_cycles,6
+cgp_lp115,bench_l2_requests_per_cycle,1
+cgp_lp115,bench_l2_requests_per_cycle_slow_completion,0.889
+cgp_lp115,cell_area_um2,14786
+cgp_lp115,core_area_um2,57107.9
+cgp_lp115,die_area_um2,59914.7
+cgp_lp115,excepted_endpoints,2244
+cgp_lp115,exceptions,14
+cgp_lp115,hold_slack_ns,0.012206
+cgp_lp115,max_delays_ns,14.869
+cgp_lp115,period_ns,0.869565
+cgp_lp115,power_mw,80.9859
+cgp_lp115,setup_slack_ns,0.047082
+cgp_lp115,synth_cells,59071
+cgp_lp115,timed_endpoints,101588
+cgp_lp115,wire_length_um,1.12369e+06

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # cgp_lp.toml
-# Sign-off configuration of release 2.2, the low-power revision of the
+# Sign-off configuration of release 2.3, the low-power revision of the
 # 1.25 GHz grade
 # ----------------------------------------------------------------------
 
@@ -10,7 +10,7 @@ design   = "$grade_dir/design.json"
 patience = 3
 
 [vars]
-grade_dir = "build/lp22"
+grade_dir = "build/lp23"
 func_sdc  = "constraints/cgp_g125_func.sdc"
 
 [files]
@@ -28,24 +28,24 @@ names  = ["ev_target[0]", "ev_target[1]", "ev_target[2]", "ev_target[3]", "htran
 reason = "the key hash drops the low four bits of a function entry, AHB-Lite needs no SEQ and NONSEQ distinction here, and CTRL holds only bits 0, 1, 4, 5 and 8 to 15 of a write"
 
 # ----------------------------------------------------------------------
-# Hand-off views of release 2.2
+# Hand-off views of release 2.3
 # ----------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/2.2/cgp.lef"
+committed = "views/2.3/cgp.lef"
 built     = "$grade_dir/views/cgp.lef"
 
 [[rebuilt]]
-committed = "views/2.2/cgp_*.lib"
+committed = "views/2.3/cgp_*.lib"
 built     = "$grade_dir/views/cgp_*.lib"
 
 # ----------------------------------------------------------------------
 # Drop-in against release 2.0
 # ----------------------------------------------------------------------
 
-# Release 2.2 takes the slot of release 2.0, so its outline, pin shapes
+# Release 2.3 takes the slot of release 2.0, so its outline, pin shapes
 # and pin order are held. Everything inside the outline was laid out anew
-# for release 2.1, on whose routed database 2.2 is an ECO.
+# for release 2.1, on whose routed database 2.2 and then 2.3 are ECOs.
 [frozen]
 start = "build/g125/flow/6_final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
