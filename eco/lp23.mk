@@ -129,7 +129,7 @@ $(LP23)/design_115.json: $(call stamp,eco/design_json.py) $(LP23_SRC)/applied
 	$(PYTHON) eco/design_json.py --source $(LP23_SRC)/design.json --root $(LP23_SRC) --out $@ \
 	    --clock clk=0.869565 --sdc $(SDC)
 
-.PHONY: lp115-function lp115-signoff check-gates-lp115
+.PHONY: lp115-function lp115-signoff check-gates-lp115 check-views-lp115
 
 lp115-function: $(LP23)/design_115.json
 	signoff run $(LP115_CONFIG) --only lock,design,bench \
@@ -141,6 +141,12 @@ check-gates-lp115:
 	    --cases $(LP23_SRC)/tests/cases/ --period-ns 0.869565 --work $(LP23)/checks/gates_115 \
 	    --report $(LP23)/checks/gates_115.txt
 
+# The committed views against the port budgets of the 1.15 GHz bin
+check-views-lp115: $(LP23)/design_115.json
+	@mkdir -p $(LP23)/checks_115
+	$(MAKE) check-views CHECKS=$(LP23)/checks_115 VIEWS_CHECKED=views/2.3 SDC=$(SDC) \
+	    VIEWS_DESIGN=$(LP23)/design_115.json VIEWS_CONFIG=$(LP115_CONFIG)
+
 lp115-signoff: $(LP23)/design_115.json $(LP23_SYNTH)/cgp.v lp23-gds lp23-own-checks lp23-views eco13-gds
-	$(MAKE) check-gates-lp115
+	$(MAKE) check-gates-lp115 check-views-lp115
 	signoff run $(LP115_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cgp_lp115
