@@ -16,110 +16,124 @@ The die is 543.888 x 110.160 um, with a core of 539.568 x 105.840 um inside a
 margin of 2.16 um. The outline is fixed in ``flow/settings.tcl`` and is the
 same in every release.
 
-1.1 Release for each bin
-------------------------
+1.1 Release for both bins
+-------------------------
 
-A chip takes release 1.3 for the 1.15 GHz bin of its core and release 2.2
-for the 1.25 GHz bin. Both have the same ports and register map, and they
-behave the same cycle for cycle unless one clock domain alone is reset
-during a register access. Release 1.3 keeps both defects of the register
-block's clock crossing that release 2.2 mends: a write cut by a fabric reset
-while it waits behind the previous handshake can take the data that the
-reset master drives, and a read cut by a core reset can end OKAY with reset
-values (``doc/releases.rst``, section 8.1). The revision field of ID also
-differs. Release 1.3 reads 0x4347_5013 and release 2.2 reads 0x4347_5022,
-so software can tell the bins apart.
+A chip takes release 2.3 in both bins of its core, 1.15 GHz and 1.25 GHz.
+One layout, E23, and one set of views in ``views/2.3/`` serve both, and ID
+reads 0x4347_5023 in both. The own spare check of E23 reads revision 0x23
+from the connected revision cells (``build/lp23/checks/spares.txt``). The
+bins differ only in the core clock and in the constraints and port budgets
+that the chip applies (sections 3 and 5).
 
-Release 1.3 is a metal-only change on the routed layout of release 1.2.
-Release 2.1 is the low-power revision of the 1.25 GHz grade. It gates the
-clocks of the macros and of 4,808 more register bits (section 7.4), and was
-laid out anew for a core clock of 0.8 ns at the same SS corner (0.63 V,
-100 C), with its own placement, clock tree, spares, revision cells and scan
-chains. Release 2.2 is the layout of release 2.1 with a functional ECO in
-the register block, which adds 152 logic cells and one ``hclk`` register
-(``u_regs.data_phase``), removes 184 cells and changes 50 pins. It keeps
-the placement, clock tree, spares, scan chains and slot of release 2.1 but
-for the change, and the new register is placed beside a spare flop and
-stitched into scan chain 15. Release 2.2 replaces releases 2.0 and 2.1 in
-the same slot (sections 1.2 and 1.3). Each release is signed off only at
-its core clock. The slacks of release 1.3 are those of
-``runs/signoff.csv``, which run ``cln8`` reproduced, and those of release
-2.2 come from run ``e22``, which timed layout E22.
+Releases 1.0 to 2.2 keep defects of the register block's clock crossing that
+release 2.3 mends, three in releases 1.0 to 2.1 and one in release 2.2
+(``doc/releases.rst``, sections 2.4 to 8.4 and 9.1).
 
-=================== ============================== ==============================
-Item                1.15 GHz bin                   1.25 GHz bin
-=================== ============================== ==============================
-Release             1.3                            2.2
-Core clock period   869.565 ps                     800 ps
-Layout              L13, metal only on 1.2         E22, ECO on L21
-Sign-off runs       ``e13p``, ``f13``, ``cln8``    ``e22``, ``cln10``
-Verdict             OPEN on two tool rows          PASS in ``e22`` and ``cln10``
-Setup slack, SS     +9.67 ps, an estimate          +3.40 ps
-Hold slack, FF      +7.69 ps                       +12.21 ps
-Hand-off views      ``views/1.3/``                 ``views/2.2/``
-=================== ============================== ==============================
+Release 2.3 is release 2.2 with one more mend of the crossing. A write whose
+first data-phase edge samples ``hresetn`` low is never performed. A write's
+``req`` rises two ``hclk`` edges later than in release 2.2, so an isolated
+write ends two ``hclk`` cycles later, and reads keep their timing (sections
+3.2, 3.5 and 4 of the interface specification, and section 9 below).
 
-The whole sign-off of release 2.2 is that of run ``e22`` on layout E22 in
-the working build, which printed SIGNOFF PASS ``cgp_lp`` with 30 groups
-passed and antenna, levels, faults and record not applicable. The clean
-run ``cln10`` built it again from committed files, gave the same final DEF
-and printed SIGNOFF PASS ``cgp_lp`` with the same figures
-(``runs/r17_crossing.rst``, section 4).
+Release 2.3 is a functional ECO on the routed database of release 2.2, which
+is itself an ECO on layout L21 of release 2.1. The ECO adds 97 logic cells
+and three ``hclk`` registers (``u_regs.data_late``, ``u_regs.data_check`` and
+``u_regs.data_good``), removes 96 cells, changes 12 pins and moves revision
+bit 0 back to its tie-high cell. The new registers are placed beside a
+cluster of ``hclk`` spare flops and stitched into scan chain 15. The timing
+repair after the change resized 1,349 cells and added 296 buffers
+(``build/lp23/flow/eco.log``). Layout E23 keeps the placement, clock tree,
+spares, scan chains and slot of release 2.1 but for the change and that
+repair.
 
-Release 1.3 is open only on ``cells_added`` and ``cells_removed``, which the
-sign-off command reads as 1 each for the revision pair of bit 0, because it
-counts a cell without nets as absent. Both are tool rows in
-``signoff/pending``, and ``make eco13-cells`` finds no cell added, removed,
-resized or moved.
+Each bin has its own sign-off configuration on the same layout. The table
+gives release 2.3 in each bin, with the slacks of its sign-off run.
 
-1.2 One slot for both releases
-------------------------------
+=================== =================================== ===================================
+Item                1.15 GHz bin                        1.25 GHz bin
+=================== =================================== ===================================
+Release             2.3                                 2.3
+Core clock period   869.565 ps                          800 ps
+Layout              E23, ECO on E22                     E23, ECO on E22
+Configuration       ``signoff/cgp_lp115.toml``          ``signoff/cgp_lp.toml``
+Limits              ``signoff/cgp.limits.toml``         ``signoff/cgp_lp.limits.toml``
+Constraints         ``constraints/cgp_func.sdc``        ``constraints/cgp_g125_func.sdc``
+Sign-off run        ``e23s``                            ``e23``
+Verdict             PASS                                PASS
+Setup slack, SS     +47.08 ps                           +2.97 ps
+Hold slack, FF      +12.21 ps                           +12.21 ps
+Hand-off views      ``views/2.3/``                      ``views/2.3/``
+=================== =================================== ===================================
 
-Release 2.2 drops into the slot of release 2.0, and so into that of release
-1.3. The table lists what was compared between the final DEFs of releases
-2.0 and 2.2 (``build/g125/flow/6_final.def`` and
-``build/lp22/flow/6_final.def``) and between their committed LEF views.
+Runs ``e23s`` (``make lp115-signoff``) and ``e23`` (``make lp23-signoff``),
+both with ``--record``, signed layout E23 off in the working build. Each
+printed SIGNOFF PASS, for ``cgp_lp115`` and ``cgp_lp``, with 30 groups
+passed and antenna, levels, faults and record not applicable. Their reports
+are in ``build/signoff/cgp_lp115/`` and ``build/signoff/cgp_lp23/``. The
+hold slack is the same in both runs, because hold does not depend on the
+core period. The own checks of layout E23 (``make lp23-own-checks``) and the
+gate check at the clock of the 1.15 GHz bin (``make check-gates-lp115``)
+passed, and equivalence run ``eq23`` proved the routed netlist of E23
+equivalent to the RTL of release 2.3.
 
-====================================== ====================================== =============
-Compared                               How                                    Result
-====================================== ====================================== =============
-Ports, pins, pin order, outline        sign-off ``frozen`` in run ``e22``     0 changes
-DIEAREA                                ``scripts/check_slot.py``              no difference
-PINS, 335 pins in order                ``scripts/check_slot.py``              no difference
-SPECIALNETS, 94,662 wire segments      ``scripts/check_slot.py``              no difference
-``cgp.lef``, 2,776 lines               ``scripts/check_slot.py``, sorted sets no difference
-====================================== ====================================== =============
+1.2 One slot for both bins
+--------------------------
 
-The script runs as ``make check-slot-lp22``, one of the own checks of release
-2.2 (``make lp22-own-checks``), and printed PASS on layouts G2 and E22
-(``build/lp22/checks/slot.txt``). It compares the order, net, direction, use,
+Release 2.3 drops into the slot of release 2.0 and into that of release 1.3.
+The table lists what was compared between the final DEFs of releases 2.0 and
+2.3 (``build/g125/flow/6_final.def`` and ``build/lp23/flow/6_final.def``)
+and their committed LEF views, and between the final DEFs of releases 1.3
+and 2.3 (``build/eco13/flow/6_final.def`` and the DEF of E23).
+
+====================================== ======= ====================================== =============
+Compared                               Against How                                    Result
+====================================== ======= ====================================== =============
+Ports, pins, pin order, outline        2.0     sign-off ``frozen`` in run ``e23``     0 changes
+Ports, pins, pin order, outline        1.3     sign-off ``frozen`` in run ``e23s``    0 changes
+DIEAREA                                2.0     ``scripts/check_slot.py``              no difference
+PINS, 335 pins in order                2.0     ``scripts/check_slot.py``              no difference
+SPECIALNETS, 94,662 wire segments      2.0     ``scripts/check_slot.py``              no difference
+``cgp.lef``, 2,776 lines               2.0     ``scripts/check_slot.py``, sorted sets no difference
+====================================== ======= ====================================== =============
+
+The script runs as ``make check-slot-lp23``, one of the own checks of layout
+E23 (``make lp23-own-checks``), and printed PASS
+(``build/lp23/checks/slot.txt``). It compares the order, net, direction, use,
 layers, shapes and position of each pin, the net, layer, width and shape of
 each special wire segment, which together hold every rail, strap and via of
 VDD and VSS, and the LEF lines. It fails on a moved or reordered pin, a moved
 or resized strap, a changed outline or a changed LEF line
 (``tests/test_checks.py``). The placement status of the pins is reported
-without a verdict and is the same in both releases. ``views/2.2/cgp.lef`` is
-byte for byte the LEF of release 2.0.
+without a verdict and is the same in releases 2.0 and 2.3.
+``views/2.3/cgp.lef`` is byte for byte the LEF of releases 2.0 and 2.2.
 
-Release 2.0 was compared with release 1.3 in the same way
-(``make check-slot-g125``, PASS on layouts L13 and G2, and ``frozen`` with
-0 changes in runs ``g2`` and ``cln8``). The only difference found there is
-the placement status of the 333 signal pins, PLACED in release 1.3 and FIXED
-in releases 2.0 to 2.2, because the grade places each pin where the 1.3 DEF
-has it (``scripts/pin_copy.py``). The LEF does not carry the status, so the
-chip, which connects at the M9 straps and the M8 straps that the LEF also
-gives as pins, sees the same block. ``views/2.0/cgp.lef`` is byte for byte
-the LEF of releases 1.0 to 1.2, and that of release 1.3 differs only in line
-order.
+The ``[frozen]`` table of ``signoff/cgp_lp115.toml`` holds the ports, pins,
+pin order and outline of E23 against the final DEF of release 1.3. Release
+2.0 was compared with release 1.3 by the script as well (``make
+check-slot-g125``, PASS on layouts L13 and G2, and ``frozen`` with 0 changes
+in runs ``g2`` and ``cln8``). The only difference found there is the
+placement status of the 333 signal pins, PLACED in release 1.3 and FIXED from
+release 2.0 on, because the grade places each pin where the 1.3 DEF has it
+(``scripts/pin_copy.py``). The LEF does not carry the status,
+so the chip, which connects at the M9 straps and the M8 straps that the LEF
+also gives as pins, sees the same block. ``views/2.0/cgp.lef`` is byte for
+byte the LEF of releases 1.0 to 1.2, and those of releases 1.3 and 2.3
+differ only in line order.
 
 1.3 Superseded releases
 -----------------------
 
-Releases 1.0 to 1.2 are superseded by release 1.3, and releases 2.0 and
-2.1 by release 2.2. The sign-offs of releases 1.0 to 2.0 still pass
-(``cln8``), release 2.1 passed in ``cln9``, and their views stay for a chip
-that still integrates one of them. All of them keep both defects of the
-register block's clock crossing given in section 1.1.
+Releases 1.0 to 2.2 are superseded by release 2.3. Their views stay for a
+chip that still integrates one of them. The sign-offs of releases 1.0 to 1.2
+and 2.0 passed in run ``cln8``, that of release 2.1 in ``cln9`` and that of
+release 2.2 in ``e22`` and ``cln10``.
+
+Release 1.3 is not signed off. Its sign-off stays OPEN on ``cells_added``
+and ``cells_removed``, which the sign-off command reads as 1 each for the
+revision pair of bit 0, because it counts a cell without nets as absent.
+Both are tool rows in ``signoff/pending``, and ``make eco13-cells`` finds no
+cell added, removed, resized or moved.
 
 ======= ============================================ =========== ==============
 Release Change                                       ID          Views
@@ -127,8 +141,10 @@ Release Change                                       ID          Views
 1.0     layout R26 at 1.15 GHz                       0x4347_5001 ``views/``
 1.1     functional ECO, ``thread_prefetch_enable``   0x4347_5001 ``views/1.1/``
 1.2     spare cells and revision cells               0x4347_5012 ``views/1.2/``
+1.3     metal only, STATUS bit 1                     0x4347_5013 ``views/1.3/``
 2.0     layout G2 at 1.25 GHz                        0x4347_5013 ``views/2.0/``
 2.1     layout L21 with gated clocks                 0x4347_5021 ``views/2.1/``
+2.2     functional ECO, two crossing defects mended  0x4347_5022 ``views/2.2/``
 ======= ============================================ =========== ==============
 
 2 Pin map
@@ -140,10 +156,10 @@ measured along the edge from the die's south-west corner, as x on the north
 and south edges and as y on the west and east edges.
 
 The tables below are generated by ``scripts/pin_map.py`` from the final DEF of
-release 1.3 (``python3 scripts/pin_map.py --def
-build/eco13/flow/6_final.def``). The final DEFs of releases 2.0 and 2.2
-(``build/g125/flow/6_final.def``, ``build/lp22/flow/6_final.def``) give the
-same tables line for line.
+release 2.3 (``python3 scripts/pin_map.py --def
+build/lp23/flow/6_final.def``). The final DEF of release 1.3
+(``build/eco13/flow/6_final.def``) gives the same tables line for line, as
+do those of releases 2.0 and 2.2.
 
 .. Generated by scripts/pin_map.py from 6_final.def
 .. Signal pins: North 47 on M5, South 108 on M5, West 57 on M4, East 121 on M4
@@ -206,44 +222,46 @@ these places, and ``hwdata[15:8]`` among them now write CTRL bits 15:8.
 ========
 
 The block takes two asynchronous clocks. The functional constraints are
-``constraints/cgp_func.sdc`` for release 1.3 and
+``constraints/cgp_func.sdc`` in the 1.15 GHz bin (run ``e23s``) and
 ``constraints/cgp_g125_func.sdc``, generated from it by
-``scripts/grade_sdc.py``, for release 2.2, as for releases 2.0 and 2.1. Both
-releases share ``constraints/cgp_shift.sdc``.
+``scripts/grade_sdc.py``, in the 1.25 GHz bin (run ``e23``). Both bins share
+``constraints/cgp_shift.sdc``.
 
-=========== ======== ============ ============ ========= ============ ============
-Clock       Function ``func``     ``func``     ``shift`` Setup        Hold
-                     period, 1.3  period, 2.2  period    uncertainty  uncertainty
-=========== ======== ============ ============ ========= ============ ============
-``clk``     Core     869.565 ps   800 ps       10 ns     26 ps        8 ps
-``hclk``    Fabric   2,000 ps     2,000 ps     10 ns     60 ps        8 ps
-=========== ======== ============ ============ ========= ============ ============
+=========== ======== ============= ============= ========= ============ ============
+Clock       Function ``func``      ``func``      ``shift`` Setup        Hold
+                     period,       period,       period    uncertainty  uncertainty
+                     1.15 GHz bin  1.25 GHz bin
+=========== ======== ============= ============= ========= ============ ============
+``clk``     Core     869.565 ps    800 ps        10 ns     26 ps        8 ps
+``hclk``    Fabric   2,000 ps      2,000 ps      10 ns     60 ps        8 ps
+=========== ======== ============= ============= ========= ============ ============
 
 Cells and nets are derated by 5% early and late. The SRAM macros are derated
 by 10%, because they have a typical timing view only.
 
 The table below gives the mean clock arrival at the block's port registers,
-measured from the clock pin by sign-off runs ``e13p`` and ``e22``, and the
-largest spread of the port registers around it at SS. The port budgets of
-section 5 count from this mean arrival, so the chip must balance its own
-registers on each interface against the clock pin plus this delay. Release
-2.2 keeps the clock tree of release 2.1, which uses up to 40 ps of useful
-skew as release 2.0 does. The skew also moves the port registers, and they
-stay within 21.3 ps of the mean.
+measured from the clock pin, and the largest spread of the port registers
+around it at SS. Runs ``e23s`` and ``e23`` time the same layout and give the
+same arrivals and spreads. Only the limit on the spread, 5% of the clock
+period, differs between the bins. The port budgets of section 5 count from
+this mean arrival, so the chip must balance its own registers on each
+interface against the clock pin plus this delay. Release 2.3 keeps the clock
+tree of release 2.1, which uses up to 40 ps of useful skew as release 2.0
+does. The skew also moves the port registers, and they stay within 21.3 ps
+of the mean.
 
-=========== ======= ======== ======== ======== ============================
-Clock       Release SS       TT       FF       Port-register skew, SS
-=========== ======= ======== ======== ======== ============================
-``clk``     1.3     340 ps   255 ps   206 ps   12.4 ps (limit 43 ps)
-``clk``     2.2     368 ps   273 ps   219 ps   21.3 ps (limit 40 ps)
-``hclk``    1.3     155 ps   118 ps   97 ps    3.6 ps (limit 100 ps)
-``hclk``    2.2     211 ps   158 ps   129 ps   2.3 ps (limit 100 ps)
-=========== ======= ======== ======== ======== ============================
+=========== ======== ======== ======== ============= ============== ==============
+Clock       SS       TT       FF       Port-register Limit,         Limit,
+                                       skew, SS      1.15 GHz bin   1.25 GHz bin
+=========== ======== ======== ======== ============= ============== ==============
+``clk``     368 ps   273 ps   219 ps   21.3 ps       43.5 ps        40 ps
+``hclk``    211 ps   158 ps   129 ps   2.2 ps        100 ps         100 ps
+=========== ======== ======== ======== ============= ============== ==============
 
 Only the register block crosses between the clocks, through two-flop
 synchronizers. The paths between the clocks are bounded at one core period
-without clock latency in ``func`` (869 ps in release 1.3, 800 ps in 2.2) and
-at 10 ns in ``shift``, and they have no hold check.
+without clock latency in ``func`` (869 ps in the 1.15 GHz bin and 800 ps in
+the 1.25 GHz bin) and at 10 ns in ``shift``, and they have no hold check.
 
 4 Resets
 ========
@@ -253,13 +271,14 @@ asynchronously. Each passes a reset synchronizer in its own domain, and the
 path from the pin to it is bounded at one core period in ``func`` and at 4 ns
 in ``shift``.
 
-=========== ========= ================================ ===============================
-Pin         Clock     Minimum low time                 Notes
-=========== ========= ================================ ===============================
-``rst_n``   ``clk``   16 clk cycles (13.9 ns in 1.3,   Core reset, shared with the L2
-                      12.8 ns in 2.2)
-``hresetn`` ``hclk``  4 hclk cycles (8 ns)             Fabric reset
-=========== ========= ================================ ===============================
+=========== ========= ================================= ===============================
+Pin         Clock     Minimum low time                  Notes
+=========== ========= ================================= ===============================
+``rst_n``   ``clk``   16 clk cycles (13.9 ns in the     Core reset, shared with the L2
+                      1.15 GHz bin, 12.8 ns in the
+                      1.25 GHz bin)
+``hresetn`` ``hclk``  4 hclk cycles (8 ns)              Fabric reset
+=========== ========= ================================= ===============================
 
 The 16 cycles of section 8.3 of the design specification hold at 0.8 ns too,
 since the core reset then needs 7.6 ns plus two synchronizer apertures and
@@ -288,14 +307,17 @@ reset.
 The budgets below are the delays outside the block, counted from the mean
 clock arrival at the block's port registers, the same for inputs and outputs.
 Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``, and the minimum
-external delay is 0 on every port. Release 2.2 keeps each core-clock port's
-share of the period, as releases 2.0 and 2.1 do, since the branch unit, the
-instruction cache and the L2 interface move to the same grade. The time left
-inside is the period less the external delay and the setup uncertainty
-(design specification, section 12.3).
+external delay is 0 on every port. The 1.25 GHz bin keeps each core-clock
+port's share of the period, as releases 2.0 to 2.2 do, since the branch unit,
+the instruction cache and the L2 interface move to the same grade. The time
+left inside is the period less the external delay and the setup uncertainty
+(design specification, section 12.3). The budgets are those of the limits and
+constraints that runs ``e23s`` (``signoff/cgp.limits.toml``) and ``e23``
+(``signoff/cgp_lp.limits.toml``) sign off.
 
 ==================== ===== ============= ========= ============= ========= =====
-Interface            Clock External, 1.3 Left, 1.3 External, 2.2 Left, 2.2 Load
+Interface            Clock External,     Left,     External,     Left,     Load
+                           1.15 GHz bin  1.15 GHz  1.25 GHz bin  1.25 GHz
 ==================== ===== ============= ========= ============= ========= =====
 Event (``ev_*``)     clk   390 ps        453.6 ps  358.8 ps      415.2 ps  4 fF
 Miss (``miss_*``)    clk   350 ps        493.6 ps  322.0 ps      452.0 ps  4 fF
@@ -305,9 +327,9 @@ Scan (``scan_*``)    both  40% of period \-        40% of period \-        4 fF
 ==================== ===== ============= ========= ============= ========= =====
 
 In ``func`` the scan ports of chains 0 to 14 and ``scan_en`` take 40% of the
-``clk`` period (348 ps in release 1.3, 320 ps in 2.2), and ``scan_in[15]``
-and ``scan_out[15]`` 40% of the ``hclk`` period (800 ps). In ``shift`` every
-port takes 4 ns.
+``clk`` period (348 ps in the 1.15 GHz bin and 320 ps in the 1.25 GHz bin),
+and ``scan_in[15]`` and ``scan_out[15]`` 40% of the ``hclk`` period
+(800 ps). In ``shift`` every port takes 4 ns.
 
 Every output comes from a flip-flop, and no output depends on an input in the
 same cycle. The port registers are kept on the balanced clock tree.
@@ -323,41 +345,25 @@ the clock tree, so their lengths and polarities belong to each layout. An
 inverting chain delivers at ``scan_out`` the complement of the bit loaded at
 ``scan_in``.
 
-The table gives the chains as traced and shifted on each routed netlist by
-the own checks of layouts L13 and E22 (``build/eco13/checks/scan.txt``,
-``build/lp22/checks/scan.txt``). Release 1.3 keeps the chains of release 1.2.
-Release 2.2 keeps the chains of release 2.1, which were cut again in the
-tree stage as in release 2.0, with the new register stitched into chain 15.
-Their record is ``build/lp22/flow/reports/scan_chains.txt``, written by the
-ECO stage.
+The table gives the chains of layout E23 as traced and shifted on its routed
+netlist by its own checks (``build/lp23/checks/scan.txt``), the same in both
+bins. Release 2.3 keeps the chains of release 2.1, which were cut again in the
+tree stage as in release 2.0, with the register of release 2.2 and the three
+of release 2.3 stitched into chain 15. Their record is
+``build/lp23/flow/reports/scan_chains.txt``, written by the ECO stage.
 
-===== ======== ========== ========== ========== ==========
-Chain Clock    Flops, 1.3 Polarity   Flops, 2.2 Polarity
-===== ======== ========== ========== ========== ==========
-0     ``clk``  1,610      true       1,595      inverting
-1     ``clk``  1,587      inverting  1,595      inverting
-2     ``clk``  1,588      true       1,595      inverting
-3     ``clk``  1,589      inverting  1,595      inverting
-4     ``clk``  1,591      inverting  1,595      inverting
-5     ``clk``  1,590      true       1,595      inverting
-6     ``clk``  1,590      true       1,595      inverting
-7     ``clk``  1,588      true       1,595      inverting
-8     ``clk``  1,590      true       1,595      inverting
-9     ``clk``  1,590      true       1,595      inverting
-10    ``clk``  1,595      inverting  1,595      inverting
-11    ``clk``  1,595      inverting  1,595      inverting
-12    ``clk``  1,607      inverting  1,595      inverting
-13    ``clk``  1,606      true       1,595      inverting
-14    ``clk``  1,614      true       1,595      inverting
-15    ``hclk`` 73         inverting  80         true
-===== ======== ========== ========== ========== ==========
+======== ======== ================ ==========
+Chain    Clock    Flops            Polarity
+======== ======== ================ ==========
+0 to 14  ``clk``  1,595 in each    inverting
+15       ``hclk`` 83               inverting
+======== ======== ================ ==========
 
-All 24,003 flip-flops of release 1.3 and 24,005 of release 2.2 are on the
-chains, synchronizers and spare flops included. One load takes 1,614 shift
-cycles (16.1 us at 100 MHz) in release 1.3 and 1,595 (15.95 us) in 2.2. The
-chip's test patterns must be generated from the netlist of the release it
-takes, since the chains differ and the used flop and read registers of
-release 1.3 capture new values.
+All 24,008 flip-flops of layout E23 are on the chains, synchronizers and spare
+flops included. One load takes 1,595 shift cycles (15.95 us at 100 MHz). The
+chip's test patterns must be generated from the routed netlist of release 2.3
+(``build/lp23/flow/cgp_final.v``), because chain 15 holds three more
+flip-flops than in release 2.2 and the chains of releases 1.0 to 1.3 differ.
 
 7 Power
 =======
@@ -369,7 +375,7 @@ The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh
 only. Its supply pins are the M9 straps of each rail, listed in section 2.
 The abstract LEF of section 8 gives the M8 straps as pins too. The grid is
 set in ``flow/settings.tcl`` as follows, with every strap a VDD and VSS pair
-at the given pitch, and is the same in both releases.
+at the given pitch, and is the same in every release.
 
 ======== ============ ========== ============ ========== =========== =========================
 Layer    Direction    Width um   Spacing um   Pitch um   Offset um   Use
@@ -409,36 +415,40 @@ again at the chip's own bumps.
 7.3 Power and drop
 ------------------
 
-The figures below come from sign-off runs ``e13p`` and ``e22``, with the
-workload activity of each routed netlist at the typical corner (0.7 V) and
-at the release's core clock, and ``cln8`` gave the same totals for release
-1.3. Each macro counts the power that its typical Liberty view gives for the
-workload plus the fixed power per macro of the limits (``power.macro_mw``),
-which release 2.2 scales by 1.25 / 1.15 and rounds up, as releases 2.0 and
-2.1 do (``signoff/cgp.limits.toml``, ``signoff/cgp_lp.limits.toml``). The
-static drop is computed from the same powers. All these figures are
-estimates (section 11).
+The figures below come from sign-off runs ``e23s`` (1.15 GHz bin) and ``e23``
+(1.25 GHz bin), with the workload activity of the routed netlist of E23 at
+the typical corner (0.7 V) and at each bin's core clock. Each macro counts
+the power that its typical Liberty view gives for the workload plus the fixed
+power per macro of the limits (``power.macro_mw``), which the 1.25 GHz bin
+scales by 1.25 / 1.15 and rounds up, as releases 2.0 to 2.2 do
+(``signoff/cgp.limits.toml`` in ``e23s``, ``signoff/cgp_lp.limits.toml`` in
+``e23``). The static drop is computed from the same powers. All these figures
+are estimates (section 11).
 
-================================= ================== ==================
-Item                              Release 1.3        Release 2.2
-================================= ================== ==================
-Fixed power, 256x64 and 256x34    1.4 and 0.9 mW     1.522 and 0.979 mW
-Macros                            164.5 mW           77.3 mW
-Logic, clock and leakage          18.1 mW            9.5 mW
-Total                             182.6 mW           86.85 mW
-Power density over the core       3.2 W/mm2          1.5 W/mm2
-Static drop, VDD                  2.28% (16.0 mV)    1.23% (8.6 mV)
-Static drop, VSS                  2.25% (15.7 mV)    1.68% (11.8 mV)
-================================= ================== ==================
+================================= ===================== =====================
+Item                              1.15 GHz bin          1.25 GHz bin
+================================= ===================== =====================
+Fixed power, 256x64 and 256x34    1.4 and 0.9 mW        1.522 and 0.979 mW
+Macros                            72.1 mW               77.3 mW
+Cells, clock tree                 4.25 mW               4.60 mW
+Cells, registers                  3.24 mW               3.50 mW
+Cells, logic                      1.42 mW               1.48 mW
+Cells, total                      8.92 mW               9.58 mW
+Total                             80.99 mW              86.90 mW
+Power density over the core       1.4 W/mm2             1.5 W/mm2
+Static drop, VDD                  1.16% (8.1 mV)        1.23% (8.6 mV)
+Static drop, VSS                  1.55% (10.9 mV)       1.68% (11.8 mV)
+================================= ===================== =====================
 
-In release 2.2 the standard cells draw 4.60 mW in the clock tree,
-3.50 mW in the registers and 1.44 mW in the logic. The macro figures
-are those of the typical-only view, which charges the full clock-pin energy
-at every clock edge, whether the macro is accessed in that cycle or not. The
-saving of the gated clocks, from 197.9 mW in release 2.0 (run ``g2``) to
-86.85 mW in release 2.2, is therefore the view's figure. A real macro
-draws less at an edge without an access, so the saving on silicon is
-smaller.
+The cell total of ``e23s`` is the sum of its clock-tree, register and logic
+figures, which ``e23`` also records as its standard-cell power.
+
+The macro figures are those of the typical-only view, which charges the full
+clock-pin energy at every clock edge, whether the macro is accessed in that
+cycle or not. The saving of the gated clocks, from 197.9 mW in release 2.0
+(run ``g2``) to 86.90 mW at the same core clock (run ``e23``), is therefore
+the view's figure. A real macro draws less at an edge without an access, so
+the saving on silicon is smaller.
 
 The block's static drop must stay within 3% of each rail, measured from its
 M9 supply points. The drop of the chip's grid above those points adds to it
@@ -447,59 +457,62 @@ and must be budgeted by the chip.
 7.4 Gated macro clocks
 ----------------------
 
-In release 2.2, as in 2.1, each macro is clocked only in the cycles that
-access it. Each table bank-way pair, the high and the low macro of one way
-of a bank, takes its clock from a clock gate enabled by the pair's chip
+In release 2.3, as in 2.1 and 2.2, each macro is clocked only in the cycles
+that access it. Each table bank-way pair, the high and the low macro of one
+way of a bank, takes its clock from a clock gate enabled by the pair's chip
 enable. Each filter macro takes its clock from a gate enabled by a superset
 of its accesses, built from registers, because the filter's own chip enable
 is decided too late in the cycle. A clock buffer after each gate drives the
 macro clock pins. The 20 gates and their buffers are inside the block and
 need nothing from the chip. ``scan_en`` opens every gate, as it opens the
-105 gates of the register clocks, so shift clocks the macros in every cycle
-as before.
-
+105 gates of the register clocks, so shift clocks the macros in every cycle.
 Each gate and its buffer take the place of the leaf buffer that clocked the
 macro in release 2.0, so the clock arrives at the macros about where it did.
 The table gives the range over the 36 macros, measured from the clock pin by
-the macro clock reports of layouts G2 and E22
-(``build/g125/checks/macro_clock.txt``, ``build/lp22/checks/macro_clock.txt``).
-The block's port timing is given by the views of section 8.
+the macro clock reports of layouts G2 and E23
+(``build/g125/checks/macro_clock.txt``, ``build/lp23/checks/macro_clock.txt``,
+``make macro-clock-lp23``). The block's port timing is given by the views of
+section 8.
 
 ======= ======================= =======================
 Release Late arrival, SS        Early arrival, FF
 ======= ======================= =======================
 2.0     391.8 to 431.9 ps       207.2 to 241.3 ps
-2.2     378.3 to 440.6 ps       198.1 to 231.2 ps
+2.3     378.1 to 440.4 ps       198.0 to 231.1 ps
 ======= ======================= =======================
 
-The power of release 2.2 depends on how often the macros are accessed, and
-the figures of section 7.3 rest on the sign-off workload. In that workload
-the 32 table macros are clocked in 13.7% of the core cycles on average and
-the four filter macros in 39.6% (11,320 and 4,100 edges in 2,591 cycles,
-``build/lp22/checks/gates.txt``). A core that accesses the table at a higher
-rate raises the power towards the ungated figure of release 2.0.
+The power depends on how often the macros are accessed, and the figures of
+section 7.3 rest on the sign-off workload. The table gives the share of core
+cycles in which the macros are clocked in that workload, on average over each
+group, from the gate checks of layout E23 at each core clock
+(``build/lp23/checks/gates_115.txt`` and ``build/lp23/checks/gates.txt``).
+A core that accesses the table at a higher rate raises the power towards the
+ungated figure of release 2.0.
 
-The block's own check ``make check-gates-lp22`` runs the workload on the
-routed netlist and counts the clock edges of each macro against the cycles
-in which its chip enable is asserted. It fails on an access without an edge
-and on an edge without an access, and it found neither on any of the 36
-macros of release 2.2.
+============================== ====================== ======================
+Item                           1.15 GHz bin           1.25 GHz bin
+============================== ====================== ======================
+Core cycles of the workload    2,511                  2,591
+Table edges, 32 macros         11,320 (14.1%)         11,320 (13.7%)
+Filter edges, 4 macros         4,100 (40.8%)          4,100 (39.6%)
+============================== ====================== ======================
+
+The gate checks ``make check-gates-lp115`` (0.869565 ns) and ``make
+check-gates-lp23`` (0.8 ns) run the workload on the routed netlist and count
+the clock edges of each macro against the cycles in which its chip enable is
+asserted. They fail on an access without an edge and on an edge without an
+access, and they found neither on any of the 36 macros of layout E23.
 
 8 Hand-off views
 ================
 
-A chip takes the views in ``views/1.3/`` for the 1.15 GHz bin and those in
-``views/2.2/`` for the 1.25 GHz bin. ``make eco13-views`` and ``make
-lp22-views`` build them from the final databases
-(``build/eco13/flow/6_eco.odb``, ``build/lp22/flow/6_eco.odb``), and the
-``-commit`` targets copy the LEF and Liberty files into ``views/``. The
-``rebuilt`` group of sign-off compares the committed files with the built
-ones and passed in ``e13p`` and ``e22``. The GDS, netlist and
-SPEF are built only. The Liberty files of the two releases have the same
-pins and arcs, with the values of each layout. The GDS, LEF, Liberty,
-netlist and constraints of a chip must all come from one release, and the
-functional constraints of release 2.2 carry the same file name,
-``cgp_func.sdc``.
+A chip takes the views of release 2.3 in both bins. ``make lp23-views``
+builds them from the final database of E23 (``build/lp23/flow/6_eco.odb``),
+and ``make lp23-views-commit`` copies the LEF and Liberty files into
+``views/2.3/``. The ``rebuilt`` group of sign-off compares the committed
+files with the built ones and passed in ``e23s`` and ``e23``. The GDS,
+netlist, SPEF and SDC are built only. The GDS, LEF, Liberty, netlist and
+constraints of a chip must all come from release 2.3.
 
 =========== ===================================================================
 View        Contents
@@ -513,15 +526,25 @@ SPEF        Parasitics extracted from the routed layout
 SDC         Constraints of the ``func`` and ``shift`` modes
 =========== ===================================================================
 
-Each Liberty file is written with its corner loaded alone, from
-the functional constraints without ``set_driving_cell``, so the clock port's
-driver is not counted into the arcs. The arcs carry no on-chip-variation
-derate, and the chip's timing applies its own. No chip-level router or timer
-has read the views yet. ``make check-views`` reads both files back and holds
-the ``ev_*``, ``miss_*`` and ``l2_*`` arcs to the budgets of section 5. The
-least margin at SS is 49.2 ps on the input setup of ``l2_done_tag[0]`` in
-release 1.3 and 31.0 ps on that of ``ev_valid`` in release 2.2 (own checks
-of layouts L13 and E22).
+Each Liberty file is written with its corner loaded alone, from the
+functional constraints of the 1.25 GHz bin without ``set_driving_cell``, so
+the clock port's driver is not counted into the arcs. Written again with the
+constraints of the 1.15 GHz bin (run ``v115``), the LEF is the same and the
+SS file differs from that of ``views/2.3/`` only in the ``minimum_period`` of
+``clk``, 799.20465 against 799.20471 ps, so the same files serve both bins.
+The FF file was not written again. The SDC view holds
+the constraints of the 1.25 GHz bin under the name ``cgp_func.sdc``. A chip
+in the 1.15 GHz bin times the block with ``constraints/cgp_func.sdc``, as run
+``e23s`` does.
+
+The arcs carry no on-chip-variation derate, and the chip's timing applies
+its own. No chip-level router or timer has read the views yet. ``make
+check-views`` reads both Liberty files back and holds the ``ev_*``,
+``miss_*`` and ``l2_*`` arcs to the budgets of each bin (section 5). The
+least margin at SS is 22.6 ps in the 1.25 GHz bin and 61.0 ps in the
+1.15 GHz bin, both on the input setup of ``ev_valid`` (own checks of layout
+E23, ``build/lp23/checks/views.txt``, and ``make check-views-lp115``,
+``build/lp23/checks_115/views.txt``).
 
 9 Neighbours
 ============
@@ -542,7 +565,9 @@ the call, followed by the call again with the right target.
 
 The instruction cache sends each demand miss once, as a line address with its
 thread. The fabric makes word accesses only, and treats an ERROR response as a
-refused access with no effect.
+refused access with no effect. A write holds ``hreadyout`` low two hclk cycles
+longer than in the releases before 2.3, which a fabric that times out register
+accesses must allow for.
 
 10 Stopping the core clock
 ==========================
@@ -550,7 +575,7 @@ refused access with no effect.
 Before the chip stops ``clk`` of an idle core, firmware makes sure that no
 completion can still arrive from the L2, since a completion that arrives
 while the clock is stopped is lost and its tag stays taken. In releases
-1.3 and 2.0 to 2.2 STATUS bit 1 (``requests_outstanding``, section 3.5 of the
+1.3 and 2.0 to 2.3 STATUS bit 1 (``requests_outstanding``, section 3.5 of the
 interface specification) gives that. The sequence is:
 
 1. Stop the traffic. The core stops fetching, so that the branch unit sends
@@ -592,19 +617,20 @@ The SRAM macros have typical-only timing and power views, with a read of
 derate the macros' delays by 10% but not these times. The timing of every
 path through a macro, the power and the drop of section 7.3 rest on these
 views and are estimates. The worst setup path through a macro runs from the
-filter macro ``u_filter.u_macro1`` to the arbiter in both releases, with
-+9.67 ps in ``e13p``, which is the block's worst setup path, and +13.7 ps in
-``e22``.
+read of filter macro ``u_filter.u_macro3`` to the arbiter
+(``u_arbiter.gen_queue[15].value[20]``) in both bins, with +86.26 ps in
+``e23s`` and +16.70 ps in ``e23``. The block's worst setup paths touch no
+macro. They run from ``ev_valid`` to the event register in ``e23s``
+(+47.08 ps) and from a stack register to a collector delta register in
+``e23`` (+2.97 ps).
 
-The hold margins into the macros are the weakest estimates. In release 2.2
-the least is +14.74 ps at FF in ``e22``, from
-``u_table.gen_queue[0].value[96]`` to ``wd_in[32]`` of the high macro of
-table bank 1, way 1, and the filter keeps +14.77 ps from its insert buffer
-(``u_filter.gen_buffer[3].value[18]``) to ``wd_in[8]`` of filter macro 1. A
-macro hold time 10% larger would leave about 9.7 ps. The figure can only be confirmed with a fast-corner macro
-view, which the kit does not have. The block's worst hold path of release
-2.2, +12.21 ps at FF, runs between two spare flops of one cluster
-(``spare_093_flop_1`` to the scan input of ``spare_093_flop_2``) and touches
-no macro. Release 1.3 keeps 13.8 ps of hold into its table macros at FF in
-``e13p``, and its worst hold path, +7.69 ps, runs from ``ev_pc[30]`` to the
-event register.
+The hold margins into the macros are the weakest estimates. The least is
++14.83 ps at FF, from the filter's insert buffer
+(``u_filter.gen_buffer[3].value[28]``) to ``wd_in[18]`` of filter macro 1,
+and the table keeps +14.90 ps from ``u_table.gen_queue[0].value[96]`` to
+``wd_in[32]`` of the high macro of bank 1, way 1. Runs ``e23s`` and ``e23``
+give the same figures. A macro hold time 10% larger would leave about
+9.8 ps. The figure can only be confirmed with a fast-corner macro view,
+which the kit does not have. The block's worst hold path, +12.21 ps at FF,
+runs between two spare flops of one cluster (``spare_093_flop_1`` to the
+scan input of ``spare_093_flop_2``) and touches no macro.

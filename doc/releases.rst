@@ -10,18 +10,20 @@ macros. Release 1.0 is the layout closed at 1.15 GHz. Releases 1.1, 1.2 and
 1.3 are changes made on the routed database of the release before, the last
 of them in metal only. Release 2.0 is the RTL of 1.3 laid out anew for
 1.25 GHz in the same outline and pins, and release 2.1 its low-power
-revision with gated macro and register clocks in the same slot. Release 2.2
-mends the register block's clock crossing by a functional ECO on the routed
-database of release 2.1.
+revision with gated macro and register clocks in the same slot. Releases
+2.2 and 2.3 mend the register block's clock crossing by functional ECOs,
+2.2 on the routed database of release 2.1 and 2.3 on that of 2.2. Release
+2.3 serves both bins of the core and replaces every release before it.
 
 The table lists the releases. A release is named by a commit, since the
 repository carries no tag. The commit given is the one that added the
 release's sign-off figures to ``runs/signoff.csv``, except for release 1.0,
 which ``runs/r10_release.rst`` names as ``bab846e``. That commit adds only
 documents to ``e1540fc``, the commit that recorded the sign-off of layout
-R26. The verdicts are those of run ``cln8`` for releases 1.0 to 2.0 and of
-run ``cln9`` for release 2.1; ``cln9`` gave the same verdicts for the other
-five (``runs/r16_power.rst``, section 6).
+R26. The verdicts are those of run ``cln8`` for releases 1.0 to 2.0, of
+run ``cln9`` for release 2.1, of run ``cln10`` for release 2.2 and of runs
+``e23`` and ``e23s`` for release 2.3. Run ``cln9`` gave the same verdicts for the
+five releases before 2.1 (``runs/r16_power.rst``, section 6).
 
 .. csv-table::
    :header: "Release", "Commit", "Built on", "Core clock", "Change", "Verdict", "Record"
@@ -34,6 +36,7 @@ five (``runs/r16_power.rst``, section 6).
    "2.0", "``7efdfab``", "RTL of 1.3", "1.25 GHz", "1.25 GHz grade of 1.3", "PASS ``cgp_g125``", "R14"
    "2.1", "``0683e68``", "RTL of 2.0", "1.25 GHz", "gated macro and register clocks, revision 0x21", "PASS ``cgp_lp``", "R16"
    "2.2", "``f545828``", "2.1", "1.25 GHz", "register crossing mended, revision 0x22", "PASS ``cgp_lp``", "R17"
+   "2.3", "``2e62315``", "2.2", "1.15 and 1.25 GHz", "write data checked against the fabric reset, revision 0x23", "PASS ``cgp_lp115`` and ``cgp_lp``", "R18"
 
 Run ``cln8`` ran ``make -j2 signoff SIGNOFF_FLAGS=--record`` once, without a
 break, in a clean clone of commit ``92e24f0`` with an empty build, in 178
@@ -76,6 +79,9 @@ Release  Picture                                 Target
 1.2      ``doc/images/cgp_layout_1.2.png``       ``make eco12-picture``
 1.3      ``doc/images/cgp_layout_1.3.png``       ``make eco13-picture``
 2.0      ``doc/images/cgp_layout_2.0.png``       ``make g125-picture``
+2.1      ``doc/images/cgp_layout_2.1.png``       ``make lp-picture``
+2.2      ``doc/images/cgp_layout_2.2.png``       ``lp22-picture`` at ``f545828``
+2.3      ``doc/images/cgp_layout_2.3.png``       ``make lp23-picture``
 =======  ======================================  ======================
 
 2 Release 1.0
@@ -109,10 +115,11 @@ release). Its sign-off (``signoff/cgp.toml``) still passes, as in run
 2.4 Open points and history
 ---------------------------
 
-* It keeps both defects of the register block's clock crossing that
-  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
-  waits can take other data, and a read cut by a core reset can end OKAY
-  with reset values.
+* It keeps the three defects of the register block's clock crossing that
+  release 2.3 mends (section 9.1): a write cut by a fabric reset can be
+  performed with the data that the reset master drives, whether it waits
+  or the reset falls before its first data-phase edge, and a read cut by a
+  core reset can end OKAY with reset values.
 * The first global route of the routing stage, which only gives repair its
   wire estimates, still ends with 2 overflowed edges. The routes that
   detailed routing and the ECO stage follow end with none
@@ -163,10 +170,11 @@ each in one clean ``make signoff`` of releases 1.0 and 1.1
 3.4 Open points and history
 ---------------------------
 
-* It keeps both defects of the register block's clock crossing that
-  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
-  waits can take other data, and a read cut by a core reset can end OKAY
-  with reset values.
+* It keeps the three defects of the register block's clock crossing that
+  release 2.3 mends (section 9.1): a write cut by a fabric reset can be
+  performed with the data that the reset master drives, whether it waits
+  or the reset falls before its first data-phase edge, and a read cut by a
+  core reset can end OKAY with reset values.
 * The sign-off leaves the two mutants of release 1.0 alive, as mutants 15
   and 111. ``make eco-test`` runs the wrap test, which kills mutant 111
   (``runs/r11_eco.rst``, section 7).
@@ -210,10 +218,11 @@ sections 5 and 7, with the target table in section 9).
 4.4 Open points and history
 ---------------------------
 
-* It keeps both defects of the register block's clock crossing that
-  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
-  waits can take other data, and a read cut by a core reset can end OKAY
-  with reset values.
+* It keeps the three defects of the register block's clock crossing that
+  release 2.3 mends (section 9.1): a write cut by a fabric reset can be
+  performed with the data that the reset master drives, whether it waits
+  or the reset falls before its first data-phase edge, and a read cut by a
+  core reset can end OKAY with reset values.
 * The spare flops lengthen the longest ``clk`` chain to 1,614 flip-flops, so
   one load takes 1,614 shift cycles. Release 1.3 keeps the chains
   (``runs/r12_spares.rst``, section 4).
@@ -325,10 +334,11 @@ typical-only view and is an estimate.
 5.5 Open points and history
 ---------------------------
 
-* It keeps both defects of the register block's clock crossing that
-  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
-  waits can take other data, and a read cut by a core reset can end OKAY
-  with reset values.
+* It keeps the three defects of the register block's clock crossing that
+  release 2.3 mends (section 9.1): a write cut by a fabric reset can be
+  performed with the data that the reset master drives, whether it waits
+  or the reset falls before its first data-phase edge, and a read cut by a
+  core reset can end OKAY with reset values.
 * STATUS bit 1's reset value cannot be seen at the ports, since no read is
   performed while the core reset holds it, so the fault that resets it to 1
   passes the bench (``runs/r13_metal.rst``, section 6).
@@ -434,10 +444,11 @@ a longest ``clk`` chain of 1,597 flip-flops and an ``hclk`` chain of 77.
 6.5 Open points and history
 ---------------------------
 
-* It keeps both defects of the register block's clock crossing that
-  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
-  waits can take other data, and a read cut by a core reset can end OKAY
-  with reset values.
+* It keeps the three defects of the register block's clock crossing that
+  release 2.3 mends (section 9.1): a write cut by a fabric reset can be
+  performed with the data that the reset master drives, whether it waits
+  or the reset falls before its first data-phase edge, and a read cut by a
+  core reset can end OKAY with reset values.
 * The grade closes with useful skew in its clock tree, so its port
   registers sit 15.2 ps from the mean arrival against the 40 ps limit. Its
   tightest classes are the miss input's wire to the collectors and the
@@ -474,11 +485,11 @@ cells and 16 scan chains by the rules of 2.0 (``signoff/cgp_lp.toml``,
 ---------
 
 ``make lp-gds`` builds the layout of release 2.1 in ``build/lp/``, which is
-the base of release 2.2. ``make equiv-lp``, ``make macro-clock-lp`` and
-``make lp-picture`` still serve it. Its views, own checks, power breakdown
-and sign-off were made by the targets of commit ``d7d2859``
+the base of releases 2.2 and 2.3. ``make equiv-lp``, ``make macro-clock-lp``
+and ``make lp-picture`` still serve it. Its views, own checks, power
+breakdown and sign-off were made by the targets of commit ``d7d2859``
 (``lp-views``, ``lp-own-checks``, ``power-lp``, ``lp-signoff``), and
-``signoff/cgp_lp.toml`` now names release 2.2.
+``signoff/cgp_lp.toml`` now names release 2.3.
 
 7.3 Sign-off and targets
 ------------------------
@@ -492,10 +503,11 @@ with +5.24 ps of setup and +11.77 ps of hold.
 7.4 Open points and history
 ---------------------------
 
-* It keeps both defects of the register block's clock crossing that
-  release 2.2 mends (section 8.1): a write cut by a fabric reset while it
-  waits can take other data, and a read cut by a core reset can end OKAY
-  with reset values.
+* It keeps the three defects of the register block's clock crossing that
+  release 2.3 mends (section 9.1): a write cut by a fabric reset can be
+  performed with the data that the reset master drives, whether it waits
+  or the reset falls before its first data-phase edge, and a read cut by a
+  core reset can end OKAY with reset values.
 * The macro power is the figure of a typical-only view that charges every
   clock edge, so the saving on silicon is smaller and unknown.
 * The power figures rest on the workload of the locked bench. No power run
@@ -537,12 +549,12 @@ but for the change.
 ---------
 
 ``make lp22-gds`` builds release 2.1's layout and the ECO on it in
-``build/lp22/``. ``make lp22-views`` (copied to ``views/2.2/`` by
-``lp22-views-commit``), ``make lp22-own-checks`` (with
-``check-spares-lp22``, ``check-slot-lp22`` and ``check-gates-lp22``),
-``make equiv-lp22``, ``make power-lp22``, ``make macro-clock-lp22``,
-``make lp22-test`` and ``make lp22-picture`` go with it, and
-``make lp22-signoff`` runs ``signoff/cgp_lp.toml``.
+``build/lp22/``, which is the base of release 2.3. ``make equiv-lp22`` and
+``make macro-clock-lp22`` still serve it. Its views in ``views/2.2/``, its
+picture, own checks, power breakdown and sign-off were made by the targets
+of commit ``f545828`` (``lp22-views-commit``, ``lp22-picture``,
+``lp22-own-checks``, ``power-lp22``, ``lp22-signoff``), and
+``signoff/cgp_lp.toml`` now names release 2.3.
 
 8.3 Sign-off and targets
 ------------------------
@@ -557,16 +569,85 @@ figures, and gave the same final DEFs as the working build.
 8.4 Open points and history
 ---------------------------
 
-* The block takes the write data at the first hclk edge of the data phase.
-  A master that drops ``hwdata`` as soon as ``hresetn`` falls in that cycle
-  can still give a waiting write other data, so the interface asks the
-  master to hold it to that edge.
+* It keeps one defect of the register block's clock crossing that release
+  2.3 mends (section 9.1): a write whose first data-phase edge samples
+  ``hresetn`` low is performed with the data that the reset master drives
+  from the fall.
 * The other open points of release 2.1 (section 7.4) hold for release 2.2.
 * A new layout of the mended RTL (N22) missed setup by 18.6 ps on the
   counters' carry chains, which is why the mend is an ECO.
 
-9 Common targets
-================
+9 Release 2.3
+=============
+
+9.1 Change
+----------
+
+Release 2.3 mends the last defect of the register block's clock crossing
+that release 2.2 keeps. A master that is reset with the fabric can drive
+other data on ``hwdata`` as soon as ``hresetn`` falls, and release 2.2
+still performs a write whose first data-phase edge samples ``hresetn`` low,
+with the data taken at that edge. Release 2.3 raises a write's request only
+once the fabric reset synchronizer shows that this edge sampled ``hresetn``
+high, two hclk edges after the data is taken, so an isolated write ends two
+hclk cycles later than before and reads keep their timing
+(``eco/rtl_23.patch``, sections 6 and 8.1 of the specification, sections
+3.2, 3.5 and 4 of the interface specification). Its ID reads revision 0x23
+(0x4347_5023). Its bench moves the edges of a performed write to the new
+rule and adds a sweep of fabric resets that fall at steps through a write's
+data phase (``eco/test_23.patch``).
+
+The change is a functional ECO on the routed database of release 2.2
+(``eco/lp23.mk``): 97 logic cells and the registers ``u_regs.data_late``,
+``u_regs.data_check`` and ``u_regs.data_good`` added, 96 cells removed and
+12 pins changed, with the output of revision bit 0 moved back to its
+tie-high cell. The new registers are placed beside spare flops of ``hclk``
+and stitched into scan chain 15. The placement, clock tree, spares and
+slot of release 2.1 stay but for the change and the repair after it.
+
+Release 2.3 serves both bins. It is signed off at the limits of the
+low-power 1.25 GHz grade (``signoff/cgp_lp.toml``) and at those of the
+1.15 GHz bin in the slot of release 1.3 (``signoff/cgp_lp115.toml``), on
+the same layout and views.
+
+9.2 Build
+---------
+
+``make lp23-gds`` builds the layouts of releases 2.1 and 2.2 and the ECO on
+them in ``build/lp23/``. ``make lp23-views`` (copied to ``views/2.3/`` by
+``lp23-views-commit``), ``make lp23-own-checks`` (with
+``check-spares-lp23``, ``check-slot-lp23`` and ``check-gates-lp23``),
+``make equiv-lp23``, ``make power-lp23``, ``make macro-clock-lp23``,
+``make lp23-test`` and ``make lp23-picture`` go with it. ``make
+lp23-signoff`` runs ``signoff/cgp_lp.toml``, and ``make lp115-signoff``
+runs ``signoff/cgp_lp115.toml`` after ``check-gates-lp115``, the netlist
+check at 0.87 ns, and ``check-views-lp115``, the views against the budgets
+of the 1.15 GHz bin.
+
+9.3 Sign-off and targets
+------------------------
+
+Runs ``e23`` and ``e23s`` signed release 2.3 off with ``--record`` on the
+working build (``runs/r18_write_check.rst``). At 1.25 GHz (``cgp_lp``) it
+has +2.97 ps of setup, +12.21 ps of hold and 86.90 mW in the workload at
+TT, 9.58 mW of it in the standard cells. At 1.15 GHz (``cgp_lp115``) it
+has +47.08 ps of setup, +12.21 ps of hold and 80.99 mW. The own checks of
+layout E23, the netlist bench at both core periods and the equivalence of
+the routed netlist passed.
+
+9.4 Open points and history
+---------------------------
+
+* The open points of release 2.1 (section 7.4) hold for release 2.3, but
+  for the defects of the crossing.
+* A write's data phase is two hclk cycles longer than in the releases
+  before, which a fabric that times out register writes must allow for.
+* The Liberty views are written with the constraints of the 1.25 GHz grade.
+  Written with those of the 1.15 GHz bin they differ only in the
+  ``minimum_period`` of ``clk`` (run ``v115``), so one set serves both bins.
+
+10 Common targets
+=================
 
 The targets below serve every release.
 
@@ -577,7 +658,7 @@ Target                    Result
                           step reads macros
 ``make python-packages``  ``pytest`` and KLayout's ``klayout`` module, installed with
                           ``python3 -m pip install`` when missing
-``make signoff``          layouts, own checks, views and the whole sign-off of the six
+``make signoff``          layouts, own checks, views and the whole sign-off of the seven
                           configurations. With ``make -j2`` two sign-off runs go side by side,
                           which one run's 15 GB allows. ``SIGNOFF_FLAGS`` takes ``--record``
                           or ``--release``.
@@ -588,7 +669,7 @@ Target                    Result
 ========================  ======================================================================
 
 Each release has the targets of release 1.0 under its own prefix
-(``eco-``, ``eco12-``, ``eco13-``, ``g125-``, ``lp22-``), and the equivalence targets
+(``eco-``, ``eco12-``, ``eco13-``, ``g125-``, ``lp23-``), and the equivalence targets
 take it as a suffix (``equiv-eco``). ``make test`` runs the reference
 model's tests, the tests of the own checks, every testbench run and the
 counter wrap test. Its release forms run the patched model's tests, every
@@ -597,20 +678,20 @@ copy. The own checks are scan shift, four-state reset, layout figures,
 netlist latency and L2 rate, the withdrawn shape and the views against the
 port budgets, from release 1.2 on the spares and revision cells against
 the plan, for release 2.0 the slot check against release 1.3
-(``make check-slot-g125``), and for release 2.2 the slot check against 2.0
+(``make check-slot-g125``), and for release 2.3 the slot check against 2.0
 and the macro clock check. The views targets build the hand-off views in
 each release's ``views`` folder under ``build/``, and the ``-commit``
 targets copy the LEF and Liberty into ``views/`` and ``views/1.1/`` to
-``views/2.2/``.
+``views/2.3/``.
 
-``make ci`` runs the tests, the function groups of the six sign-off
+``make ci`` runs the tests, the function groups of the seven sign-off
 configurations, the 1.0 layout with its flow checks, early sign-off and
 equivalence, and the ECO stages of releases 1.1 and 1.2 with their
 frozen-table checks. It also runs the metal-only stage of release 1.3,
 which fails on a router marker, an antenna violation or negative slack,
 for release 2.0 the check of its generated constraints, its function
-groups and its synthesis at 0.8 ns, and the function groups and synthesis
-of release 2.2. It leaves out the grade's layout, the
+groups and its synthesis at 0.8 ns, and the function groups of release
+2.3 in both bins and its synthesis. It leaves out the grade's layout, the
 GDS, the own checks, the views, the spare timing, the equivalence of the
 ECO netlists, the faults of the changes and the sign-off of the routed
 layouts, which ``make signoff`` and the named targets run. Make redoes a

@@ -926,8 +926,8 @@ Leakage is small at the typical corner and is recorded only. The last
 column gives the measured figures of the routed layout of release 2.1 (run
 l21p): the gates clock each macro exactly in its access cycles, and 4,808
 register bits behind 105 more gates took the standard cells to 9.5 mW.
-Release 2.2 keeps these figures within 0.01 mW (run e22: 86.85 mW in all,
-9.54 mW in the standard cells).
+Release 2.3 keeps these figures within 0.1 mW (run e23: 86.90 mW in all,
+9.58 mW in the standard cells).
 
 Every macro figure here is an estimate from a typical-only view. A real
 macro draws less at an edge with ``ce_in`` low than the view charges, so

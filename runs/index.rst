@@ -98,4 +98,13 @@ E22    E22d, new register beside a spare flop       sign-off      +3.40   -     
 eq22   routed netlist of E22 against its RTL        equivalence   -       -           -       -         -    -        -          R17
 e22    whole sign-off of E22 with --record          sign-off      +3.40   -           +12.21  -         0    77,625   14,763     R17
 cln10  clean build, 2.0 and 2.2 signed off          sign-off      +3.40   -           +12.21  -         0    77,625   14,763     R17
+rb23   1.1, 1.2, 2.2 again with the new ECO script  ECO           -       -           -       -         -    -        -          R18
+f23    2.2 and 2.3 RTL under the new bench          testbench     -       -           -       -         -    -        -          R18
+E23a   ECO on E22, stopped: held cell has no net    ECO           -       -           -       -         -    -        -          R18
+E23b   held cell given a net, stopped: no spare     ECO           -       -           -       -         -    -        -          R18
+E23    new registers beside spare flops of hclk     ECO           +0.26   0           +12.36  -         0    77,969   14,786     R18
+v115   slow views with the 1.15 GHz constraints     views         -       -           -       -         -    -        -          R18
+eq23   routed netlist of E23 against its RTL        equivalence   -       -           -       -         -    -        -          R18
+e23    whole sign-off of E23, cgp_lp, --record      sign-off      +2.97   -           +12.21  -         0    77,969   14,786     R18
+e23s   whole sign-off of E23, cgp_lp115, --record   sign-off      +47.08  -           +12.21  -         0    77,969   14,786     R18
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

@@ -1,5 +1,5 @@
 R17 Register block crossing mended in release 2.2
-================================================
+=================================================
 
 Release 2.2 is release 2.1 with two defects of the register block's clock
 crossing mended. Both occur when one clock domain alone is reset during a
@@ -166,7 +166,8 @@ but for the change. The one surviving mutant is that of releases 2.0 and
   can still be performed with other data. A trial bench with such a master
   failed five steps at each core period on the mended RTL. The block sees
   ``hresetn`` only through its synchronizer, so the interface specification
-  asks the master to hold ``hwdata`` to that edge.
+  asked the master to hold ``hwdata`` to that edge. Release 2.3 mends the
+  case instead (R18).
 * The sweeps step by whole clock cycles, so the phase between the clocks
   is only varied by their ratio.
 * The cone search alone would have left the request fields unchanged. The
