@@ -75,7 +75,10 @@ hold slack is the same in both runs, because hold does not depend on the
 core period. The own checks of layout E23 (``make lp23-own-checks``) and the
 gate check at the clock of the 1.15 GHz bin (``make check-gates-lp115``)
 passed, and equivalence run ``eq23`` proved the routed netlist of E23
-equivalent to the RTL of release 2.3.
+equivalent to the RTL of release 2.3. The clean run ``cln11`` built the
+release again from committed files, gave the same final DEF and printed
+SIGNOFF PASS for both configurations with the same figures
+(``runs/r18_write_check.rst``, section 4).
 
 1.2 One slot for both bins
 --------------------------

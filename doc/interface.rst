@@ -292,14 +292,15 @@ next edge exactly when it qualified with the values from before the write.
 Lines of a thread that are already in the hit queue, the filter stage, the
 prefetch queue or the output buffer when its bit is cleared are still issued.
 
-A CTRL write is performed at the third or the fourth ``clk`` edge after the
-``hclk`` edge at which its ``req`` rises, depending on where the request
-falls in the synchronizer's sampling window. The ``req`` of a write rises at
-the earliest at the edge that ends the access's third wait state, two hclk
-edges after the edge that takes the write data, so that the block knows
-whether that edge sampled ``hresetn`` low (section 4). A testbench that cannot see W can therefore accept either outcome for
-a hit whose edge 4 falls in that window, as long as a single W explains every
-hit of the write.
+The ``req`` of a CTRL write rises at the earliest at the edge that ends the
+access's third wait state, two hclk edges after the edge that takes the
+write data, so that the block knows whether that edge sampled ``hresetn``
+low (section 4). The write is performed at the third or the fourth ``clk``
+edge after the ``hclk`` edge at which its ``req`` rises, depending on where
+the request falls in the synchronizer's sampling window. A testbench that
+cannot see W can therefore accept either outcome for a hit whose edge 4
+falls in that window, as long as a single W explains every hit of the
+write.
 
 Every write to CTRL sets all its fields, so software that changes one field
 must read CTRL and write back the other fields, bits 15:8 included. A write

@@ -21,9 +21,9 @@ release's sign-off figures to ``runs/signoff.csv``, except for release 1.0,
 which ``runs/r10_release.rst`` names as ``bab846e``. That commit adds only
 documents to ``e1540fc``, the commit that recorded the sign-off of layout
 R26. The verdicts are those of run ``cln8`` for releases 1.0 to 2.0, of
-run ``cln9`` for release 2.1, of run ``cln10`` for release 2.2 and of runs
-``e23`` and ``e23s`` for release 2.3. Run ``cln9`` gave the same verdicts for the
-five releases before 2.1 (``runs/r16_power.rst``, section 6).
+run ``cln9`` for release 2.1, of run ``cln10`` for release 2.2 and of run
+``cln11`` for release 2.3. Run ``cln9`` gave the same verdicts for the five
+releases before 2.1 (``runs/r16_power.rst``, section 6).
 
 .. csv-table::
    :header: "Release", "Commit", "Built on", "Core clock", "Change", "Verdict", "Record"
@@ -633,7 +633,10 @@ has +2.97 ps of setup, +12.21 ps of hold and 86.90 mW in the workload at
 TT, 9.58 mW of it in the standard cells. At 1.15 GHz (``cgp_lp115``) it
 has +47.08 ps of setup, +12.21 ps of hold and 80.99 mW. The own checks of
 layout E23, the netlist bench at both core periods and the equivalence of
-the routed netlist passed.
+the routed netlist passed. Run ``cln11`` built the release again in a clean
+clone of ``2e62315``, printed SIGNOFF PASS ``cgp_lp`` and ``cgp_lp115``,
+recorded the same figures, and gave the same final DEFs as the working
+build.
 
 9.4 Open points and history
 ---------------------------

@@ -107,4 +107,5 @@ v115   slow views with the 1.15 GHz constraints     views         -       -     
 eq23   routed netlist of E23 against its RTL        equivalence   -       -           -       -         -    -        -          R18
 e23    whole sign-off of E23, cgp_lp, --record      sign-off      +2.97   -           +12.21  -         0    77,969   14,786     R18
 e23s   whole sign-off of E23, cgp_lp115, --record   sign-off      +47.08  -           +12.21  -         0    77,969   14,786     R18
+cln11  clean build, 2.3 signed off in both bins     sign-off      +2.97   -           +12.21  -         0    77,969   14,786     R18
 =====  ===========================================  ============  ======  ==========  ======  ========  ===  =======  =========  ======

@@ -148,6 +148,17 @@ Mutants caught                             29 of 30      29 of 30      29 of 30
 Scan chain 15, ``hclk`` flops              80            83            83
 ========================================== ============= ============= =============
 
+Run ``cln11`` checked the release from a clean clone of ``2e62315`` with
+an empty build. ``make -j2 lp23-signoff lp115-signoff
+SIGNOFF_FLAGS=--record`` built the chains from 1.0 to 1.3 and from 2.0 to
+2.3 and printed SIGNOFF PASS ``cgp_lp`` and SIGNOFF PASS ``cgp_lp115`` in
+85 minutes, with 29 groups passed each and the lock group not applicable,
+since the clone has no copy of the locked limits beside it. The figures it
+recorded equal the committed ones, and the final DEFs of releases 1.0 to
+2.3 and of the layout of 2.1 equal those of the working build byte for
+byte (``lp23`` MD5 8e7a8eb4). The sign-offs of releases 1.0 to 2.0 were not
+run again in this clone.
+
 The 1.15 GHz bin counts the macros at the fixed powers of its own limits
 (1.4 and 0.9 mW) and the workload at its own period, so its power and drop
 are lower. Its standard-cell power is the sum of the clock, register and

@@ -34,7 +34,7 @@ release are in [doc/releases.rst](doc/releases.rst).
 | 2.0 | `7efdfab` | 1.25 GHz grade of 1.3 | PASS `cgp_g125` | [R14](runs/r14_grade.rst) |
 | 2.1 | `0683e68` | low-power 1.25 GHz grade, gated macro and register clocks, revision 0x21 | PASS `cgp_lp` in `cln9` | [R16](runs/r16_power.rst) |
 | 2.2 | `f545828` | ECO on 2.1, register crossing mended, revision 0x22 | PASS `cgp_lp` in `cln10` | [R17](runs/r17_crossing.rst) |
-| 2.3 | `2e62315` | ECO on 2.2, write data checked against the fabric reset, revision 0x23, both bins | PASS `cgp_lp` and `cgp_lp115` in `e23`, `e23s` | [R18](runs/r18_write_check.rst) |
+| 2.3 | `2e62315` | ECO on 2.2, write data checked against the fabric reset, revision 0x23, both bins | PASS `cgp_lp` and `cgp_lp115` in `cln11` | [R18](runs/r18_write_check.rst) |
 
 Run `cln9` (clean clone of `2840c97`) gave the same verdicts for 1.0 to
 2.0 and PASS for 2.1. Only SIGNOFF PASS signs a release off. Release 1.3 is
